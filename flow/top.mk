@@ -20,8 +20,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     NUM_CORES=$(TOP_CORES) \
     DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_SOURCES = $(wildcard rtl/*.sv) designs/marne_rpl.json constraints/marne_rpl_func.sdc \
-    flow/marne_rpl/config.mk $(TOP_SUBLINK_VIEWS)
+TOP_RTL     = $(shell python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    designs/marne_rpl.json)
+TOP_SOURCES = $(TOP_RTL) designs/marne_rpl.json constraints/marne_rpl_func.sdc \
+    flow/marne_rpl/config.mk
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/marne_rpl/,outline.tcl scan_swap.tcl macros.tcl pins.tcl channel_rows.tcl pdn.tcl) \
     flow/rpl_sublink/scan_swap.tcl flow/rpl_sublink/flow_constraints.tcl
 TOP_PLACE_SCRIPTS     = $(addprefix flow/marne_rpl/,place_repair.tcl flow_constraints.tcl) flow/rpl_sublink/scan_stitch.tcl
@@ -39,24 +42,36 @@ $(TOP_WORK)/views/%.lib: $(MARNE_SUBLINK_VIEWS)/%.lib flow/marne_rpl/flow_view.t
 	mkdir -p $(TOP_WORK)/views
 	tclsh flow/marne_rpl/flow_view.tcl $< $@
 
-# Each stage runs again whenever a file it reads has changed, since ORFS
-# itself does not follow the hook scripts
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SOURCES) | $(TOP_VIEW_COPIES)
+# Each stage runs again whenever the content of a file it reads has changed,
+# as in the partition's flow. The partition's views count by content too.
+TOP_STAMPS = $(TOP_WORK)/stamps
+
+TOP_INPUTS_synth     = $(TOP_SOURCES) $(TOP_SUBLINK_VIEWS)
+TOP_INPUTS_floorplan = $(TOP_FLOORPLAN_SCRIPTS)
+TOP_INPUTS_place     = $(TOP_PLACE_SCRIPTS)
+TOP_INPUTS_trial     = flow/marne_rpl/trial_route.tcl
+TOP_INPUTS_cts       = $(TOP_CTS_SCRIPTS)
+TOP_INPUTS_final     = $(TOP_FINAL_SCRIPTS)
+
+$(TOP_STAMPS)/%.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_INPUTS_$*)
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha | $(TOP_VIEW_COPIES)
 	mkdir -p $(TOP_WORK)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS) $(TOP_VIEW_COPIES)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha $(TOP_VIEW_COPIES)
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha
 	$(TOP_ORFS) do-place
 
 # Trial global route of the placed top, for timing, congestion and pictures
-$(TOP_RESULTS)/3_trial_grt.odb: $(TOP_RESULTS)/3_place.odb flow/marne_rpl/trial_route.tcl
+$(TOP_RESULTS)/3_trial_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/trial.sha
 	$(TOP_ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/marne_rpl/trial_route.tcl \
 	    RUN_LOG_NAME_STEM=3_trial_grt
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 	$(TOP_ORFS) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
@@ -65,7 +80,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_SCRIPTS)
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(TOP_ORFS) do-finish
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb

@@ -23,34 +23,12 @@ foreach {level variable} {rpl_sublink SLVT_PARTITION_ODB marne_rpl SLVT_TOP_ODB}
 # Cell counts by threshold voltage
 # ----------------------------------------------------------------------------
 
-# Taps, fillers and decaps are physical only and are not counted. Macros
-# (SRAMs and partitions) are counted apart.
+source [file dirname [info script]]/cell_count.tcl
+
 proc count_cells {file} {
   set database [odb::dbDatabase_create]
   odb::read_db $database $file
-  set block [[$database getChip] getBlock]
-  set counts [dict create cells 0 L 0 R 0 SL 0 other 0]
-  set macros {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name   [$master getName]
-    if {[$master isBlock]} {
-      dict incr macros $name
-      continue
-    }
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}
-        || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
-      continue
-    }
-    dict incr counts cells
-    if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavor]} {
-      dict incr counts $flavor
-    } else {
-      dict incr counts other
-    }
-  }
-  dict set counts macros $macros
-  return $counts
+  return [cell_counts [[$database getChip] getBlock]]
 }
 
 set rows     {}

@@ -152,19 +152,8 @@ report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_c
 # Cells and area
 # ----------------------------------------------------------------------------
 
-set cells 0
-set slvt  0
-set area  0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [$master getType] eq "CORE_SPACER"} {
-    continue
-  }
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
+source [file dirname [info script]]/../../scripts/cell_count.tcl
+set counts [cell_counts [ord::get_db_block]]
+set cells  [dict get $counts cells]
 utl::info FLW 955 [format "%d standard cells without taps and fill, %.1f um2, SLVT %d (%.1f%%)." \
-  $cells $area $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+  $cells [dict get $counts area] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]]

@@ -90,19 +90,8 @@ foreach clock {core_clk lane0_rx_clk lane1_rx_clk tx_clk} {
 # Cells and threshold voltages
 # ----------------------------------------------------------------------------
 
-set cells 0
-set slvt  0
-set area  0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
-utl::info FLW 933 [format "%d cells without taps, %.1f um2, SLVT %d (%.1f%%)." \
-  $cells $area $slvt [expr {100.0 * $slvt / $cells}]]
+source [file dirname [info script]]/../../scripts/cell_count.tcl
+set counts [cell_counts [ord::get_db_block]]
+set cells  [dict get $counts cells]
+utl::info FLW 933 [format "%d cells without taps and fill, %.1f um2, SLVT %d (%.1f%%)." \
+  $cells [dict get $counts area] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]]
