@@ -47,6 +47,10 @@ package rpl_peer_pkg;
 
   localparam logic [15:0] PAYLOAD_TAG = 16'hF17E;
 
+  localparam int WORD_DATA   = 0;
+  localparam int WORD_MARKER = 1;
+  localparam int WORD_FALSE  = 2;
+
   typedef logic [255:0]  word_t;
   typedef logic [2047:0] flit_t;
 
@@ -145,15 +149,34 @@ package rpl_peer_pkg;
     word[191:128]  = mix64(key ^ 64'h0000_0000_0000_0002);
     word[255:192]  = mix64(key ^ 64'h0000_0000_0000_0003);
 
-    // Markers on both lanes, on lane 0 alone and on lane 1 alone, away from
-    // word 1, which names the flit
+    // Markers on both lanes, on lane 0 alone and on lane 1 alone. Lane 0
+    // takes bits 127:0 of the flit word and lane 1 bits 255:128, so between
+    // them the two kinds of marker flit put a marker on every lane word of
+    // a flit that is not header, CRC or the name in word 1 bits 127:64.
     if (marker_flit(seq)) begin
-      case (index)
-        2:       word = {MARKER_ODD, MARKER_EVEN};
-        4:       word[127:0] = MARKER_EVEN;
-        5:       word[255:128] = MARKER_ODD;
-        default: ;
-      endcase
+      if ((seq / marker_flit_period) % 2 == 0) begin
+        case (index)
+          0:       word[255:128] = MARKER_ODD;
+          2:       word = {MARKER_ODD, MARKER_EVEN};
+          3:       word[127:0] = MARKER_EVEN;
+          4:       word[127:0] = MARKER_EVEN;
+          5:       word[255:128] = MARKER_ODD;
+          6:       word[255:128] = MARKER_ODD;
+          7:       word[127:0] = MARKER_EVEN;
+          default: ;
+        endcase
+      end else begin
+        case (index)
+          1:       word[255:128] = MARKER_ODD;
+          2:       word = {MARKER_ODD, MARKER_EVEN};
+          3:       word = {MARKER_ODD, MARKER_EVEN};
+          4:       word[255:128] = MARKER_ODD;
+          5:       word[127:0] = MARKER_EVEN;
+          6:       word[127:0] = MARKER_EVEN;
+          7:       word[127:0] = MARKER_EVEN;
+          default: ;
+        endcase
+      end
     end
     return word;
   endfunction
@@ -289,12 +312,14 @@ package rpl_peer_pkg;
     int  lossy_high [$];
 
     int  port_count    [2][SUBLINKS][SUBLINKS];
+    int  marker_flits  [2];
 
     real taken_time [SUBLINKS][1024];
     int  taken_seq  [SUBLINKS][1024];
 
     function new();
       for (int direction = 0; direction < 2; direction++) begin
+        marker_flits[direction] = 0;
         for (int origin = 0; origin < SUBLINKS; origin++) begin
           next_seq[direction][origin]  = 0;
           sent[direction][origin]      = 0;
@@ -384,6 +409,9 @@ package rpl_peer_pkg;
       last_port[direction][origin] = port;
       delivered[direction][origin]++;
       port_count[direction][origin][port]++;
+      if (marker_flit(seq)) begin
+        marker_flits[direction]++;
+      end
     endfunction
 
     function int outstanding(int direction);
@@ -510,9 +538,20 @@ package rpl_peer_pkg;
     bit           lane_valid  [LANES][$];
     int           lane_serial [LANES][$];
     int           lane_index  [LANES][$];
+    int           lane_kind   [LANES][$];
     bit           lane_stopped [LANES];
     int           spoil_markers [LANES];
     int           markers_sent  [LANES];
+
+    // Marker-valued words put on both lanes of a sublink in place of a
+    // flit word, the times at which the DUT takes them and its true
+    // markers, and payload words equal to their lane's marker
+    int           false_markers [SUBLINKS];
+    int           false_taken   [LANES];
+    real          false_at      [LANES];
+    int           markers_taken [LANES];
+    real          marker_at     [LANES][$];
+    int           payload_markers;
 
     word_t        back_data   [SUBLINKS][$];
     bit           back_valid  [SUBLINKS][$];
@@ -521,19 +560,24 @@ package rpl_peer_pkg;
     bit           lane_out_valid [LANES];
 
     function new(int to_dut_words, int to_peer_words);
-      delay_to_dut  = to_dut_words;
-      delay_to_peer = to_peer_words;
-      lane_limit    = to_dut_words + 64;
+      delay_to_dut    = to_dut_words;
+      delay_to_peer   = to_peer_words;
+      lane_limit      = to_dut_words + 64;
+      payload_markers = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_stopped[lane]  = 1'b0;
         spoil_markers[lane] = 0;
         markers_sent[lane]  = 0;
+        false_taken[lane]   = 0;
+        false_at[lane]      = -1.0;
+        markers_taken[lane] = 0;
         for (int count = 0; count < to_dut_words; count++) begin
-          push_lane(lane, '0, 1'b0, -1, -1);
+          push_lane(lane, '0, 1'b0, -1, -1, WORD_DATA);
         end
       end
       for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
-        cut[sublink] = 1'b0;
+        cut[sublink]           = 1'b0;
+        false_markers[sublink] = 0;
         for (int count = 0; count < to_peer_words; count++) begin
           back_data[sublink].push_back('0);
           back_valid[sublink].push_back(1'b0);
@@ -541,7 +585,7 @@ package rpl_peer_pkg;
       end
     endfunction
 
-    function void push_lane(int lane, logic [127:0] data, bit valid, int serial, int index);
+    function void push_lane(int lane, logic [127:0] data, bit valid, int serial, int index, int kind);
       if (lane_data[lane].size() >= lane_limit) begin
         return;
       end
@@ -549,37 +593,52 @@ package rpl_peer_pkg;
       lane_valid[lane].push_back(valid);
       lane_serial[lane].push_back(serial);
       lane_index[lane].push_back(index);
+      lane_kind[lane].push_back(kind);
     endfunction
 
     // Skew or a repair: the lane falls behind by that many word times, and
     // its count of valid words between markers is kept.
     function void delay_lane(int lane, int words);
       for (int count = 0; count < words; count++) begin
-        push_lane(lane, '0, 1'b0, -1, -1);
+        push_lane(lane, '0, 1'b0, -1, -1, WORD_DATA);
       end
     endfunction
 
     // A spoiled marker goes out inverted, so the DUT sees a mismatch at a
-    // due position.
+    // due position. A false marker pair replaces a word inside a flit, away
+    // from word 7, which closes the flit for the bench.
     function void send_to_dut(int sublink, word_t word, int serial, int index);
       bit           valid;
+      bit           fake;
+      int           kind;
       logic [127:0] half;
       valid = !cut[sublink];
+      fake  = valid && serial >= 0 && index > 0 && index < FLIT_WORDS - 1 && false_markers[sublink] > 0;
+      if (fake) begin
+        false_markers[sublink]--;
+      end
       for (int lane = 2*sublink; lane < 2*sublink + 2; lane++) begin
         half = word[(lane % 2)*128 +: 128];
+        kind = WORD_DATA;
         if (serial < 0 && valid) begin
+          kind = WORD_MARKER;
           markers_sent[lane]++;
           if (spoil_markers[lane] > 0) begin
             half = ~half;
             spoil_markers[lane]--;
           end
         end
-        push_lane(lane, half, valid, serial, index);
+        if (fake) begin
+          kind = WORD_FALSE;
+          half = lane_marker(lane);
+        end
+        push_lane(lane, half, valid, serial, index, kind);
       end
     endfunction
 
     function void take_to_dut(int lane, output logic [127:0] data, output bit valid,
-                              output int serial, output int index);
+                              output int serial, output int index, input real now);
+      int kind;
       if (lane_data[lane].size() == 0) begin
         data   = '0;
         valid  = 1'b0;
@@ -591,8 +650,23 @@ package rpl_peer_pkg;
       valid  = lane_valid[lane].pop_front();
       serial = lane_serial[lane].pop_front();
       index  = lane_index[lane].pop_front();
+      kind   = lane_kind[lane].pop_front();
       if (cut[lane / 2]) begin
         valid = 1'b0;
+      end
+      if (valid && kind == WORD_MARKER) begin
+        markers_taken[lane]++;
+        marker_at[lane].push_back(now);
+        if (marker_at[lane].size() > 8) begin
+          void'(marker_at[lane].pop_front());
+        end
+      end
+      if (valid && kind == WORD_DATA && data == lane_marker(lane)) begin
+        payload_markers++;
+      end
+      if (valid && kind == WORD_FALSE) begin
+        false_taken[lane]++;
+        false_at[lane] = now;
       end
     endfunction
 
@@ -605,7 +679,7 @@ package rpl_peer_pkg;
         peer.transmit(lane / 2, now);
         send_to_dut(lane / 2, peer.tx_word[lane / 2], peer.tx_serial[lane / 2], peer.tx_index[lane / 2]);
       end
-      take_to_dut(lane, lane_out[lane], lane_out_valid[lane], serial, index);
+      take_to_dut(lane, lane_out[lane], lane_out_valid[lane], serial, index, now);
       if (lane_out_valid[lane] && index == FLIT_WORDS - 1) begin
         peer.flit_at_dut(serial, lane, now);
       end
@@ -718,6 +792,7 @@ package rpl_peer_pkg;
     flit_t         slot_flit   [SUBLINKS][WINDOW];
     logic [15:0]   slot_psn    [SUBLINKS][WINDOW];
     bit            slot_moved  [SUBLINKS][WINDOW];
+    int            slot_sends  [SUBLINKS][WINDOW];
     bit            peer_xoff   [SUBLINKS];
     int            replays     [SUBLINKS];
     int            ack_timer   [SUBLINKS];
@@ -781,6 +856,18 @@ package rpl_peer_pkg;
     real           left_at      [SUBLINKS];
     int            left_port    [SUBLINKS];
 
+    // Bad CRCs from the DUT, its first INIT since the bench cleared the
+    // time, flits with markers in their payload that were sent again, and
+    // words of the DUT equal to their lane's marker away from a due position
+    int            crc_errors_from_dut [SUBLINKS];
+    real           first_init_at       [SUBLINKS];
+    int            dut_seen_seq        [SUBLINKS][1024];
+    int            marker_again_from_dut;
+    int            marker_moved_from_dut;
+    int            marker_resent_to_dut;
+    int            marker_moved_to_dut;
+    int            payload_markers_from_dut;
+
     // ------------------------------------------------------------------------
     // Timing of the xoff reply, the NAK on a survivor and the ACK loop
     // ------------------------------------------------------------------------
@@ -833,14 +920,20 @@ package rpl_peer_pkg;
       loop_count        = 0;
       dwell_checks      = 0;
       dwell_shortest    = 1.0e12;
+      marker_again_from_dut    = 0;
+      marker_moved_from_dut    = 0;
+      marker_resent_to_dut     = 0;
+      marker_moved_to_dut      = 0;
+      payload_markers_from_dut = 0;
       for (int entry = 0; entry < BUILT_RING; entry++) begin
         built_serial[entry] = -1;
       end
       for (int stream = 0; stream < SUBLINKS; stream++) begin
         for (int entry = 0; entry < 1024; entry++) begin
-          arrival_seq[stream][entry] = -1;
-          own_seq[stream][entry]     = -1;
-          moved_seq[stream][entry]   = -1;
+          arrival_seq[stream][entry]  = -1;
+          own_seq[stream][entry]      = -1;
+          moved_seq[stream][entry]    = -1;
+          dut_seen_seq[stream][entry] = -1;
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
@@ -911,6 +1004,8 @@ package rpl_peer_pkg;
         dut_last_kind[sublink]     = -1;
         dut_down_from[sublink]     = -1.0;
         init_tail_seen[sublink]    = 0;
+        crc_errors_from_dut[sublink] = 0;
+        first_init_at[sublink]     = 0.0;
         empty_window(sublink);
         restart_receiver(sublink);
       end
@@ -1181,6 +1276,9 @@ package rpl_peer_pkg;
               lane_fifo[lane].push_back({1'b1, data});
             end
           end else begin
+            if (data == lane_marker(lane)) begin
+              payload_markers_from_dut++;
+            end
             lane_fifo[lane].push_back({1'b0, data});
           end
         end
@@ -1287,6 +1385,7 @@ package rpl_peer_pkg;
           good                       = 1'b0;
         end
       end else if (!good) begin
+        crc_errors_from_dut[sublink]++;
         if (clean[sublink]) begin
           report_error($sformatf("sublink %0d of the DUT sent a flit with a bad CRC", sublink));
         end
@@ -1302,6 +1401,9 @@ package rpl_peer_pkg;
       check_header(sublink, header, flit);
       note_dut_state(sublink, header.kind, now);
       note_unsent(sublink, header, flit);
+      if (header.kind == KIND_INIT && first_init_at[sublink] < 0.0) begin
+        first_init_at[sublink] = now;
+      end
 
       // Restart of the far engine
       if (header.kind == KIND_INIT) begin
@@ -1390,6 +1492,15 @@ package rpl_peer_pkg;
       stream                = payload_stream(flit);
       seq                   = payload_seq(flit);
       dut_ssn_next[sublink] = (int'(header.ssn) + 1) % 256;
+      if (marker_flit(seq)) begin
+        if (dut_seen_seq[stream][seq % 1024] == seq) begin
+          marker_again_from_dut++;
+        end
+        if (header.migrated) begin
+          marker_moved_from_dut++;
+        end
+      end
+      dut_seen_seq[stream][seq % 1024] = seq;
       if (sublink == stream) begin
         own_seq[stream][seq % 1024] = seq;
       end else if (header.migrated && own_seq[stream][seq % 1024] != seq &&
@@ -1690,6 +1801,7 @@ package rpl_peer_pkg;
             slot_flit[sublink][slot]  = staged_flit(sublink);
             slot_psn[sublink][slot]   = {3'(sublink), 13'(next_count[sublink])};
             slot_moved[sublink][slot] = 1'b0;
+            slot_sends[sublink][slot] = 0;
             tag_valid[index] = 1'b1;
             tag_owner[index] = sublink;
             tag_slot[index]  = slot;
@@ -1723,6 +1835,15 @@ package rpl_peer_pkg;
         header.origin   = slot_psn[sublink][slot][15:13];
         header.migrated = slot_moved[sublink][slot];
         key             = int'(header.origin) * (1 << 24) + payload_seq(body);
+        if (marker_flit(payload_seq(body))) begin
+          if (slot_sends[sublink][slot] > 0) begin
+            marker_resent_to_dut++;
+          end
+          if (header.migrated) begin
+            marker_moved_to_dut++;
+          end
+        end
+        slot_sends[sublink][slot]++;
         sent_count[sublink]++;
         if (sent_count[sublink] == write_count[sublink]) begin
           resend[sublink] = 1'b0;
@@ -1876,6 +1997,7 @@ package rpl_peer_pkg;
       slot_flit[survivor][to_slot]  = slot_flit[owner][from_slot];
       slot_psn[survivor][to_slot]   = slot_psn[owner][from_slot];
       slot_moved[survivor][to_slot] = 1'b1;
+      slot_sends[survivor][to_slot] = 0;
       write_count[survivor]++;
       count_tag(index, -1);
       tag_owner[index] = survivor;

@@ -737,9 +737,16 @@ module marne_rpl_tb;
     if (to_peer == 0 || to_dut == 0) begin
       report_error("no traffic was delivered");
     end
-    $display("INFO R11: %0d flits with lane markers in their payload delivered by the DUT", marker_flits_in);
-    if (marker_flits_in == 0) begin
-      report_error("no flit with lane markers in its payload was delivered by the DUT");
+    $display("INFO R11: %0d flits with lane markers in their payload delivered by the DUT, %0d by the peer",
+             marker_flits_in, board.marker_flits[0]);
+    $display("INFO R11: of those, sent again by the DUT %0d (moved %0d), by the peer %0d (moved %0d)",
+             peer.marker_again_from_dut, peer.marker_moved_from_dut,
+             peer.marker_resent_to_dut + peer.marker_moved_to_dut, peer.marker_moved_to_dut);
+    $display("INFO R11: lane words equal to their lane's marker at positions not due, %0d into the DUT, %0d out",
+             channel.payload_markers, peer.payload_markers_from_dut);
+    if (marker_flits_in == 0 || board.marker_flits[0] == 0 || channel.payload_markers == 0 ||
+        peer.payload_markers_from_dut == 0) begin
+      report_error("no flit with lane markers in its payload was carried in one of the directions");
     end
     if (peer.dwell_checks > 0) begin
       $display("INFO DOWN time of the DUT measured %0d times, shortest %0.1f ns", peer.dwell_checks,
@@ -1259,6 +1266,9 @@ module marne_rpl_tb;
     end
     expect_counter(0, CNT_CRC_ERRORS, 1, "CRC_ERRORS after the lone bad flit");
     peer.source_budget[0] = -1;
+    if (peer.marker_again_from_dut == 0 || peer.marker_resent_to_dut == 0) begin
+      report_error("no flit with lane markers in its payload was resent in one of the directions");
+    end
     stop_traffic();
     drain_and_check(3000.0);
     finish_run();
@@ -1554,6 +1564,9 @@ module marne_rpl_tb;
     #300;
     peer.all_down($realtime);
     wait_up(8'hFF, 15000.0, "return after the peer took every sublink DOWN");
+    if (peer.marker_moved_from_dut == 0 || peer.marker_moved_to_dut == 0) begin
+      report_error("no flit with lane markers in its payload was moved in one of the directions");
+    end
     stop_traffic();
     drain_and_check(8000.0);
     finish_run();
@@ -1642,6 +1655,79 @@ module marne_rpl_tb;
     finish_run();
   endtask
 
+  // Waits until the DUT has taken a given count of true markers on a lane,
+  // and gives the time of the last one
+  task automatic wait_markers(int lane, int count, output real taken_at);
+    real limit;
+    limit = $realtime + 4000.0;
+    while (channel.markers_taken[lane] < count && $realtime < limit) begin
+      #20;
+    end
+    if (channel.markers_taken[lane] < count) begin
+      report_error($sformatf("lane %0d took no marker for 4 us", lane));
+    end
+    taken_at = channel.marker_at[lane][$];
+  endtask
+
+  // Both lanes of a sublink are reset, and marker-valued words reach them
+  // at positions that are not due: the first pair before the next true
+  // marker, while the lanes search, and the second after it, while lock is
+  // verified. Lock comes only from a true marker and the next one an
+  // interval later, so the DUT sends no INIT before the second true marker,
+  // counts no bad CRC, and is UP again soon after the third.
+  task automatic false_marker_search(int sublink);
+    int  lane;
+    int  errors;
+    int  downs;
+    int  markers;
+    int  false_before;
+    real first;
+    real second;
+    real third;
+    lane = 2 * sublink;
+    read_counter(sublink, CNT_CRC_ERRORS, errors);
+    read_counter(sublink, CNT_DOWNS, downs);
+    markers = channel.markers_sent[lane];
+    while (channel.markers_sent[lane] == markers) begin
+      #10;
+    end
+    #200;
+    lane_rst_n[lane]     = 1'b0;
+    lane_rst_n[lane + 1] = 1'b0;
+    #60;
+    lane_rst_n[lane]     = 1'b1;
+    lane_rst_n[lane + 1] = 1'b1;
+    peer.first_init_at[sublink]    = -1.0;
+    false_before                   = channel.false_taken[lane];
+    markers                        = channel.markers_taken[lane];
+    channel.false_markers[sublink] = 1;
+    $display("INFO %0.1f ns: lanes %0d and %0d reset, a false marker pair follows", $realtime, lane, lane + 1);
+    wait_markers(lane, markers + 1, first);
+    if (channel.false_taken[lane] != false_before + 1 || channel.false_at[lane] > first) begin
+      report_error("the first false marker pair did not reach the DUT before the next true marker");
+    end
+    wait_markers(lane, markers + 2, second);
+    channel.false_markers[sublink] = 1;
+    wait_markers(lane, markers + 3, third);
+    if (channel.false_taken[lane] != false_before + 2 || channel.false_taken[lane + 1] != false_before + 2 ||
+        channel.false_at[lane] < second) begin
+      report_error("the second false marker pair did not reach the DUT between two true markers");
+    end
+    wait_up(8'(1 << sublink), 3000.0, "return after the false markers");
+    $display("INFO R11: true markers at %0.1f, %0.1f and %0.1f ns, first INIT of sublink %0d at the peer %0.1f ns",
+             first, second, third, sublink, peer.first_init_at[sublink]);
+    if (peer.first_init_at[sublink] < second) begin
+      report_error($sformatf("sublink %0d sent INIT at %0.1f ns, before its second true marker at %0.1f ns",
+                             sublink, peer.first_init_at[sublink], second));
+    end
+    if (peer.first_init_at[sublink] > third + 600.0) begin
+      report_error($sformatf("sublink %0d sent INIT first at %0.1f ns, long after its third true marker at %0.1f ns",
+                             sublink, peer.first_init_at[sublink], third));
+    end
+    expect_counter(sublink, CNT_CRC_ERRORS, errors, "CRC_ERRORS after the false markers");
+    expect_counter(sublink, CNT_DOWNS, downs + 1, "DOWNS after the false markers");
+  endtask
+
   // Skew of EB_DEPTH / 2 words is accepted, and 6 words hold the sublink DOWN
   // until the lanes are brought back in line. Meanwhile two spoiled markers
   // in a row on lane 1 lose lock on sublink 0, which goes DOWN and returns.
@@ -1672,6 +1758,7 @@ module marne_rpl_tb;
       report_error("two spoiled markers in a row on lane 1 did not take sublink 0 DOWN");
     end
     expect_downs(8'h01);
+    false_marker_search(6);
     #500;
     stop_traffic();
     drain_and_check(3000.0);
