@@ -280,6 +280,9 @@ module marne_rpl_tb;
   int    delivered_on  [SUBLINKS];
   int    taken_words   [SUBLINKS];
   int    source_flits  [SUBLINKS];
+  int    gap_after     [SUBLINKS];
+  int    gap_cycles    [SUBLINKS];
+  int    gaps_made     [SUBLINKS];
   real   rx_latency;
   logic  apb_busy;
 
@@ -500,8 +503,10 @@ module marne_rpl_tb;
     bit    core_reset_held;
     int    lane_reset_edges;
     int    tx_reset_edges;
+    int    gap_left;
 
     initial begin
+      gap_left            = 0;
       offer_seq           = 0;
       offer_word          = 0;
       sink_words          = 0;
@@ -544,16 +549,29 @@ module marne_rpl_tb;
           offer_word = 0;
         end else begin
           offer_word++;
+
+          // Valid low inside the flit, after word gap_after (7 moves the gap
+          // along the flit from one flit to the next)
+          if (gap_after[stream] >= 0 &&
+              offer_word - 1 == ((gap_after[stream] == 7) ? offer_seq % 7 : gap_after[stream])) begin
+            gap_left = gap_cycles[stream] + offer_seq % 7;
+            gaps_made[stream]++;
+          end
         end
       end
 
       // A core reset discards a partly taken flit, so the source starts it again
       if (!core_rst_n) begin
         offer_word = 0;
+        gap_left   = 0;
       end
 
       if (sw_tx_valid[stream] && !taken && core_rst_n) begin
         // held until taken
+      end else if (gap_left > 0) begin
+        gap_left--;
+        sw_tx_valid[stream] <= 1'b0;
+        sw_tx_last[stream]  <= 1'b0;
       end else if (offer_word != 0 || (source_on[stream] && source_flits[stream] != 0)) begin
         sw_tx_valid[stream] <= 1'b1;
         sw_tx_data[stream]  <= source_word(stream, offer_seq, offer_word);
@@ -791,6 +809,9 @@ module marne_rpl_tb;
       delivered_on[sublink] = 0;
       taken_words[sublink]  = 0;
       source_flits[sublink] = -1;
+      gap_after[sublink]    = -1;
+      gap_cycles[sublink]   = 0;
+      gaps_made[sublink]    = 0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       lane_group[lane]   = lane % 2;
@@ -1370,6 +1391,59 @@ module marne_rpl_tb;
     finish_run();
   endtask
 
+  // Gaps of valid inside flits on six streams into the DUT: after word 3,
+  // after words 0 and 6, and at a word that moves from flit to flit. A flit
+  // starts on the link only when all its words are staged, so framing holds,
+  // the peer sees no bad CRC and no sublink goes DOWN.
+  task automatic valid_gaps();
+    int gapped  [6] = '{0, 1, 2, 3, 5, 7};
+    int after   [6] = '{3, 3, 0, 6, 7, 7};
+    int cycles  [6] = '{20, 40, 20, 24, 20, 31};
+    int made    [SUBLINKS];
+    int flits   [SUBLINKS];
+    int errors  [SUBLINKS];
+    int downs   [SUBLINKS];
+    for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+      made[sublink]         = gaps_made[sublink];
+      flits[sublink]        = board.delivered[0][sublink];
+      errors[sublink]       = peer.crc_errors_from_dut[sublink];
+      downs[sublink]        = peer.downs[sublink];
+      peer.stay_up[sublink] = 1'b1;
+    end
+    foreach (gapped[index]) begin
+      gap_after[gapped[index]]  = after[index];
+      gap_cycles[gapped[index]] = cycles[index];
+    end
+    #1500;
+    foreach (gapped[index]) begin
+      gap_after[gapped[index]] = -1;
+    end
+    #300;
+    foreach (gapped[index]) begin
+      $display("INFO R14: stream %0d, %0d gaps of valid inside a flit, %0d flits delivered meanwhile",
+               gapped[index], gaps_made[gapped[index]] - made[gapped[index]],
+               board.delivered[0][gapped[index]] - flits[gapped[index]]);
+      if (gaps_made[gapped[index]] - made[gapped[index]] < 10) begin
+        report_error($sformatf("sw_tx%0d made only %0d gaps inside a flit", gapped[index],
+                               gaps_made[gapped[index]] - made[gapped[index]]));
+      end
+      if (board.delivered[0][gapped[index]] - flits[gapped[index]] < 10) begin
+        report_error($sformatf("stream %0d delivered only %0d flits with gaps of valid inside them",
+                               gapped[index], board.delivered[0][gapped[index]] - flits[gapped[index]]));
+      end
+    end
+    for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+      if (peer.crc_errors_from_dut[sublink] != errors[sublink] || peer.downs[sublink] != downs[sublink]) begin
+        report_error($sformatf("sublink %0d: %0d bad CRCs and %0d DOWNs at the peer during the gaps of valid",
+                               sublink, peer.crc_errors_from_dut[sublink] - errors[sublink],
+                               peer.downs[sublink] - downs[sublink]));
+      end
+      expect_counter(sublink, CNT_FRAMES, 0, "FRAMES after the gaps of valid");
+      peer.stay_up[sublink] = 1'b0;
+    end
+    expect_downs(8'h00);
+  endtask
+
   // Streams 1, 4 and 6 idle into the DUT and 2, 5 and 7 out of it
   task automatic run_idle_streams();
     real from;
@@ -1412,6 +1486,7 @@ module marne_rpl_tb;
     if (board.delivered[0][1] == 0 || board.delivered[1][2] == 0) begin
       report_error("a stream that started after idling was not delivered");
     end
+    valid_gaps();
     disable_sweep(0, '{3, 5, 7}, '{5, 12, 19});
     stop_traffic();
     drain_and_check(3000.0);
