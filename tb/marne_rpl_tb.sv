@@ -1217,12 +1217,29 @@ module marne_rpl_tb;
     int          replays [SUBLINKS];
     int          errors  [SUBLINKS];
     int          naks;
+    real         from;
     watchdog_ns = 30000.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
     for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
       peer.stay_up[sublink] = 1'b1;
     end
+
+    // One bad CRC each way on sublink 7. Its replays must not slow the
+    // other seven sublinks in either direction.
+    from = $realtime + 100.0;
+    set_window(from, from + 1500.0);
+    naks = peer.naks_from_dut[7];
+    #400;
+    peer.corrupt_from_dut[7] = 1;
+    peer.corrupt_to_dut[7]   = 1;
+    #1200;
+    read_counter(7, CNT_REPLAYS, replays[7]);
+    if (replays[7] < 1 || peer.naks_from_dut[7] == naks) begin
+      report_error($sformatf("sublink 7: REPLAYS %0d and %0d NAKs from the DUT after one bad CRC each way",
+                             replays[7], peer.naks_from_dut[7] - naks));
+    end
+    expect_full_rate(7, 7, "one replay each way on sublink 7");
     #300;
     peer.corrupt_from_dut[0]  = 1;
     peer.corrupt_from_time[0] = $realtime + 250.0;
@@ -1340,12 +1357,52 @@ module marne_rpl_tb;
     finish_run();
   endtask
 
+  // Every stream but the excluded one moved its lanes' rate each way over
+  // the meters' window, without a gap of more than 24 ns.
+  task automatic expect_full_rate(int tx_excluded, int rx_excluded, input string what);
+    real least;
+    real longest;
+    real rate;
+    least   = 1.0e9;
+    longest = 0.0;
+    for (int stream = 0; stream < SUBLINKS; stream++) begin
+      if (stream != tx_excluded) begin
+        rate    = tx_meter[stream].per_kcycle(core_period);
+        least   = (rate < least) ? rate : least;
+        longest = (tx_meter[stream].longest_gap > longest) ? tx_meter[stream].longest_gap : longest;
+        if (rate < 0.99 * LANE_RATE || tx_meter[stream].longest_gap > 24.0) begin
+          report_error($sformatf("%s: sw_tx%0d took %0.2f words per kcycle, longest gap %0.1f ns", what, stream,
+                                 rate, tx_meter[stream].longest_gap));
+        end
+      end
+      if (stream != rx_excluded) begin
+        rate    = rx_meter[stream].per_kcycle(core_period);
+        least   = (rate < least) ? rate : least;
+        longest = (rx_meter[stream].longest_gap > longest) ? rx_meter[stream].longest_gap : longest;
+        if (rate < 0.99 * LANE_RATE || rx_meter[stream].longest_gap > 24.0) begin
+          report_error($sformatf("%s: sw_rx%0d delivered %0.2f words per kcycle, longest gap %0.1f ns", what,
+                                 stream, rate, rx_meter[stream].longest_gap));
+        end
+      end
+    end
+    $display("INFO R15: %s, the other streams at %0.2f words per kcycle or more, longest gap %0.1f ns", what,
+             least, longest);
+  endtask
+
   // Receive backpressure on one stream, then on all eight, then at the peer.
   // The peer holds sublink 0 longer than ACK_TIMEOUT with its ACKs frozen,
   // and no timeout may run while its xoff is set.
+  //
+  // In the first phase both switches hold stream 3, so the DUT's window of
+  // sublink 3 stops behind the peer's xoff while the seven other streams
+  // take far more than 256 flits at their lanes' rate.
   task automatic run_backpressure();
     int replays_before;
     int replays_during;
+    int others;
+    int held_words;
+    int held_flits;
+    real from;
     watchdog_ns = 35000.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
@@ -1353,8 +1410,35 @@ module marne_rpl_tb;
       peer.stay_up[sublink] = 1'b1;
     end
     #300;
-    sink_mode[3] = 1;
-    #2000;
+    sink_mode[3]       = 1;
+    peer.sink_ready[3] = 1'b0;
+    from               = $realtime + 300.0;
+    set_window(from, from + 1600.0);
+    #300;
+    others     = 0;
+    held_words = taken_words[3];
+    held_flits = board.delivered[0][3];
+    for (int stream = 0; stream < SUBLINKS; stream++) begin
+      others -= (stream == 3) ? 0 : board.sent[0][stream];
+    end
+    #1600;
+    for (int stream = 0; stream < SUBLINKS; stream++) begin
+      others += (stream == 3) ? 0 : board.sent[0][stream];
+    end
+    $display("INFO R15: stream 3 held at both switches, %0d flits of the other streams and %0d words of stream 3 taken",
+             others, taken_words[3] - held_words);
+    if (others < 2 * TAGS) begin
+      report_error($sformatf("only %0d flits of the other streams were taken while stream 3 was held", others));
+    end
+    if (taken_words[3] - held_words > 2 * WINDOW * FLIT_WORDS) begin
+      report_error("sw_tx3 kept taking words while the peer held stream 3");
+    end
+    expect_full_rate(3, 3, "stream 3 held at both switches");
+    peer.sink_ready[3] = 1'b1;
+    #400;
+    if (board.delivered[0][3] == held_flits) begin
+      report_error("stream 3 did not resume after the peer's switch released it");
+    end
     for (int stream = 0; stream < SUBLINKS; stream++) begin
       sink_mode[stream] = 1;
     end
