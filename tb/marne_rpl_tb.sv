@@ -1830,10 +1830,12 @@ module marne_rpl_tb;
 
   // Both lanes of a sublink are reset, and marker-valued words reach them
   // at positions that are not due: the first pair before the next true
-  // marker, while the lanes search, and the second after it, while lock is
-  // verified. Lock comes only from a true marker and the next one an
-  // interval later, so the DUT sends no INIT before the second true marker,
-  // counts no bad CRC, and is UP again soon after the third.
+  // marker, while the lanes search, and the second just after the second
+  // true marker. The search takes the first pair, finds no marker an
+  // interval later and passes over the first true marker meanwhile. It then
+  // takes the second true marker, passes over the second pair and locks on
+  // the third. The DUT must send no INIT before the third true marker, be UP
+  // soon after it and count no bad CRC, since it receives no flit before.
   task automatic false_marker_search(int sublink);
     int  lane;
     int  errors;
@@ -1875,9 +1877,9 @@ module marne_rpl_tb;
     wait_up(8'(1 << sublink), 3000.0, "return after the false markers");
     $display("INFO R11: true markers at %0.1f, %0.1f and %0.1f ns, first INIT of sublink %0d at the peer %0.1f ns",
              first, second, third, sublink, peer.first_init_at[sublink]);
-    if (peer.first_init_at[sublink] < second) begin
-      report_error($sformatf("sublink %0d sent INIT at %0.1f ns, before its second true marker at %0.1f ns",
-                             sublink, peer.first_init_at[sublink], second));
+    if (peer.first_init_at[sublink] < third) begin
+      report_error($sformatf("sublink %0d sent INIT at %0.1f ns, before its third true marker at %0.1f ns",
+                             sublink, peer.first_init_at[sublink], third));
     end
     if (peer.first_init_at[sublink] > third + 600.0) begin
       report_error($sformatf("sublink %0d sent INIT first at %0.1f ns, long after its third true marker at %0.1f ns",
