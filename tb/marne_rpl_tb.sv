@@ -1731,8 +1731,8 @@ module marne_rpl_tb;
     finish_run();
   endtask
 
-  // A NAK on the survivor during the copy, and a survivor whose window is
-  // full when the copy starts
+  // A NAK on the survivor during the copy, a survivor whose window is full
+  // when the copy starts, and a survivor that resends just before its copy
   task automatic run_survivor();
     int  chosen;
     real limit;
@@ -1779,9 +1779,28 @@ module marne_rpl_tb;
       report_error($sformatf("survivor 0 had only %0d flits outstanding during the copy", peer.hold_span[0]));
     end
     peer.ack_hold[0] = 1'b0;
-    #1500;
-    expect_status(8'h7D, "after both cuts");
-    expect_downs(8'h82);
+    #611;
+
+    // A NAK reaches survivor 5 just before the walk of sublink 4 starts, so
+    // the survivor resends its window first. The walk then refills the
+    // window while the ACKs of the resent flits free its slots, and the
+    // survivor's replay reads and the moved words, which share its relay
+    // register, must never meet.
+    kill_sublink(4);
+    peer.corrupt_from_time[5] = $realtime + 267.0;
+    wait_walk(2000.0, chosen);
+    if (chosen != 5) begin
+      report_error($sformatf("survivor %0d chosen for sublink 4, expected 5", chosen));
+    end
+    wait_walk_end(3000.0);
+    if (peer.nak_at_dut[5] < 0.0) begin
+      report_error("no NAK reached survivor 5 before the walk of sublink 4 ended");
+    end else begin
+      $display("INFO %0.1f ns: NAK reached survivor 5", peer.nak_at_dut[5]);
+    end
+    #300;
+    expect_status(8'h6D, "after three cuts");
+    expect_downs(8'h92);
     stop_traffic();
     drain_and_check(4000.0);
     finish_run();
