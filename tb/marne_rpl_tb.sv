@@ -280,6 +280,9 @@ module marne_rpl_tb;
   int    delivered_on  [SUBLINKS];
   int    taken_words   [SUBLINKS];
   int    source_flits  [SUBLINKS];
+  int    gap_after     [SUBLINKS];
+  int    gap_cycles    [SUBLINKS];
+  int    gaps_made     [SUBLINKS];
   real   rx_latency;
   logic  apb_busy;
 
@@ -500,8 +503,10 @@ module marne_rpl_tb;
     bit    core_reset_held;
     int    lane_reset_edges;
     int    tx_reset_edges;
+    int    gap_left;
 
     initial begin
+      gap_left            = 0;
       offer_seq           = 0;
       offer_word          = 0;
       sink_words          = 0;
@@ -544,16 +549,29 @@ module marne_rpl_tb;
           offer_word = 0;
         end else begin
           offer_word++;
+
+          // Valid low inside the flit, after word gap_after (7 moves the gap
+          // along the flit from one flit to the next)
+          if (gap_after[stream] >= 0 &&
+              offer_word - 1 == ((gap_after[stream] == 7) ? offer_seq % 7 : gap_after[stream])) begin
+            gap_left = gap_cycles[stream] + offer_seq % 7;
+            gaps_made[stream]++;
+          end
         end
       end
 
       // A core reset discards a partly taken flit, so the source starts it again
       if (!core_rst_n) begin
         offer_word = 0;
+        gap_left   = 0;
       end
 
       if (sw_tx_valid[stream] && !taken && core_rst_n) begin
         // held until taken
+      end else if (gap_left > 0) begin
+        gap_left--;
+        sw_tx_valid[stream] <= 1'b0;
+        sw_tx_last[stream]  <= 1'b0;
       end else if (offer_word != 0 || (source_on[stream] && source_flits[stream] != 0)) begin
         sw_tx_valid[stream] <= 1'b1;
         sw_tx_data[stream]  <= source_word(stream, offer_seq, offer_word);
@@ -737,9 +755,16 @@ module marne_rpl_tb;
     if (to_peer == 0 || to_dut == 0) begin
       report_error("no traffic was delivered");
     end
-    $display("INFO R11: %0d flits with lane markers in their payload delivered by the DUT", marker_flits_in);
-    if (marker_flits_in == 0) begin
-      report_error("no flit with lane markers in its payload was delivered by the DUT");
+    $display("INFO R11: %0d flits with lane markers in their payload delivered by the DUT, %0d by the peer",
+             marker_flits_in, board.marker_flits[0]);
+    $display("INFO R11: of those, sent again by the DUT %0d (moved %0d), by the peer %0d (moved %0d)",
+             peer.marker_again_from_dut, peer.marker_moved_from_dut,
+             peer.marker_resent_to_dut + peer.marker_moved_to_dut, peer.marker_moved_to_dut);
+    $display("INFO R11: lane words equal to their lane's marker at positions not due, %0d into the DUT, %0d out",
+             channel.payload_markers, peer.payload_markers_from_dut);
+    if (marker_flits_in == 0 || board.marker_flits[0] == 0 || channel.payload_markers == 0 ||
+        peer.payload_markers_from_dut == 0) begin
+      report_error("no flit with lane markers in its payload was carried in one of the directions");
     end
     if (peer.dwell_checks > 0) begin
       $display("INFO DOWN time of the DUT measured %0d times, shortest %0.1f ns", peer.dwell_checks,
@@ -784,6 +809,9 @@ module marne_rpl_tb;
       delivered_on[sublink] = 0;
       taken_words[sublink]  = 0;
       source_flits[sublink] = -1;
+      gap_after[sublink]    = -1;
+      gap_cycles[sublink]   = 0;
+      gaps_made[sublink]    = 0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       lane_group[lane]   = lane % 2;
@@ -1189,12 +1217,29 @@ module marne_rpl_tb;
     int          replays [SUBLINKS];
     int          errors  [SUBLINKS];
     int          naks;
+    real         from;
     watchdog_ns = 30000.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
     for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
       peer.stay_up[sublink] = 1'b1;
     end
+
+    // One bad CRC each way on sublink 7. Its replays must not slow the
+    // other seven sublinks in either direction.
+    from = $realtime + 100.0;
+    set_window(from, from + 1500.0);
+    naks = peer.naks_from_dut[7];
+    #400;
+    peer.corrupt_from_dut[7] = 1;
+    peer.corrupt_to_dut[7]   = 1;
+    #1200;
+    read_counter(7, CNT_REPLAYS, replays[7]);
+    if (replays[7] < 1 || peer.naks_from_dut[7] == naks) begin
+      report_error($sformatf("sublink 7: REPLAYS %0d and %0d NAKs from the DUT after one bad CRC each way",
+                             replays[7], peer.naks_from_dut[7] - naks));
+    end
+    expect_full_rate(7, 7, "one replay each way on sublink 7");
     #300;
     peer.corrupt_from_dut[0]  = 1;
     peer.corrupt_from_time[0] = $realtime + 250.0;
@@ -1259,6 +1304,9 @@ module marne_rpl_tb;
     end
     expect_counter(0, CNT_CRC_ERRORS, 1, "CRC_ERRORS after the lone bad flit");
     peer.source_budget[0] = -1;
+    if (peer.marker_again_from_dut == 0 || peer.marker_resent_to_dut == 0) begin
+      report_error("no flit with lane markers in its payload was resent in one of the directions");
+    end
     stop_traffic();
     drain_and_check(3000.0);
     finish_run();
@@ -1309,12 +1357,52 @@ module marne_rpl_tb;
     finish_run();
   endtask
 
+  // Every stream but the excluded one moved its lanes' rate each way over
+  // the meters' window, without a gap of more than 24 ns.
+  task automatic expect_full_rate(int tx_excluded, int rx_excluded, input string what);
+    real least;
+    real longest;
+    real rate;
+    least   = 1.0e9;
+    longest = 0.0;
+    for (int stream = 0; stream < SUBLINKS; stream++) begin
+      if (stream != tx_excluded) begin
+        rate    = tx_meter[stream].per_kcycle(core_period);
+        least   = (rate < least) ? rate : least;
+        longest = (tx_meter[stream].longest_gap > longest) ? tx_meter[stream].longest_gap : longest;
+        if (rate < 0.99 * LANE_RATE || tx_meter[stream].longest_gap > 24.0) begin
+          report_error($sformatf("%s: sw_tx%0d took %0.2f words per kcycle, longest gap %0.1f ns", what, stream,
+                                 rate, tx_meter[stream].longest_gap));
+        end
+      end
+      if (stream != rx_excluded) begin
+        rate    = rx_meter[stream].per_kcycle(core_period);
+        least   = (rate < least) ? rate : least;
+        longest = (rx_meter[stream].longest_gap > longest) ? rx_meter[stream].longest_gap : longest;
+        if (rate < 0.99 * LANE_RATE || rx_meter[stream].longest_gap > 24.0) begin
+          report_error($sformatf("%s: sw_rx%0d delivered %0.2f words per kcycle, longest gap %0.1f ns", what,
+                                 stream, rate, rx_meter[stream].longest_gap));
+        end
+      end
+    end
+    $display("INFO R15: %s, the other streams at %0.2f words per kcycle or more, longest gap %0.1f ns", what,
+             least, longest);
+  endtask
+
   // Receive backpressure on one stream, then on all eight, then at the peer.
   // The peer holds sublink 0 longer than ACK_TIMEOUT with its ACKs frozen,
   // and no timeout may run while its xoff is set.
+  //
+  // In the first phase both switches hold stream 3, so the DUT's window of
+  // sublink 3 stops behind the peer's xoff while the seven other streams
+  // take far more than 256 flits at their lanes' rate.
   task automatic run_backpressure();
     int replays_before;
     int replays_during;
+    int others;
+    int held_words;
+    int held_flits;
+    real from;
     watchdog_ns = 35000.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
@@ -1322,8 +1410,35 @@ module marne_rpl_tb;
       peer.stay_up[sublink] = 1'b1;
     end
     #300;
-    sink_mode[3] = 1;
-    #2000;
+    sink_mode[3]       = 1;
+    peer.sink_ready[3] = 1'b0;
+    from               = $realtime + 300.0;
+    set_window(from, from + 1600.0);
+    #300;
+    others     = 0;
+    held_words = taken_words[3];
+    held_flits = board.delivered[0][3];
+    for (int stream = 0; stream < SUBLINKS; stream++) begin
+      others -= (stream == 3) ? 0 : board.sent[0][stream];
+    end
+    #1600;
+    for (int stream = 0; stream < SUBLINKS; stream++) begin
+      others += (stream == 3) ? 0 : board.sent[0][stream];
+    end
+    $display("INFO R15: stream 3 held at both switches, %0d flits of the other streams and %0d words of stream 3 taken",
+             others, taken_words[3] - held_words);
+    if (others < 2 * TAGS) begin
+      report_error($sformatf("only %0d flits of the other streams were taken while stream 3 was held", others));
+    end
+    if (taken_words[3] - held_words > 2 * WINDOW * FLIT_WORDS) begin
+      report_error("sw_tx3 kept taking words while the peer held stream 3");
+    end
+    expect_full_rate(3, 3, "stream 3 held at both switches");
+    peer.sink_ready[3] = 1'b1;
+    #400;
+    if (board.delivered[0][3] == held_flits) begin
+      report_error("stream 3 did not resume after the peer's switch released it");
+    end
     for (int stream = 0; stream < SUBLINKS; stream++) begin
       sink_mode[stream] = 1;
     end
@@ -1358,6 +1473,59 @@ module marne_rpl_tb;
     stop_traffic();
     drain_and_check(3000.0);
     finish_run();
+  endtask
+
+  // Gaps of valid inside flits on six streams into the DUT: after word 3,
+  // after words 0 and 6, and at a word that moves from flit to flit. A flit
+  // starts on the link only when all its words are staged, so framing holds,
+  // the peer sees no bad CRC and no sublink goes DOWN.
+  task automatic valid_gaps();
+    int gapped  [6] = '{0, 1, 2, 3, 5, 7};
+    int after   [6] = '{3, 3, 0, 6, 7, 7};
+    int cycles  [6] = '{20, 40, 20, 24, 20, 31};
+    int made    [SUBLINKS];
+    int flits   [SUBLINKS];
+    int errors  [SUBLINKS];
+    int downs   [SUBLINKS];
+    for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+      made[sublink]         = gaps_made[sublink];
+      flits[sublink]        = board.delivered[0][sublink];
+      errors[sublink]       = peer.crc_errors_from_dut[sublink];
+      downs[sublink]        = peer.downs[sublink];
+      peer.stay_up[sublink] = 1'b1;
+    end
+    foreach (gapped[index]) begin
+      gap_after[gapped[index]]  = after[index];
+      gap_cycles[gapped[index]] = cycles[index];
+    end
+    #1500;
+    foreach (gapped[index]) begin
+      gap_after[gapped[index]] = -1;
+    end
+    #300;
+    foreach (gapped[index]) begin
+      $display("INFO R14: stream %0d, %0d gaps of valid inside a flit, %0d flits delivered meanwhile",
+               gapped[index], gaps_made[gapped[index]] - made[gapped[index]],
+               board.delivered[0][gapped[index]] - flits[gapped[index]]);
+      if (gaps_made[gapped[index]] - made[gapped[index]] < 10) begin
+        report_error($sformatf("sw_tx%0d made only %0d gaps inside a flit", gapped[index],
+                               gaps_made[gapped[index]] - made[gapped[index]]));
+      end
+      if (board.delivered[0][gapped[index]] - flits[gapped[index]] < 10) begin
+        report_error($sformatf("stream %0d delivered only %0d flits with gaps of valid inside them",
+                               gapped[index], board.delivered[0][gapped[index]] - flits[gapped[index]]));
+      end
+    end
+    for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+      if (peer.crc_errors_from_dut[sublink] != errors[sublink] || peer.downs[sublink] != downs[sublink]) begin
+        report_error($sformatf("sublink %0d: %0d bad CRCs and %0d DOWNs at the peer during the gaps of valid",
+                               sublink, peer.crc_errors_from_dut[sublink] - errors[sublink],
+                               peer.downs[sublink] - downs[sublink]));
+      end
+      expect_counter(sublink, CNT_FRAMES, 0, "FRAMES after the gaps of valid");
+      peer.stay_up[sublink] = 1'b0;
+    end
+    expect_downs(8'h00);
   endtask
 
   // Streams 1, 4 and 6 idle into the DUT and 2, 5 and 7 out of it
@@ -1402,6 +1570,7 @@ module marne_rpl_tb;
     if (board.delivered[0][1] == 0 || board.delivered[1][2] == 0) begin
       report_error("a stream that started after idling was not delivered");
     end
+    valid_gaps();
     disable_sweep(0, '{3, 5, 7}, '{5, 12, 19});
     stop_traffic();
     drain_and_check(3000.0);
@@ -1554,13 +1723,16 @@ module marne_rpl_tb;
     #300;
     peer.all_down($realtime);
     wait_up(8'hFF, 15000.0, "return after the peer took every sublink DOWN");
+    if (peer.marker_moved_from_dut == 0 || peer.marker_moved_to_dut == 0) begin
+      report_error("no flit with lane markers in its payload was moved in one of the directions");
+    end
     stop_traffic();
     drain_and_check(8000.0);
     finish_run();
   endtask
 
-  // A NAK on the survivor during the copy, and a survivor whose window is
-  // full when the copy starts
+  // A NAK on the survivor during the copy, a survivor whose window is full
+  // when the copy starts, and a survivor that resends just before its copy
   task automatic run_survivor();
     int  chosen;
     real limit;
@@ -1607,9 +1779,28 @@ module marne_rpl_tb;
       report_error($sformatf("survivor 0 had only %0d flits outstanding during the copy", peer.hold_span[0]));
     end
     peer.ack_hold[0] = 1'b0;
-    #1500;
-    expect_status(8'h7D, "after both cuts");
-    expect_downs(8'h82);
+    #611;
+
+    // A NAK reaches survivor 5 just before the walk of sublink 4 starts, so
+    // the survivor resends its window first. The walk then refills the
+    // window while the ACKs of the resent flits free its slots, and the
+    // survivor's replay reads and the moved words, which share its relay
+    // register, must never meet.
+    kill_sublink(4);
+    peer.corrupt_from_time[5] = $realtime + 267.0;
+    wait_walk(2000.0, chosen);
+    if (chosen != 5) begin
+      report_error($sformatf("survivor %0d chosen for sublink 4, expected 5", chosen));
+    end
+    wait_walk_end(3000.0);
+    if (peer.nak_at_dut[5] < 0.0) begin
+      report_error("no NAK reached survivor 5 before the walk of sublink 4 ended");
+    end else begin
+      $display("INFO %0.1f ns: NAK reached survivor 5", peer.nak_at_dut[5]);
+    end
+    #300;
+    expect_status(8'h6D, "after three cuts");
+    expect_downs(8'h92);
     stop_traffic();
     drain_and_check(4000.0);
     finish_run();
@@ -1642,6 +1833,81 @@ module marne_rpl_tb;
     finish_run();
   endtask
 
+  // Waits until the DUT has taken a given count of true markers on a lane,
+  // and gives the time of the last one
+  task automatic wait_markers(int lane, int count, output real taken_at);
+    real limit;
+    limit = $realtime + 4000.0;
+    while (channel.markers_taken[lane] < count && $realtime < limit) begin
+      #20;
+    end
+    if (channel.markers_taken[lane] < count) begin
+      report_error($sformatf("lane %0d took no marker for 4 us", lane));
+    end
+    taken_at = channel.marker_at[lane][$];
+  endtask
+
+  // Both lanes of a sublink are reset, and marker-valued words reach them
+  // at positions that are not due: the first pair before the next true
+  // marker, while the lanes search, and the second just after the second
+  // true marker. The search takes the first pair, finds no marker an
+  // interval later and passes over the first true marker meanwhile. It then
+  // takes the second true marker, passes over the second pair and locks on
+  // the third. The DUT must send no INIT before the third true marker, be UP
+  // soon after it and count no bad CRC, since it receives no flit before.
+  task automatic false_marker_search(int sublink);
+    int  lane;
+    int  errors;
+    int  downs;
+    int  markers;
+    int  false_before;
+    real first;
+    real second;
+    real third;
+    lane = 2 * sublink;
+    read_counter(sublink, CNT_CRC_ERRORS, errors);
+    read_counter(sublink, CNT_DOWNS, downs);
+    markers = channel.markers_sent[lane];
+    while (channel.markers_sent[lane] == markers) begin
+      #10;
+    end
+    #200;
+    lane_rst_n[lane]     = 1'b0;
+    lane_rst_n[lane + 1] = 1'b0;
+    #60;
+    lane_rst_n[lane]     = 1'b1;
+    lane_rst_n[lane + 1] = 1'b1;
+    peer.first_init_at[sublink]    = -1.0;
+    false_before                   = channel.false_taken[lane];
+    markers                        = channel.markers_taken[lane];
+    channel.false_markers[sublink] = 1;
+    $display("INFO %0.1f ns: lanes %0d and %0d reset, a false marker pair follows", $realtime, lane, lane + 1);
+    wait_markers(lane, markers + 1, first);
+    if (channel.false_taken[lane] != false_before + 1 || channel.false_at[lane] > first) begin
+      report_error("the first false marker pair did not reach the DUT before the next true marker");
+    end
+    wait_markers(lane, markers + 2, second);
+    channel.false_markers[sublink] = 1;
+    wait_markers(lane, markers + 3, third);
+    if (channel.false_taken[lane] != false_before + 2 || channel.false_taken[lane + 1] != false_before + 2 ||
+        channel.false_at[lane] < second) begin
+      report_error("the second false marker pair did not reach the DUT between two true markers");
+    end
+    wait_up(8'(1 << sublink), 3000.0, "return after the false markers");
+    $display("INFO R11: true markers at %0.1f, %0.1f and %0.1f ns, first INIT of sublink %0d at the peer %0.1f ns",
+             first, second, third, sublink, peer.first_init_at[sublink]);
+    if (peer.first_init_at[sublink] < third) begin
+      report_error($sformatf("sublink %0d sent INIT at %0.1f ns, before its third true marker at %0.1f ns",
+                             sublink, peer.first_init_at[sublink], third));
+    end
+    if (peer.first_init_at[sublink] > third + 600.0) begin
+      report_error($sformatf("sublink %0d sent INIT first at %0.1f ns, long after its third true marker at %0.1f ns",
+                             sublink, peer.first_init_at[sublink], third));
+    end
+    expect_counter(sublink, CNT_CRC_ERRORS, errors, "CRC_ERRORS after the false markers");
+    expect_counter(sublink, CNT_DOWNS, downs + 1, "DOWNS after the false markers");
+  endtask
+
   // Skew of EB_DEPTH / 2 words is accepted, and 6 words hold the sublink DOWN
   // until the lanes are brought back in line. Meanwhile two spoiled markers
   // in a row on lane 1 lose lock on sublink 0, which goes DOWN and returns.
@@ -1672,6 +1938,7 @@ module marne_rpl_tb;
       report_error("two spoiled markers in a row on lane 1 did not take sublink 0 DOWN");
     end
     expect_downs(8'h01);
+    false_marker_search(6);
     #500;
     stop_traffic();
     drain_and_check(3000.0);
