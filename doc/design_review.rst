@@ -41,19 +41,24 @@ R9     medium    Unit estimates summed to 30,800 cells, not 28,000.          Out
 R10    medium    tx_clk from the notch and core_clk both missed 600 ps of    tx_clk trunk in a channel under every partition, core_clk      clock tree runs (not yet run)
                  insertion through the band.                                 from the north edge centre, partition core tree at most
                                                                              250 ps.
-R11    high      Payload equal to the alignment marker is taken as a         Marker recognized only at its due position once locked, and    every bench run (flits with markers as
-                 marker. The sublink goes DOWN, the flit moves and takes     lock declared only on a second marker one interval later       payload), ``workload`` and ``deskew``
-                 every sublink down in turn.                                 (spec 3.2).
+R11    high      Payload equal to the alignment marker is taken as a         Marker recognized only at its due position once locked, and    every bench run (flits with markers on every
+                 marker. The sublink goes DOWN, the flit moves and takes     lock declared only on a second marker one interval later       lane word but the header and CRC, resent and
+                 every sublink down in turn.                                 (spec 3.2).                                                    moved ones counted), ``deskew`` (false marker
+                                                                                                                                            pairs while a lane searches and while lock is
+                                                                                                                                            verified)
 R12    high      A sublink that returns through INIT before its flits have   Clean return only when the sublink owns no flit and no flit    ``survivor``, message model
                  moved loses the skipped flits and reorders the moved ones.  of its stream is in flight. The peer takes an INIT as seen
                                                                              only when no other partition holds its stream (spec 5.1,
                                                                              6.6).
 R13    high      After all sublinks go DOWN with full windows, the first     Return in place: a sublink that is not stale returns with      ``resets`` (tx_rst_n)
                  to return has no free slot, and the walk hangs.             its flits, renumbered and marked migrated (spec 6.6).
-R14    high      A gap in sw_tx_valid inside a flit empties the transmit     Eight-word staging ring. A new flit starts only when all its   ``idle_streams``
-                 FIFOs and misframes the link.                               words are present (spec 7.1).
-R15    high      One stalled sublink holds PSN p and stops new traffic on    PSN formed from the stream and a per-stream count. A grant     ``backpressure``,
-                 all eight after 256 grants.                                 waits only for its own stream (spec 6.1).                      ``idle_streams``
+R14    high      A gap in sw_tx_valid inside a flit empties the transmit     Eight-word staging ring. A new flit starts only when all its   ``idle_streams`` (valid low for 20 to 46
+                 FIFOs and misframes the link.                               words are present (spec 7.1).                                  cycles after word 0, 3, 6 and a moving word,
+                                                                                                                                            on six streams)
+R15    high      One stalled sublink holds PSN p and stops new traffic on    PSN formed from the stream and a per-stream count. A grant     ``backpressure`` (stream 3 held at both
+                 all eight after 256 grants.                                 waits only for its own stream (spec 6.1).                      switches for 2.3 us, the other seven at 829.1
+                                                                                                                                            or more), ``replay`` (one replay each way,
+                                                                                                                                            the others at full rate)
 R16    high      After a core reset at one end, the peer's receive map       Restart bit in INIT. The peer takes every sublink DOWN,        ``resets`` (core_rst_n)
                  drops new flits that reuse old PSNs.                        discards its flits in flight and clears its map (spec 6.7).
 R17    medium    Pacing the transmit FIFOs at half full cannot sustain       The pipeline stalls on the synchronized full flag, so the      ``workload``
@@ -111,4 +116,8 @@ R31    low       A lane clock or tx_clk that stops while its reset is        Sti
                  found by the 64-cycle lane loss timer. A stopped tx_clk is  elastic buffer's core_clk copy of the lane reset and on a
                  found only by the peer's DOWN flits, and ready falls        similar copy of tx_rst_n, so that neither path needs the
                  before that only when the ring and FIFOs are full.          clock of the domain in reset.
+R32    low       A lane that searches for lock could pair marker-valued      IDLE, INIT and DOWN flits carry zero outside the header and    ``deskew`` (false marker pairs while a lane
+                 payload with a true marker if control flits carried         CRC, so a searching lane sees payload for less than one        searches and while lock is verified)
+                 payload, since lock then rests on payload alone.            marker interval (spec 4.1). A false marker during the search
+                                                                             only delays lock by one interval (spec 3.2).
 =====  ========  ==========================================================  =============================================================  =============================================

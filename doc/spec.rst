@@ -155,8 +155,10 @@ Lane    Marker (hex, bit 127 first)
 
 Each ``rpl_lane_rx`` searches its valid words for the lane's marker. When it
 finds one, it counts 1,024 more valid words and declares lock only if the next
-valid word is the marker again. Once locked, a marker is recognized only at
-its due position, 1,025 valid words after the last one, so payload that equals
+valid word is the marker again. A marker-valued word inside that count is
+passed over and does not restart it, so a false marker during the search
+delays lock by one interval. Once locked, a marker is recognized only at its
+due position, 1,025 valid words after the last one, so payload that equals
 the marker is carried like any other data. The word at a due position is
 taken as a marker and stripped, whether or not it matches. Two mismatches in a
 row at due positions lose lock, and the search starts again.
@@ -206,8 +208,11 @@ sublink DOWN and restart alignment.
 
 A flit is eight 256-bit words, 256 bytes. Word 0 bits 63:0 hold the link
 header, and word 7 bits 255:224 hold the CRC. The switch core leaves these
-bits zero on transmit and ignores them on receive. The header fields are
-listed below.
+bits zero on transmit and ignores them on receive. IDLE, INIT and DOWN flits
+carry zero outside the header and the CRC. A lane that searches for lock
+therefore sees payload for less than one marker interval before its sublink
+stops sending DATA, so marker-valued payload cannot form a false pair. The
+header fields are listed below.
 
 =========  =======  ===================================================================
 Field      Bits     Meaning
