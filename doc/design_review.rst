@@ -78,9 +78,11 @@ R23    medium    Two lookups of one PSN within two cycles both miss, and     Sti
                  the flit is delivered twice.                                time, so the case should not arise, but it is not stated.
 R24    low       After a tx_clk reset a stale sublink cannot return in       Reworded (spec 2.3).                                           message model
                  place, so "every sublink returns in place" cannot hold.
-R25    medium    An INIT with restart set that is still in flight on a slow  Still open, found by reading only. A toggling restart bit      not covered
-                 sublink can arrive after one with restart clear, and the    would remove the race.
-                 restart is answered twice.
+R25    medium    An INIT with restart set that is still in flight on a slow  Closed by the fix of R30. A restart clear clears only its own  directed test in ``resets`` pending
+                 sublink can arrive after one with restart clear, and the    sublink's answered state, so a later INIT with restart set on
+                 restart is answered twice.                                  a slow sublink is still taken as answered (spec 6.7). It can
+                                                                             still be answered twice if the peer stays in INIT over 512
+                                                                             cycles after this end went UP.
 R26    high      A flit taken from sw_txS into the staging ring of a         Word 7 is taken only with the flit's PSN granted and a         ``idle_streams`` parks a whole flit staged
                  sublink that then stays DOWN is never sent, although the    window slot free. A whole flit left in the ring when the       behind the peer's xoff and disables three
                  switch saw it accepted.                                     sublink leaves UP is parked in the window after 16 cycles      more sublinks at other words of a flit.
@@ -96,15 +98,13 @@ R29    high      A sublink goes UP and DOWN again before its peer receives   A s
                  a flit of its UP, and parks a staged flit. The peer stays   flit of its stream, as for taking an INIT as seen (spec        in the bench
                  in INIT, goes UP on a newer flit and delivers it ahead of   5.1).
                  the parked one, which a survivor holds.
-R30    high      After a core reset at one end, every sublink there goes UP  Still open, confirmed in the RTL and stated as a limitation    not covered. ``resets`` avoids it by bringing
-                 before any sends an INIT with restart clear, so the peer's  (spec 6.7). The proposed fix keeps the answered state for      sublink 7 UP after the others.
-                 answered state is not cleared. A second core reset at that  each sublink, clears it when that sublink receives an IDLE or
-                 end, before a sublink there passes through INIT again, is   DATA flit, and answers a restart seen on a sublink whose
-                 not answered, and the flits that the peer resends are       state is clear. A lane keeps order, so no INIT of the
-                 delivered twice.                                            answered restart can follow such a flit, and this would also
-                                                                             close R25. Clearing when every sublink is UP is not enough,
-                                                                             because the last INIT flits of the handshake still carry
-                                                                             restart and arrive after the peer is UP.
+R30    high      After a core reset at one end, every sublink there goes UP  The answered state is kept for each sublink and cleared by an  directed test in ``resets`` pending
+                 before any sends an INIT with restart clear, so the peer's  INIT with restart clear, a DATA flit or 512 cycles of UP on
+                 answered state is not cleared. A second core reset at that  that sublink, which stand in for the IDLE flits that the
+                 end, before a sublink there passes through INIT again, is   partition does not report. A restart is answered on a sublink
+                 not answered, and the flits that the peer resends are       whose state is clear and that is not UP (spec 6.7). A second
+                 delivered twice.                                            reset before any sublink has been UP for 512 cycles or taken
+                                                                             a DATA flit is still not answered.
 R31    low       A lane clock or tx_clk that stops while its reset is        Still open, found by reading the RTL. Nothing is lost,         not covered. Every bench clock runs through
                  asserted leaves locked or running set, so sw_txS_ready is   because the words taken are in the staging ring or the         its reset.
                  not bounded by the link path. A stopped lane clock is       window. The proposed fix takes the sublink DOWN on the

@@ -463,20 +463,28 @@ can always return. After a tx_clk reset every sublink returns in place.
 ----------------
 
 After a core reset the engine sets ``restart`` in its INIT flits until its
-first sublink is UP. A peer that receives an INIT with restart set, and has not
-already answered that restart, takes every sublink DOWN, discards its own
-flits in flight (windows and tags), clears its receive map and only then lets
-its sublinks return. It answers a restart once, until it receives an INIT with
-restart clear.
+first sublink is UP. A peer that answers a restart takes every sublink DOWN,
+discards its own flits in flight (windows and tags), clears its receive map
+and only then lets its sublinks return.
 
-The current RTL has a known limitation here. The answered state is cleared
-only by an INIT with restart clear, which the restarted engine sends only
-from a sublink that is still in INIT after its first sublink is UP. If every
-sublink comes UP before any sends such an INIT, the answered state stays set
-until one of them passes through INIT again. A second core reset of that
-engine in this time is not answered, the peer keeps its flits and receive
-map, and the flits that it resends are delivered a second time (Marne-RPL
-design review, R30).
+The peer keeps an answered state for each sublink. An answer sets it on every
+sublink, because the restarted engine sends INIT flits with restart set on
+all of them. The state of a sublink is cleared when that sublink receives an
+INIT with restart clear or accepts a DATA flit, or when it has been UP for
+at least DOWN_DWELL (512) core cycles. A lane keeps the order of its flits,
+and DOWN_DWELL is longer than a round trip, so no INIT sent before the
+restarted engine went UP on that sublink can follow. An INIT with restart
+set is answered when it arrives on a sublink whose state is clear and that
+is not UP. On an UP sublink it is the tail of a handshake, because a new
+restart reaches an UP sublink only after DOWN flits that take it DOWN.
+
+The 512 cycles of UP stand in for the first IDLE flit, which the partition
+does not report to the top. A second core reset of the engine that comes
+before any sublink of the peer has been UP for 512 cycles or accepted a DATA
+flit is therefore not answered. A sublink whose peer stays in
+INIT for more than 512 cycles after this end went UP, with no other sublink
+of the peer UP, can also see an INIT of the same restart after its state is
+cleared and answer it a second time (Marne-RPL design review, R25 and R30).
 
 6.8 Timing relations
 --------------------

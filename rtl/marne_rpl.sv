@@ -1329,6 +1329,7 @@ module marne_rpl (
     .link_rx_streams    (link_rx_streams),
     .link_restart_seen  (link_restart_seen),
     .link_restart_clear (link_restart_clear),
+    .evt_flit_rx        (evt_flit_rx),
     .drain_time         (drain_time),
     .tag_valid          (tag_valid),
     .tag_owner          (tag_owner),

@@ -16,6 +16,7 @@ module rpl_failover
   input  logic [7:0][7:0]   link_rx_streams,
   input  logic [7:0]        link_restart_seen,
   input  logic [7:0]        link_restart_clear,
+  input  logic [7:0]        evt_flit_rx,
 
   // Configuration
   input  logic [15:0]       drain_time,
@@ -66,6 +67,10 @@ module rpl_failover
   // tags are judged again. Covers the enter register, the tag update and the
   // ownership summary, and lets mig_ready follow a change of mig_target.
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+
+  // UP time after which no INIT of the peer's handshake is still in flight.
+  // It is longer than a round trip.
+  localparam int UP_SETTLE_BITS = $clog2(DOWN_DWELL);
 
   // All partitions are held DOWN this long before the tags are cleared, so
   // that enters, releases and map requests already sent have arrived.
@@ -166,9 +171,17 @@ module rpl_failover
   logic              restart_busy;
   logic              returns_held;
   logic              restart_flag;
-  logic              restart_seen_any;
-  logic              restart_clear_any;
-  logic              restart_answered;
+  logic [7:0]        restart_seen;
+  logic [7:0]        restart_clear;
+  logic [7:0]        flit_seen;
+  logic [7:0]        restart_new;
+  logic              restart_wanted;
+  logic [7:0]        answered;
+  logic [7:0]        answer_done;
+  logic [UP_SETTLE_BITS-1:0] up_tick_count;
+  logic              up_tick;
+  logic [7:0][1:0]   up_ticks;
+  logic [7:0]        up_settled;
   logic [3:0]        force_count;
   logic              clear_started;
 
@@ -603,10 +616,57 @@ module rpl_failover
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      restart_seen  <= '0;
+      restart_clear <= '0;
+      flit_seen     <= '0;
+    end else begin
+      restart_seen  <= link_restart_seen;
+      restart_clear <= link_restart_clear;
+      flit_seen     <= evt_flit_rx;
+    end
+  end
+
+  // UP time, counted in ticks of DOWN_DWELL cycles
+  assign up_tick = up_tick_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      up_tick_count <= '0;
+      up_ticks      <= '0;
+    end else begin
+      up_tick_count <= up_tick_count + 1'b1;
+      for (int part = 0; part < 8; part++) begin
+        if (!link_up[part]) begin
+          up_ticks[part] <= '0;
+        end else if (up_tick && !up_settled[part]) begin
+          up_ticks[part] <= up_ticks[part] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 8; part++) begin
+      up_settled[part] = up_ticks[part] == 2'd2;
+    end
+  end
+
+  // Answered state of each sublink
+  //
+  // An answer marks every sublink, because the restarted engine sets restart
+  // on all of them. A sublink is cleared once its peer is known to have gone
+  // UP: an INIT with restart clear, a DATA flit, or DOWN_DWELL cycles of UP,
+  // which stand in for the IDLE flits that the partition does not report.
+  // A restart seen on an UP sublink is the tail of a handshake, because a new
+  // one arrives after DOWN flits that take the sublink DOWN.
+  assign answer_done = restart_clear | flit_seen | up_settled;
+  assign restart_new = restart_seen & ~answered & ~link_up;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       restart_flag      <= 1'b1;
-      restart_seen_any  <= 1'b0;
-      restart_clear_any <= 1'b0;
-      restart_answered  <= 1'b0;
+      restart_wanted    <= 1'b0;
+      answered          <= '0;
       restart_state     <= RESTART_IDLE;
       force_count       <= '0;
       clear_started     <= 1'b0;
@@ -614,23 +674,22 @@ module rpl_failover
       tag_clear         <= 1'b0;
       map_clear_start   <= 1'b0;
     end else begin
-      restart_seen_any  <= |link_restart_seen;
-      restart_clear_any <= |link_restart_clear;
       tag_clear         <= 1'b0;
       map_clear_start   <= 1'b0;
       if (any_up) begin
         restart_flag <= 1'b0;
       end
-      if (restart_seen_any && !restart_answered) begin
-        restart_answered <= 1'b1;
-      end else if (restart_clear_any) begin
-        restart_answered <= 1'b0;
+      answered <= answered & ~answer_done;
+      if (|restart_new) begin
+        restart_wanted <= 1'b1;
       end
 
       case (restart_state)
         RESTART_IDLE: begin
-          if (restart_seen_any && !restart_answered) begin
+          if (restart_wanted || |restart_new) begin
             restart_state   <= RESTART_FORCE;
+            restart_wanted  <= 1'b0;
+            answered        <= '1;
             link_force_down <= '1;
             force_count     <= '0;
           end
