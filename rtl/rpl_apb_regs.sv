@@ -113,9 +113,15 @@ module rpl_apb_regs
 
   // Core domain
   logic              request_seen;
+  logic              request_taken;
   logic              ack;
   logic              capture;
   logic              capture_clk;
+  logic              read_load;
+  logic              read_clk;
+  logic [6:0]        core_word;
+  logic              core_write;
+  logic [15:0]       core_wdata;
   logic [31:0]       core_rdata;
   logic [31:0]       core_rdata_next;
   logic              toggle_seen;
@@ -516,8 +522,8 @@ module rpl_apb_regs
       irq_set[part + 8] = (link_state[part] == LINK_UP) & ~up_before[part];
     end
     irq_clear = '0;
-    if (capture && request_write && request_word == WORD_IRQ_STATUS) begin
-      irq_clear = request_wdata;
+    if (read_load && core_write && core_word == WORD_IRQ_STATUS) begin
+      irq_clear = core_wdata;
     end
   end
 
@@ -535,26 +541,19 @@ module rpl_apb_regs
   // Core register read
   // ---------------------------------------------------------------------------
 
-  assign capture = request_seen & ~ack;
+  // The request is captured in the first cycle that its synchronized flag is
+  // seen and selects the register in the next, so the APB registers reach
+  // core_clk only through register to register paths.
+  assign capture   = request_seen & ~request_taken;
+  assign read_load = request_taken & ~ack;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      ack <= 1'b0;
+      request_taken <= 1'b0;
+      ack           <= 1'b0;
     end else begin
-      ack <= request_seen;
-    end
-  end
-
-  always_comb begin
-    core_rdata_next = '0;
-    if (request_word[6] && request_word[2:0] < 3'(KINDS)) begin
-      core_rdata_next = counter[{request_word[2:0], request_word[5:3]}];
-    end else if (request_word == WORD_STATUS) begin
-      core_rdata_next = {11'd0, survivor, restart_pending, walk_running, link_state};
-    end else if (request_word == WORD_IRQ_STATUS) begin
-      core_rdata_next = {16'd0, irq_status};
-    end else if (request_word == WORD_REPLAY_LAT) begin
-      core_rdata_next = {29'd0, replay_latency};
+      request_taken <= request_seen;
+      ack           <= request_seen & request_taken;
     end
   end
 
@@ -566,6 +565,32 @@ module rpl_apb_regs
   );
 
   always_ff @(posedge capture_clk) begin
+    core_word  <= request_word;
+    core_write <= request_write;
+    core_wdata <= request_wdata;
+  end
+
+  always_comb begin
+    core_rdata_next = '0;
+    if (core_word[6] && core_word[2:0] < 3'(KINDS)) begin
+      core_rdata_next = counter[{core_word[2:0], core_word[5:3]}];
+    end else if (core_word == WORD_STATUS) begin
+      core_rdata_next = {11'd0, survivor, restart_pending, walk_running, link_state};
+    end else if (core_word == WORD_IRQ_STATUS) begin
+      core_rdata_next = {16'd0, irq_status};
+    end else if (core_word == WORD_REPLAY_LAT) begin
+      core_rdata_next = {29'd0, replay_latency};
+    end
+  end
+
+  rpl_clock_gate u_read_gate (
+    .clk       (core_clk),
+    .enable    (read_load),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     core_rdata <= core_rdata_next;
   end
 
