@@ -114,6 +114,11 @@ module rpl_failover
   logic [7:0]        stale;
   logic [2:0]        lowest_owner;
   logic [2:0]        survivor_choice;
+  logic [7:0]        survivor_select;
+  logic [7:0]        survivor_match;
+  logic              survivor_down;
+  logic              survivor_free;
+  logic              survivor_entered;
 
   logic              scan_active;
   logic [2:0]        scan_stream;
@@ -346,16 +351,29 @@ module rpl_failover
   // entered, and mig_ready is then a cycle later than that report, so it
   // already counts the slot. With a candidate ready the copies run back to
   // back at one word per cycle.
-  assign walk_abort = walk_running & (~link_up[survivor] | restart_busy);
+  // The survivor is also kept as one select bit for each partition, loaded
+  // with the survivor itself. Each partition's terms are formed from its own
+  // bit, so no encoded survivor fans out over the band.
+  always_comb begin
+    for (int part = 0; part < 8; part++) begin
+      survivor_match[part] = entered[part] & (entered_psn[part] == moving_psn);
+    end
+  end
+
+  assign survivor_down    = |(survivor_select & ~link_up);
+  assign survivor_free    = |(survivor_select & ready_seen & ~port_busy_seen);
+  assign survivor_entered = |(survivor_select & survivor_match);
+
+  assign walk_abort = walk_running & (survivor_down | restart_busy);
   assign walk_quiet = ~issuing & ~enter_pending & (settle == 3'd0);
   assign walk_start = ~walk_running & ~issuing & (|movable_owner) & ~(|waiting_owner) & any_up
                     & ~restart_busy & ~map_clear_busy & (settle == 3'd0);
   assign walk_done  = walk_running & ~walk_abort & walk_quiet & ~(|movable_owner);
-  assign enter_seen = enter_pending & entered[survivor] & (entered_psn[survivor] == moving_psn);
+  assign enter_seen = enter_pending & survivor_entered;
 
   assign copy_start = walk_running & ~walk_abort & ~rescan & (prepare_state == PREPARE_READY)
                     & ~issuing & ~enter_pending & drained[candidate_owner]
-                    & ready_seen[survivor] & ~port_busy_seen[survivor] & ~(|waiting_owner);
+                    & survivor_free & ~(|waiting_owner);
   assign copy_issue = copy_start | issuing;
 
   always_comb begin
@@ -378,15 +396,16 @@ module rpl_failover
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      walk_running  <= 1'b0;
-      survivor      <= '0;
-      mig_target    <= '0;
-      prepare_state <= PREPARE_EMPTY;
-      rescan        <= 1'b0;
-      issuing       <= 1'b0;
-      copy_word     <= '0;
-      enter_pending <= 1'b0;
-      settle        <= '0;
+      walk_running    <= 1'b0;
+      survivor        <= '0;
+      survivor_select <= 8'd1;
+      mig_target      <= '0;
+      prepare_state   <= PREPARE_EMPTY;
+      rescan          <= 1'b0;
+      issuing         <= 1'b0;
+      copy_word       <= '0;
+      enter_pending   <= 1'b0;
+      settle          <= '0;
     end else begin
       if (settle != 3'd0) begin
         settle <= settle - 3'd1;
@@ -394,10 +413,11 @@ module rpl_failover
 
       // Start, end and abort
       if (walk_start) begin
-        walk_running <= 1'b1;
-        survivor     <= survivor_choice;
-        mig_target   <= 8'd1 << survivor_choice;
-        settle       <= SETTLE_CYCLES;
+        walk_running    <= 1'b1;
+        survivor        <= survivor_choice;
+        survivor_select <= 8'd1 << survivor_choice;
+        mig_target      <= 8'd1 << survivor_choice;
+        settle          <= SETTLE_CYCLES;
       end
       if (walk_abort || walk_done) begin
         walk_running  <= 1'b0;
@@ -534,14 +554,14 @@ module rpl_failover
       stage1_valid <= |copy_read;
       stage2_valid <= stage1_valid;
       bus_deliver  <= stage2_valid ? stage2_target : 8'd0;
-      mig_hold     <= copy_busy & walk_running & ~walk_abort ? (8'd1 << survivor) : 8'd0;
+      mig_hold     <= {8{copy_busy & walk_running & ~restart_busy}} & survivor_select & link_up;
     end
   end
 
   always_ff @(posedge clk) begin
     copy_addr     <= copy_start ? {candidate_slot, 3'd0} : {moving_slot, copy_word};
     copy_first    <= copy_start;
-    copy_target   <= 8'd1 << survivor;
+    copy_target   <= survivor_select;
     stage1_first  <= copy_first;
     stage1_owner  <= copy_read;
     stage1_target <= copy_target;
