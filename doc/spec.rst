@@ -568,6 +568,13 @@ The migration bus is registered once at the centre of the SRAM band.
 The registers are APB3 at ``apb_clk``. They are given in the interface
 document.
 
+Each of the 48 event counters counts its low six bits in its own
+incrementer and sets a carry when they wrap. One shared incrementer adds
+the carries into the upper 26 bits, visiting the counters in turn, one per
+core cycle, and skips a turn in the cycle of a register read. A carry is
+therefore added within 49 cycles, before the 64 events that the next one
+needs at one event per cycle. A read adds a carry that is still waiting.
+
 9. Partition internal signals
 =============================
 

@@ -66,6 +66,14 @@ module rpl_apb_regs
   localparam int KIND_DOWNS      = 4;
   localparam int KIND_FRAMES     = 5;
   localparam int KINDS           = 6;
+  localparam int COUNTERS        = KINDS * 8;
+
+  // Counters are split into a low part, counted at each event, and a high
+  // part that takes the low part's carry through one shared incrementer.
+  // The high parts are served in turn, one per cycle, so a carry waits at
+  // most COUNTERS + 1 cycles, less than the 2^LOW_BITS events until the next.
+  localparam int LOW_BITS        = 6;
+  localparam int HIGH_BITS       = 32 - LOW_BITS;
 
   typedef enum logic [1:0] {
     ACCESS_IDLE,
@@ -134,8 +142,21 @@ module rpl_apb_regs
   logic              apb_in_reset;
   logic [KINDS-1:0][7:0]        event_pulse;
   logic [7:0][2:0]              replay_cycles;
-  logic [KINDS*8-1:0][31:0]     counter;
-  logic [KINDS*8-1:0]           counter_clk;
+  logic              counter_clear;
+  logic [COUNTERS-1:0][LOW_BITS-1:0]  count_low;
+  logic [COUNTERS-1:0]                low_clk;
+  logic [COUNTERS-1:0]                low_wrap;
+  logic [COUNTERS-1:0]                carry;
+  logic [COUNTERS-1:0][HIGH_BITS-1:0] count_high;
+  logic [COUNTERS-1:0]                high_load;
+  logic [COUNTERS-1:0]                high_clk;
+  logic [5:0]                         serve_index;
+  logic [5:0]                         select_index;
+  logic                               serve;
+  logic [HIGH_BITS-1:0]               high_selected;
+  logic [HIGH_BITS-1:0]               high_next;
+  logic [HIGH_BITS-1:0]               high_data;
+  logic [31:0]                        counter_value;
   logic [2:0]        replay_latency;
   logic [2:0]        replay_latency_next;
   logic [7:0]        up_before;
@@ -470,29 +491,89 @@ module rpl_apb_regs
   // Counters
   // ---------------------------------------------------------------------------
 
+  assign counter_clear = ~core_reset_n | apb_in_reset;
+
   // Counter kind k of sublink s sits at index 8k + s
   for (genvar kind = 0; kind < KINDS; kind++) begin : gen_kind
     for (genvar part = 0; part < 8; part++) begin : gen_part
 
       localparam int INDEX = kind * 8 + part;
 
-      rpl_clock_gate u_counter_gate (
+      assign low_wrap[INDEX] = event_pulse[kind][part] & (&count_low[INDEX]);
+
+      rpl_clock_gate u_low_gate (
         .clk       (core_clk),
-        .enable    (event_pulse[kind][part] | apb_in_reset | ~core_reset_n),
+        .enable    (event_pulse[kind][part] | counter_clear),
         .scan_en   (scan_en),
-        .gated_clk (counter_clk[INDEX])
+        .gated_clk (low_clk[INDEX])
       );
 
-      always_ff @(posedge counter_clk[INDEX]) begin
-        if (!core_reset_n || apb_in_reset) begin
-          counter[INDEX] <= '0;
+      always_ff @(posedge low_clk[INDEX]) begin
+        if (counter_clear) begin
+          count_low[INDEX] <= '0;
         end else begin
-          counter[INDEX] <= counter[INDEX] + 32'd1;
+          count_low[INDEX] <= count_low[INDEX] + 1'b1;
         end
       end
 
     end
   end
+
+  // Carry service
+  //
+  // A read takes the selection for its own cycle, and the turn waits.
+  assign serve        = ~read_load;
+  assign select_index = read_load ? {core_word[2:0], core_word[5:3]} : serve_index;
+
+  always_ff @(posedge core_clk) begin
+    if (counter_clear) begin
+      serve_index <= '0;
+      carry       <= '0;
+    end else begin
+      if (serve) begin
+        serve_index <= (serve_index == 6'(COUNTERS - 1)) ? 6'd0 : serve_index + 6'd1;
+      end
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (low_wrap[index]) begin
+          carry[index] <= 1'b1;
+        end else if (high_load[index]) begin
+          carry[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n && !apb_in_reset) begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        assert (!(low_wrap[index] && carry[index] && !high_load[index]));
+      end
+    end
+  end
+
+  assign high_selected = count_high[select_index];
+  assign high_next     = high_selected + 1'b1;
+  assign high_data     = counter_clear ? '0 : high_next;
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : gen_high
+
+    assign high_load[index] = serve & carry[index] & (serve_index == 6'(index));
+
+    rpl_clock_gate u_high_gate (
+      .clk       (core_clk),
+      .enable    (high_load[index] | counter_clear),
+      .scan_en   (scan_en),
+      .gated_clk (high_clk[index])
+    );
+
+    always_ff @(posedge high_clk[index]) begin
+      count_high[index] <= high_data;
+    end
+
+  end
+
+  // A carry still waiting is added to the value read
+  assign counter_value = {carry[select_index] ? high_next : high_selected, count_low[select_index]};
 
   always_comb begin
     replay_latency_next = replay_latency;
@@ -573,7 +654,7 @@ module rpl_apb_regs
   always_comb begin
     core_rdata_next = '0;
     if (core_word[6] && core_word[2:0] < 3'(KINDS)) begin
-      core_rdata_next = counter[{core_word[2:0], core_word[5:3]}];
+      core_rdata_next = counter_value;
     end else if (core_word == WORD_STATUS) begin
       core_rdata_next = {11'd0, survivor, restart_pending, walk_running, link_state};
     end else if (core_word == WORD_IRQ_STATUS) begin
