@@ -234,7 +234,6 @@ module marne_rpl (
   logic [7:0]              replay_enable;
   logic [7:0]              replay_write;
   logic [7:0][7:0]         replay_addr;
-  logic [7:0][255:0]       replay_wdata;
   logic [7:0][255:0]       replay_rdata;
   logic [7:0][255:0]       read_data;
   logic [7:0]              copy_read;
@@ -988,7 +987,6 @@ module marne_rpl (
     .ram_req      (ram_req[0]),
     .ram_write    (ram_write[0]),
     .ram_addr     (ram_addr[0]),
-    .ram_wdata    (ram_wdata[0]),
     .copy_read    (copy_read[0]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[0]),
@@ -996,7 +994,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[0]),
     .sram_write   (replay_write[0]),
     .sram_addr    (replay_addr[0]),
-    .sram_wdata   (replay_wdata[0]),
     .sram_rdata   (replay_rdata[0]),
     .read_data    (read_data[0]),
     .ram_rvalid   (ram_rvalid[0]),
@@ -1009,7 +1006,7 @@ module marne_rpl (
     .enable (replay_enable[0]),
     .write  (replay_write[0]),
     .addr   (replay_addr[0]),
-    .wdata  (replay_wdata[0]),
+    .wdata  (ram_wdata[0]),
     .rdata  (replay_rdata[0])
   );
 
@@ -1020,7 +1017,6 @@ module marne_rpl (
     .ram_req      (ram_req[1]),
     .ram_write    (ram_write[1]),
     .ram_addr     (ram_addr[1]),
-    .ram_wdata    (ram_wdata[1]),
     .copy_read    (copy_read[1]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[1]),
@@ -1028,7 +1024,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[1]),
     .sram_write   (replay_write[1]),
     .sram_addr    (replay_addr[1]),
-    .sram_wdata   (replay_wdata[1]),
     .sram_rdata   (replay_rdata[1]),
     .read_data    (read_data[1]),
     .ram_rvalid   (ram_rvalid[1]),
@@ -1041,7 +1036,7 @@ module marne_rpl (
     .enable (replay_enable[1]),
     .write  (replay_write[1]),
     .addr   (replay_addr[1]),
-    .wdata  (replay_wdata[1]),
+    .wdata  (ram_wdata[1]),
     .rdata  (replay_rdata[1])
   );
 
@@ -1052,7 +1047,6 @@ module marne_rpl (
     .ram_req      (ram_req[2]),
     .ram_write    (ram_write[2]),
     .ram_addr     (ram_addr[2]),
-    .ram_wdata    (ram_wdata[2]),
     .copy_read    (copy_read[2]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[2]),
@@ -1060,7 +1054,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[2]),
     .sram_write   (replay_write[2]),
     .sram_addr    (replay_addr[2]),
-    .sram_wdata   (replay_wdata[2]),
     .sram_rdata   (replay_rdata[2]),
     .read_data    (read_data[2]),
     .ram_rvalid   (ram_rvalid[2]),
@@ -1073,7 +1066,7 @@ module marne_rpl (
     .enable (replay_enable[2]),
     .write  (replay_write[2]),
     .addr   (replay_addr[2]),
-    .wdata  (replay_wdata[2]),
+    .wdata  (ram_wdata[2]),
     .rdata  (replay_rdata[2])
   );
 
@@ -1084,7 +1077,6 @@ module marne_rpl (
     .ram_req      (ram_req[3]),
     .ram_write    (ram_write[3]),
     .ram_addr     (ram_addr[3]),
-    .ram_wdata    (ram_wdata[3]),
     .copy_read    (copy_read[3]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[3]),
@@ -1092,7 +1084,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[3]),
     .sram_write   (replay_write[3]),
     .sram_addr    (replay_addr[3]),
-    .sram_wdata   (replay_wdata[3]),
     .sram_rdata   (replay_rdata[3]),
     .read_data    (read_data[3]),
     .ram_rvalid   (ram_rvalid[3]),
@@ -1105,7 +1096,7 @@ module marne_rpl (
     .enable (replay_enable[3]),
     .write  (replay_write[3]),
     .addr   (replay_addr[3]),
-    .wdata  (replay_wdata[3]),
+    .wdata  (ram_wdata[3]),
     .rdata  (replay_rdata[3])
   );
 
@@ -1116,7 +1107,6 @@ module marne_rpl (
     .ram_req      (ram_req[4]),
     .ram_write    (ram_write[4]),
     .ram_addr     (ram_addr[4]),
-    .ram_wdata    (ram_wdata[4]),
     .copy_read    (copy_read[4]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[4]),
@@ -1124,7 +1114,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[4]),
     .sram_write   (replay_write[4]),
     .sram_addr    (replay_addr[4]),
-    .sram_wdata   (replay_wdata[4]),
     .sram_rdata   (replay_rdata[4]),
     .read_data    (read_data[4]),
     .ram_rvalid   (ram_rvalid[4]),
@@ -1137,7 +1126,7 @@ module marne_rpl (
     .enable (replay_enable[4]),
     .write  (replay_write[4]),
     .addr   (replay_addr[4]),
-    .wdata  (replay_wdata[4]),
+    .wdata  (ram_wdata[4]),
     .rdata  (replay_rdata[4])
   );
 
@@ -1148,7 +1137,6 @@ module marne_rpl (
     .ram_req      (ram_req[5]),
     .ram_write    (ram_write[5]),
     .ram_addr     (ram_addr[5]),
-    .ram_wdata    (ram_wdata[5]),
     .copy_read    (copy_read[5]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[5]),
@@ -1156,7 +1144,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[5]),
     .sram_write   (replay_write[5]),
     .sram_addr    (replay_addr[5]),
-    .sram_wdata   (replay_wdata[5]),
     .sram_rdata   (replay_rdata[5]),
     .read_data    (read_data[5]),
     .ram_rvalid   (ram_rvalid[5]),
@@ -1169,7 +1156,7 @@ module marne_rpl (
     .enable (replay_enable[5]),
     .write  (replay_write[5]),
     .addr   (replay_addr[5]),
-    .wdata  (replay_wdata[5]),
+    .wdata  (ram_wdata[5]),
     .rdata  (replay_rdata[5])
   );
 
@@ -1180,7 +1167,6 @@ module marne_rpl (
     .ram_req      (ram_req[6]),
     .ram_write    (ram_write[6]),
     .ram_addr     (ram_addr[6]),
-    .ram_wdata    (ram_wdata[6]),
     .copy_read    (copy_read[6]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[6]),
@@ -1188,7 +1174,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[6]),
     .sram_write   (replay_write[6]),
     .sram_addr    (replay_addr[6]),
-    .sram_wdata   (replay_wdata[6]),
     .sram_rdata   (replay_rdata[6]),
     .read_data    (read_data[6]),
     .ram_rvalid   (ram_rvalid[6]),
@@ -1201,7 +1186,7 @@ module marne_rpl (
     .enable (replay_enable[6]),
     .write  (replay_write[6]),
     .addr   (replay_addr[6]),
-    .wdata  (replay_wdata[6]),
+    .wdata  (ram_wdata[6]),
     .rdata  (replay_rdata[6])
   );
 
@@ -1212,7 +1197,6 @@ module marne_rpl (
     .ram_req      (ram_req[7]),
     .ram_write    (ram_write[7]),
     .ram_addr     (ram_addr[7]),
-    .ram_wdata    (ram_wdata[7]),
     .copy_read    (copy_read[7]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[7]),
@@ -1220,7 +1204,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[7]),
     .sram_write   (replay_write[7]),
     .sram_addr    (replay_addr[7]),
-    .sram_wdata   (replay_wdata[7]),
     .sram_rdata   (replay_rdata[7]),
     .read_data    (read_data[7]),
     .ram_rvalid   (ram_rvalid[7]),
@@ -1233,7 +1216,7 @@ module marne_rpl (
     .enable (replay_enable[7]),
     .write  (replay_write[7]),
     .addr   (replay_addr[7]),
-    .wdata  (replay_wdata[7]),
+    .wdata  (ram_wdata[7]),
     .rdata  (replay_rdata[7])
   );
 

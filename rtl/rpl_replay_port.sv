@@ -11,7 +11,6 @@ module rpl_replay_port (
   input  logic         ram_req,
   input  logic         ram_write,
   input  logic [7:0]   ram_addr,
-  input  logic [255:0] ram_wdata,
 
   // Walk copy read
   input  logic         copy_read,
@@ -25,7 +24,6 @@ module rpl_replay_port (
   output logic         sram_enable,
   output logic         sram_write,
   output logic [7:0]   sram_addr,
-  output logic [255:0] sram_wdata,
   input  logic [255:0] sram_rdata,
 
   // Read register
@@ -53,7 +51,6 @@ module rpl_replay_port (
   assign sram_enable = ram_req | copy_read;
   assign sram_write  = ram_req & ram_write & ~copy_read;
   assign sram_addr   = copy_read ? copy_addr : ram_addr;
-  assign sram_wdata  = ram_wdata;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
