@@ -246,6 +246,7 @@ module marne_rpl (
   logic [255:0][2:0]       tag_owner;
   logic [7:0][4:0]         stream_oldest;
   logic [7:0]              stream_busy;
+  logic [7:0]              owner_busy;
   logic [7:0]              entered;
   logic [7:0][15:0]        entered_psn;
   logic                    tag_clear;
@@ -1244,6 +1245,7 @@ module marne_rpl (
     .stream_oldest   (stream_oldest),
     .stream_busy     (stream_busy),
     .stream_held     (link_stream_held),
+    .owner_busy      (owner_busy),
     .entered         (entered),
     .entered_psn     (entered_psn),
     .walk_read       (walk_read),
@@ -1318,6 +1320,7 @@ module marne_rpl (
     .tag_owner          (tag_owner),
     .stream_oldest      (stream_oldest),
     .stream_busy        (stream_busy),
+    .owns               (owner_busy),
     .entered            (entered),
     .entered_psn        (entered_psn),
     .tag_clear          (tag_clear),

@@ -26,6 +26,7 @@ module rpl_failover
   input  logic [255:0][2:0] tag_owner,
   input  logic [7:0][4:0]   stream_oldest,
   input  logic [7:0]        stream_busy,
+  input  logic [7:0]        owns,
   input  logic [7:0]        entered,
   input  logic [7:0][15:0]  entered_psn,
   output logic              tag_clear,
@@ -108,7 +109,6 @@ module rpl_failover
   logic [7:0]        drained;
   logic [7:0]        drained_before;
 
-  logic [7:0]        owns;
   logic [7:0]        movable_owner;
   logic [7:0]        waiting_owner;
   logic [7:0]        stale;
@@ -256,21 +256,6 @@ module rpl_failover
   // ---------------------------------------------------------------------------
   // Ownership
   // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      owns <= '0;
-    end else begin
-      for (int part = 0; part < 8; part++) begin
-        owns[part] <= 1'b0;
-        for (int tag = 0; tag < 256; tag++) begin
-          if (tag_valid[tag] && tag_owner[tag] == part[2:0]) begin
-            owns[part] <= 1'b1;
-          end
-        end
-      end
-    end
-  end
 
   assign movable_owner = owns & drained;
   assign waiting_owner = owns & link_down & ~drained;

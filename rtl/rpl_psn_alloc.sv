@@ -32,6 +32,7 @@ module rpl_psn_alloc
   output logic [7:0][4:0]   stream_oldest,
   output logic [7:0]        stream_busy,
   output logic [7:0]        stream_held,
+  output logic [7:0]        owner_busy,
   output logic [7:0]        entered,
   output logic [7:0][15:0]  entered_psn,
 
@@ -73,6 +74,8 @@ module rpl_psn_alloc
   logic [255:0]                    tag_entering;
   logic [255:0]                    tag_releasing;
   logic [255:0][2:0]               tag_enter_owner;
+  logic [255:0][7:0]               tag_owner_is;
+  logic [7:0]                      owner_any;
   logic [7:0]                      owner_update;
   logic [7:0]                      owner_clk;
 
@@ -214,7 +217,8 @@ module rpl_psn_alloc
     // Only the owner's release counts
     always_comb begin
       for (int part = 0; part < 8; part++) begin
-        release_hit[part] = release_valid[part] & (release_index[part] == INDEX);
+        tag_owner_is[tag][part] = tag_owner[tag] == part[2:0];
+        release_hit[part]       = release_valid[part] & (release_index[part] == INDEX);
       end
     end
 
@@ -271,12 +275,21 @@ module rpl_psn_alloc
 
   end
 
-  // Stream summaries
+  // Stream and owner summaries
+  always_comb begin
+    owner_any = '0;
+    for (int tag = 0; tag < 256; tag++) begin
+      owner_any = owner_any | ({8{tag_valid[tag]}} & tag_owner_is[tag]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stream_busy <= '0;
       stream_held <= '0;
+      owner_busy  <= '0;
     end else begin
+      owner_busy <= owner_any;
       for (int stream = 0; stream < 8; stream++) begin
         stream_busy[stream] <= 1'b0;
         stream_held[stream] <= 1'b0;
@@ -284,7 +297,7 @@ module rpl_psn_alloc
           if (tag_valid[stream * 32 + low]) begin
             stream_busy[stream] <= 1'b1;
           end
-          if (tag_valid[stream * 32 + low] && tag_owner[stream * 32 + low] != stream[2:0]) begin
+          if (tag_valid[stream * 32 + low] && !tag_owner_is[stream * 32 + low][stream]) begin
             stream_held[stream] <= 1'b1;
           end
         end
