@@ -234,7 +234,6 @@ module marne_rpl (
   logic [7:0]              replay_enable;
   logic [7:0]              replay_write;
   logic [7:0][7:0]         replay_addr;
-  logic [7:0][255:0]       replay_wdata;
   logic [7:0][255:0]       replay_rdata;
   logic [7:0][255:0]       read_data;
   logic [7:0]              copy_read;
@@ -247,6 +246,7 @@ module marne_rpl (
   logic [255:0][2:0]       tag_owner;
   logic [7:0][4:0]         stream_oldest;
   logic [7:0]              stream_busy;
+  logic [7:0]              owner_busy;
   logic [7:0]              entered;
   logic [7:0][15:0]        entered_psn;
   logic                    tag_clear;
@@ -988,7 +988,6 @@ module marne_rpl (
     .ram_req      (ram_req[0]),
     .ram_write    (ram_write[0]),
     .ram_addr     (ram_addr[0]),
-    .ram_wdata    (ram_wdata[0]),
     .copy_read    (copy_read[0]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[0]),
@@ -996,7 +995,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[0]),
     .sram_write   (replay_write[0]),
     .sram_addr    (replay_addr[0]),
-    .sram_wdata   (replay_wdata[0]),
     .sram_rdata   (replay_rdata[0]),
     .read_data    (read_data[0]),
     .ram_rvalid   (ram_rvalid[0]),
@@ -1009,7 +1007,7 @@ module marne_rpl (
     .enable (replay_enable[0]),
     .write  (replay_write[0]),
     .addr   (replay_addr[0]),
-    .wdata  (replay_wdata[0]),
+    .wdata  (ram_wdata[0]),
     .rdata  (replay_rdata[0])
   );
 
@@ -1020,7 +1018,6 @@ module marne_rpl (
     .ram_req      (ram_req[1]),
     .ram_write    (ram_write[1]),
     .ram_addr     (ram_addr[1]),
-    .ram_wdata    (ram_wdata[1]),
     .copy_read    (copy_read[1]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[1]),
@@ -1028,7 +1025,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[1]),
     .sram_write   (replay_write[1]),
     .sram_addr    (replay_addr[1]),
-    .sram_wdata   (replay_wdata[1]),
     .sram_rdata   (replay_rdata[1]),
     .read_data    (read_data[1]),
     .ram_rvalid   (ram_rvalid[1]),
@@ -1041,7 +1037,7 @@ module marne_rpl (
     .enable (replay_enable[1]),
     .write  (replay_write[1]),
     .addr   (replay_addr[1]),
-    .wdata  (replay_wdata[1]),
+    .wdata  (ram_wdata[1]),
     .rdata  (replay_rdata[1])
   );
 
@@ -1052,7 +1048,6 @@ module marne_rpl (
     .ram_req      (ram_req[2]),
     .ram_write    (ram_write[2]),
     .ram_addr     (ram_addr[2]),
-    .ram_wdata    (ram_wdata[2]),
     .copy_read    (copy_read[2]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[2]),
@@ -1060,7 +1055,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[2]),
     .sram_write   (replay_write[2]),
     .sram_addr    (replay_addr[2]),
-    .sram_wdata   (replay_wdata[2]),
     .sram_rdata   (replay_rdata[2]),
     .read_data    (read_data[2]),
     .ram_rvalid   (ram_rvalid[2]),
@@ -1073,7 +1067,7 @@ module marne_rpl (
     .enable (replay_enable[2]),
     .write  (replay_write[2]),
     .addr   (replay_addr[2]),
-    .wdata  (replay_wdata[2]),
+    .wdata  (ram_wdata[2]),
     .rdata  (replay_rdata[2])
   );
 
@@ -1084,7 +1078,6 @@ module marne_rpl (
     .ram_req      (ram_req[3]),
     .ram_write    (ram_write[3]),
     .ram_addr     (ram_addr[3]),
-    .ram_wdata    (ram_wdata[3]),
     .copy_read    (copy_read[3]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[3]),
@@ -1092,7 +1085,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[3]),
     .sram_write   (replay_write[3]),
     .sram_addr    (replay_addr[3]),
-    .sram_wdata   (replay_wdata[3]),
     .sram_rdata   (replay_rdata[3]),
     .read_data    (read_data[3]),
     .ram_rvalid   (ram_rvalid[3]),
@@ -1105,7 +1097,7 @@ module marne_rpl (
     .enable (replay_enable[3]),
     .write  (replay_write[3]),
     .addr   (replay_addr[3]),
-    .wdata  (replay_wdata[3]),
+    .wdata  (ram_wdata[3]),
     .rdata  (replay_rdata[3])
   );
 
@@ -1116,7 +1108,6 @@ module marne_rpl (
     .ram_req      (ram_req[4]),
     .ram_write    (ram_write[4]),
     .ram_addr     (ram_addr[4]),
-    .ram_wdata    (ram_wdata[4]),
     .copy_read    (copy_read[4]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[4]),
@@ -1124,7 +1115,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[4]),
     .sram_write   (replay_write[4]),
     .sram_addr    (replay_addr[4]),
-    .sram_wdata   (replay_wdata[4]),
     .sram_rdata   (replay_rdata[4]),
     .read_data    (read_data[4]),
     .ram_rvalid   (ram_rvalid[4]),
@@ -1137,7 +1127,7 @@ module marne_rpl (
     .enable (replay_enable[4]),
     .write  (replay_write[4]),
     .addr   (replay_addr[4]),
-    .wdata  (replay_wdata[4]),
+    .wdata  (ram_wdata[4]),
     .rdata  (replay_rdata[4])
   );
 
@@ -1148,7 +1138,6 @@ module marne_rpl (
     .ram_req      (ram_req[5]),
     .ram_write    (ram_write[5]),
     .ram_addr     (ram_addr[5]),
-    .ram_wdata    (ram_wdata[5]),
     .copy_read    (copy_read[5]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[5]),
@@ -1156,7 +1145,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[5]),
     .sram_write   (replay_write[5]),
     .sram_addr    (replay_addr[5]),
-    .sram_wdata   (replay_wdata[5]),
     .sram_rdata   (replay_rdata[5]),
     .read_data    (read_data[5]),
     .ram_rvalid   (ram_rvalid[5]),
@@ -1169,7 +1157,7 @@ module marne_rpl (
     .enable (replay_enable[5]),
     .write  (replay_write[5]),
     .addr   (replay_addr[5]),
-    .wdata  (replay_wdata[5]),
+    .wdata  (ram_wdata[5]),
     .rdata  (replay_rdata[5])
   );
 
@@ -1180,7 +1168,6 @@ module marne_rpl (
     .ram_req      (ram_req[6]),
     .ram_write    (ram_write[6]),
     .ram_addr     (ram_addr[6]),
-    .ram_wdata    (ram_wdata[6]),
     .copy_read    (copy_read[6]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[6]),
@@ -1188,7 +1175,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[6]),
     .sram_write   (replay_write[6]),
     .sram_addr    (replay_addr[6]),
-    .sram_wdata   (replay_wdata[6]),
     .sram_rdata   (replay_rdata[6]),
     .read_data    (read_data[6]),
     .ram_rvalid   (ram_rvalid[6]),
@@ -1201,7 +1187,7 @@ module marne_rpl (
     .enable (replay_enable[6]),
     .write  (replay_write[6]),
     .addr   (replay_addr[6]),
-    .wdata  (replay_wdata[6]),
+    .wdata  (ram_wdata[6]),
     .rdata  (replay_rdata[6])
   );
 
@@ -1212,7 +1198,6 @@ module marne_rpl (
     .ram_req      (ram_req[7]),
     .ram_write    (ram_write[7]),
     .ram_addr     (ram_addr[7]),
-    .ram_wdata    (ram_wdata[7]),
     .copy_read    (copy_read[7]),
     .copy_addr    (copy_addr),
     .bus_deliver  (bus_deliver[7]),
@@ -1220,7 +1205,6 @@ module marne_rpl (
     .sram_enable  (replay_enable[7]),
     .sram_write   (replay_write[7]),
     .sram_addr    (replay_addr[7]),
-    .sram_wdata   (replay_wdata[7]),
     .sram_rdata   (replay_rdata[7]),
     .read_data    (read_data[7]),
     .ram_rvalid   (ram_rvalid[7]),
@@ -1233,7 +1217,7 @@ module marne_rpl (
     .enable (replay_enable[7]),
     .write  (replay_write[7]),
     .addr   (replay_addr[7]),
-    .wdata  (replay_wdata[7]),
+    .wdata  (ram_wdata[7]),
     .rdata  (replay_rdata[7])
   );
 
@@ -1261,6 +1245,7 @@ module marne_rpl (
     .stream_oldest   (stream_oldest),
     .stream_busy     (stream_busy),
     .stream_held     (link_stream_held),
+    .owner_busy      (owner_busy),
     .entered         (entered),
     .entered_psn     (entered_psn),
     .walk_read       (walk_read),
@@ -1329,11 +1314,13 @@ module marne_rpl (
     .link_rx_streams    (link_rx_streams),
     .link_restart_seen  (link_restart_seen),
     .link_restart_clear (link_restart_clear),
+    .evt_flit_rx        (evt_flit_rx),
     .drain_time         (drain_time),
     .tag_valid          (tag_valid),
     .tag_owner          (tag_owner),
     .stream_oldest      (stream_oldest),
     .stream_busy        (stream_busy),
+    .owns               (owner_busy),
     .entered            (entered),
     .entered_psn        (entered_psn),
     .tag_clear          (tag_clear),

@@ -16,6 +16,7 @@ module rpl_failover
   input  logic [7:0][7:0]   link_rx_streams,
   input  logic [7:0]        link_restart_seen,
   input  logic [7:0]        link_restart_clear,
+  input  logic [7:0]        evt_flit_rx,
 
   // Configuration
   input  logic [15:0]       drain_time,
@@ -25,6 +26,7 @@ module rpl_failover
   input  logic [255:0][2:0] tag_owner,
   input  logic [7:0][4:0]   stream_oldest,
   input  logic [7:0]        stream_busy,
+  input  logic [7:0]        owns,
   input  logic [7:0]        entered,
   input  logic [7:0][15:0]  entered_psn,
   output logic              tag_clear,
@@ -67,6 +69,10 @@ module rpl_failover
   // ownership summary, and lets mig_ready follow a change of mig_target.
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;
 
+  // UP time after which no INIT of the peer's handshake is still in flight.
+  // It is longer than a round trip.
+  localparam int UP_SETTLE_BITS = $clog2(DOWN_DWELL);
+
   // All partitions are held DOWN this long before the tags are cleared, so
   // that enters, releases and map requests already sent have arrived.
   localparam logic [3:0] FORCE_CYCLES = 4'd15;
@@ -103,12 +109,16 @@ module rpl_failover
   logic [7:0]        drained;
   logic [7:0]        drained_before;
 
-  logic [7:0]        owns;
   logic [7:0]        movable_owner;
   logic [7:0]        waiting_owner;
   logic [7:0]        stale;
   logic [2:0]        lowest_owner;
   logic [2:0]        survivor_choice;
+  logic [7:0]        survivor_select;
+  logic [7:0]        survivor_match;
+  logic              survivor_down;
+  logic              survivor_free;
+  logic              survivor_entered;
 
   logic              scan_active;
   logic [2:0]        scan_stream;
@@ -166,9 +176,17 @@ module rpl_failover
   logic              restart_busy;
   logic              returns_held;
   logic              restart_flag;
-  logic              restart_seen_any;
-  logic              restart_clear_any;
-  logic              restart_answered;
+  logic [7:0]        restart_seen;
+  logic [7:0]        restart_clear;
+  logic [7:0]        flit_seen;
+  logic [7:0]        restart_new;
+  logic              restart_wanted;
+  logic [7:0]        answered;
+  logic [7:0]        answer_done;
+  logic [UP_SETTLE_BITS-1:0] up_tick_count;
+  logic              up_tick;
+  logic [7:0][1:0]   up_ticks;
+  logic [7:0]        up_settled;
   logic [3:0]        force_count;
   logic              clear_started;
 
@@ -238,21 +256,6 @@ module rpl_failover
   // ---------------------------------------------------------------------------
   // Ownership
   // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      owns <= '0;
-    end else begin
-      for (int part = 0; part < 8; part++) begin
-        owns[part] <= 1'b0;
-        for (int tag = 0; tag < 256; tag++) begin
-          if (tag_valid[tag] && tag_owner[tag] == part[2:0]) begin
-            owns[part] <= 1'b1;
-          end
-        end
-      end
-    end
-  end
 
   assign movable_owner = owns & drained;
   assign waiting_owner = owns & link_down & ~drained;
@@ -333,16 +336,29 @@ module rpl_failover
   // entered, and mig_ready is then a cycle later than that report, so it
   // already counts the slot. With a candidate ready the copies run back to
   // back at one word per cycle.
-  assign walk_abort = walk_running & (~link_up[survivor] | restart_busy);
+  // The survivor is also kept as one select bit for each partition, loaded
+  // with the survivor itself. Each partition's terms are formed from its own
+  // bit, so no encoded survivor fans out over the band.
+  always_comb begin
+    for (int part = 0; part < 8; part++) begin
+      survivor_match[part] = entered[part] & (entered_psn[part] == moving_psn);
+    end
+  end
+
+  assign survivor_down    = |(survivor_select & ~link_up);
+  assign survivor_free    = |(survivor_select & ready_seen & ~port_busy_seen);
+  assign survivor_entered = |(survivor_select & survivor_match);
+
+  assign walk_abort = walk_running & (survivor_down | restart_busy);
   assign walk_quiet = ~issuing & ~enter_pending & (settle == 3'd0);
   assign walk_start = ~walk_running & ~issuing & (|movable_owner) & ~(|waiting_owner) & any_up
                     & ~restart_busy & ~map_clear_busy & (settle == 3'd0);
   assign walk_done  = walk_running & ~walk_abort & walk_quiet & ~(|movable_owner);
-  assign enter_seen = enter_pending & entered[survivor] & (entered_psn[survivor] == moving_psn);
+  assign enter_seen = enter_pending & survivor_entered;
 
   assign copy_start = walk_running & ~walk_abort & ~rescan & (prepare_state == PREPARE_READY)
                     & ~issuing & ~enter_pending & drained[candidate_owner]
-                    & ready_seen[survivor] & ~port_busy_seen[survivor] & ~(|waiting_owner);
+                    & survivor_free & ~(|waiting_owner);
   assign copy_issue = copy_start | issuing;
 
   always_comb begin
@@ -365,15 +381,16 @@ module rpl_failover
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      walk_running  <= 1'b0;
-      survivor      <= '0;
-      mig_target    <= '0;
-      prepare_state <= PREPARE_EMPTY;
-      rescan        <= 1'b0;
-      issuing       <= 1'b0;
-      copy_word     <= '0;
-      enter_pending <= 1'b0;
-      settle        <= '0;
+      walk_running    <= 1'b0;
+      survivor        <= '0;
+      survivor_select <= 8'd1;
+      mig_target      <= '0;
+      prepare_state   <= PREPARE_EMPTY;
+      rescan          <= 1'b0;
+      issuing         <= 1'b0;
+      copy_word       <= '0;
+      enter_pending   <= 1'b0;
+      settle          <= '0;
     end else begin
       if (settle != 3'd0) begin
         settle <= settle - 3'd1;
@@ -381,10 +398,11 @@ module rpl_failover
 
       // Start, end and abort
       if (walk_start) begin
-        walk_running <= 1'b1;
-        survivor     <= survivor_choice;
-        mig_target   <= 8'd1 << survivor_choice;
-        settle       <= SETTLE_CYCLES;
+        walk_running    <= 1'b1;
+        survivor        <= survivor_choice;
+        survivor_select <= 8'd1 << survivor_choice;
+        mig_target      <= 8'd1 << survivor_choice;
+        settle          <= SETTLE_CYCLES;
       end
       if (walk_abort || walk_done) begin
         walk_running  <= 1'b0;
@@ -521,14 +539,14 @@ module rpl_failover
       stage1_valid <= |copy_read;
       stage2_valid <= stage1_valid;
       bus_deliver  <= stage2_valid ? stage2_target : 8'd0;
-      mig_hold     <= copy_busy & walk_running & ~walk_abort ? (8'd1 << survivor) : 8'd0;
+      mig_hold     <= {8{copy_busy & walk_running & ~restart_busy}} & survivor_select & link_up;
     end
   end
 
   always_ff @(posedge clk) begin
     copy_addr     <= copy_start ? {candidate_slot, 3'd0} : {moving_slot, copy_word};
     copy_first    <= copy_start;
-    copy_target   <= 8'd1 << survivor;
+    copy_target   <= survivor_select;
     stage1_first  <= copy_first;
     stage1_owner  <= copy_read;
     stage1_target <= copy_target;
@@ -603,10 +621,57 @@ module rpl_failover
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      restart_seen  <= '0;
+      restart_clear <= '0;
+      flit_seen     <= '0;
+    end else begin
+      restart_seen  <= link_restart_seen;
+      restart_clear <= link_restart_clear;
+      flit_seen     <= evt_flit_rx;
+    end
+  end
+
+  // UP time, counted in ticks of DOWN_DWELL cycles
+  assign up_tick = up_tick_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      up_tick_count <= '0;
+      up_ticks      <= '0;
+    end else begin
+      up_tick_count <= up_tick_count + 1'b1;
+      for (int part = 0; part < 8; part++) begin
+        if (!link_up[part]) begin
+          up_ticks[part] <= '0;
+        end else if (up_tick && !up_settled[part]) begin
+          up_ticks[part] <= up_ticks[part] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 8; part++) begin
+      up_settled[part] = up_ticks[part] == 2'd2;
+    end
+  end
+
+  // Answered state of each sublink
+  //
+  // An answer marks every sublink, because the restarted engine sets restart
+  // on all of them. A sublink is cleared once its peer is known to have gone
+  // UP: an INIT with restart clear, a DATA flit, or DOWN_DWELL cycles of UP,
+  // which stand in for the IDLE flits that the partition does not report.
+  // A restart seen on an UP sublink is the tail of a handshake, because a new
+  // one arrives after DOWN flits that take the sublink DOWN.
+  assign answer_done = restart_clear | flit_seen | up_settled;
+  assign restart_new = restart_seen & ~answered & ~link_up;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       restart_flag      <= 1'b1;
-      restart_seen_any  <= 1'b0;
-      restart_clear_any <= 1'b0;
-      restart_answered  <= 1'b0;
+      restart_wanted    <= 1'b0;
+      answered          <= '0;
       restart_state     <= RESTART_IDLE;
       force_count       <= '0;
       clear_started     <= 1'b0;
@@ -614,23 +679,22 @@ module rpl_failover
       tag_clear         <= 1'b0;
       map_clear_start   <= 1'b0;
     end else begin
-      restart_seen_any  <= |link_restart_seen;
-      restart_clear_any <= |link_restart_clear;
       tag_clear         <= 1'b0;
       map_clear_start   <= 1'b0;
       if (any_up) begin
         restart_flag <= 1'b0;
       end
-      if (restart_seen_any && !restart_answered) begin
-        restart_answered <= 1'b1;
-      end else if (restart_clear_any) begin
-        restart_answered <= 1'b0;
+      answered <= answered & ~answer_done;
+      if (|restart_new) begin
+        restart_wanted <= 1'b1;
       end
 
       case (restart_state)
         RESTART_IDLE: begin
-          if (restart_seen_any && !restart_answered) begin
+          if (restart_wanted || |restart_new) begin
             restart_state   <= RESTART_FORCE;
+            restart_wanted  <= 1'b0;
+            answered        <= '1;
             link_force_down <= '1;
             force_count     <= '0;
           end
