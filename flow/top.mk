@@ -43,11 +43,12 @@ $(TOP_WORK)/views/%.lib: $(MARNE_SUBLINK_VIEWS)/%.lib flow/marne_rpl/flow_view.t
 	tclsh flow/marne_rpl/flow_view.tcl $< $@
 
 # Each stage runs again whenever the content of a file it reads has changed,
-# as in the partition's flow. The partition's views count by content too.
+# as in the partition's flow. Synthesis reads the partition's view for its
+# ports only, so a new view of the same partition starts at the floorplan.
 TOP_STAMPS = $(TOP_WORK)/stamps
 
-TOP_INPUTS_synth     = $(TOP_SOURCES) $(TOP_SUBLINK_VIEWS)
-TOP_INPUTS_floorplan = $(TOP_FLOORPLAN_SCRIPTS)
+TOP_INPUTS_synth     = $(TOP_SOURCES)
+TOP_INPUTS_floorplan = $(TOP_FLOORPLAN_SCRIPTS) $(MARNE_SUBLINK_VIEWS)/rpl_sublink.lef
 TOP_INPUTS_place     = $(TOP_PLACE_SCRIPTS)
 TOP_INPUTS_trial     = flow/marne_rpl/trial_route.tcl
 TOP_INPUTS_cts       = $(TOP_CTS_SCRIPTS)
