@@ -561,10 +561,10 @@ package rpl_peer_pkg;
 
     // A spoiled marker goes out inverted, so the DUT sees a mismatch at a
     // due position.
-    function void send_to_dut(int sublink, word_t word, int serial, int index);
+    function void send_to_dut(int sublink, word_t word, int serial, int index, bit sent);
       bit           valid;
       logic [127:0] half;
-      valid = !cut[sublink];
+      valid = !cut[sublink] && sent;
       for (int lane = 2*sublink; lane < 2*sublink + 2; lane++) begin
         half = word[(lane % 2)*128 +: 128];
         if (serial < 0 && valid) begin
@@ -603,7 +603,8 @@ package rpl_peer_pkg;
       int index;
       if (lane % 2 == 0) begin
         peer.transmit(lane / 2, now);
-        send_to_dut(lane / 2, peer.tx_word[lane / 2], peer.tx_serial[lane / 2], peer.tx_index[lane / 2]);
+        send_to_dut(lane / 2, peer.tx_word[lane / 2], peer.tx_serial[lane / 2], peer.tx_index[lane / 2],
+                    !peer.tx_held);
       end
       take_to_dut(lane, lane_out[lane], lane_out_valid[lane], serial, index);
       if (lane_out_valid[lane] && index == FLIT_WORDS - 1) begin
@@ -655,6 +656,7 @@ package rpl_peer_pkg;
     real           corrupt_from_time [SUBLINKS];
     bit            ack_hold       [SUBLINKS];
     bit            reset_at_ack   [SUBLINKS];
+    bit            tx_held;
     rpl_scoreboard scoreboard;
 
     // ------------------------------------------------------------------------
@@ -782,6 +784,20 @@ package rpl_peer_pkg;
     int            left_port    [SUBLINKS];
 
     // ------------------------------------------------------------------------
+    // Own restarts, return and answer watches
+    // ------------------------------------------------------------------------
+
+    int            restart_clear_inits;
+    int            old_seq          [SUBLINKS];
+    int            accepted_seq     [SUBLINKS];
+    bit            init_watch       [SUBLINKS];
+    int            init_watch_seq   [SUBLINKS];
+    real           init_watch_at    [SUBLINKS];
+    int            watched_moves    [SUBLINKS];
+    bit            answer_watch     [SUBLINKS];
+    int            answer_watch_seq [SUBLINKS];
+
+    // ------------------------------------------------------------------------
     // Timing of the xoff reply, the NAK on a survivor and the ACK loop
     // ------------------------------------------------------------------------
 
@@ -833,6 +849,8 @@ package rpl_peer_pkg;
       loop_count        = 0;
       dwell_checks      = 0;
       dwell_shortest    = 1.0e12;
+      tx_held             = 1'b0;
+      restart_clear_inits = 0;
       for (int entry = 0; entry < BUILT_RING; entry++) begin
         built_serial[entry] = -1;
       end
@@ -911,6 +929,14 @@ package rpl_peer_pkg;
         dut_last_kind[sublink]     = -1;
         dut_down_from[sublink]     = -1.0;
         init_tail_seen[sublink]    = 0;
+        old_seq[sublink]           = -1;
+        accepted_seq[sublink]      = -1;
+        init_watch[sublink]        = 1'b0;
+        init_watch_seq[sublink]    = 0;
+        init_watch_at[sublink]     = -1.0;
+        watched_moves[sublink]     = 0;
+        answer_watch[sublink]      = 1'b0;
+        answer_watch_seq[sublink]  = 0;
         empty_window(sublink);
         restart_receiver(sublink);
       end
@@ -1012,6 +1038,76 @@ package rpl_peer_pkg;
       end
     endfunction
 
+    // A transmit reset of the peer: every sublink goes DOWN and its lanes
+    // send no valid word. After release the lanes start again with a marker,
+    // and each sublink returns in place.
+    function void hold_transmit(bit held, real now);
+      tx_held = held;
+      if (held) begin
+        all_down(now);
+        return;
+      end
+      for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+        out_word[sublink].delete();
+        out_serial[sublink].delete();
+        out_index[sublink].delete();
+        marker_due[sublink] = 0;
+      end
+    endfunction
+
+    // A core reset of the peer. Its PSN counts restart at 0, its windows,
+    // tags, receive buffers and map are lost, and its INIT flits carry
+    // restart until its first sublink is UP. Lanes and deskew keep their
+    // lock and marker phase, which only shortens the return. Flits still in
+    // the transmit pipeline are spoiled rather than removed, which keeps the
+    // marker phase and loses the ACKs that they carry. Sublinks left out of
+    // the mask stay disabled.
+    function void core_reset(logic [7:0] enables, real now);
+      restart_pending     = 1'b1;
+      restart_answered    = 1'b0;
+      restart_clear_inits = 0;
+      $display("INFO %0.1f ns: peer core reset, sublinks %b enabled", now, enables);
+      for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+        if (link[sublink] != LINK_DOWN) begin
+          downs[sublink]++;
+        end
+        link[sublink]          = LINK_DOWN;
+        down_since[sublink]    = now;
+        seen[sublink]          = 1'b0;
+        stale[sublink]         = 1'b0;
+        in_place[sublink]      = 1'b0;
+        enabled[sublink]       = enables[sublink];
+        dut_last_kind[sublink] = -1;
+        dut_down_from[sublink] = -1.0;
+        buffer_head[sublink]   = 0;
+        buffer_count[sublink]  = 0;
+        buffer_word[sublink]   = 0;
+        empty_window(sublink);
+        restart_receiver(sublink);
+        if (scoreboard != null) begin
+          scoreboard.note_lossy(1, sublink, scoreboard.next_seq[1][sublink], next_seq[sublink] - 1);
+        end
+        foreach (out_word[sublink][entry]) begin
+          if (out_serial[sublink][entry] >= 0) begin
+            out_word[sublink][entry][0] = !out_word[sublink][entry][0];
+          end
+        end
+        stage_full[sublink]  = 1'b0;
+        next_count[sublink]  = 0;
+        granted_seq[sublink] = -1;
+        owned[sublink]       = 0;
+        in_flight[sublink]   = 0;
+        held_away[sublink]   = 0;
+      end
+      for (int index = 0; index < TAGS; index++) begin
+        tag_valid[index] = 1'b0;
+        map_valid[index] = 1'b0;
+      end
+      survivor     = -1;
+      walk_running = 1'b0;
+      map_ready_at = now + real'(MAP_CLEAR);
+    endfunction
+
     function bit drained(int sublink, real now);
       return link[sublink] == LINK_DOWN && (now - down_since[sublink]) >= real'(drain_cycles);
     endfunction
@@ -1106,7 +1202,7 @@ package rpl_peer_pkg;
       if (link[sublink] != LINK_DOWN) begin
         return;
       end
-      if (!aligned[sublink] || !enabled[sublink] || now - down_since[sublink] < real'(DOWN_DWELL) ||
+      if (!aligned[sublink] || !enabled[sublink] || tx_held || now - down_since[sublink] < real'(DOWN_DWELL) ||
           now < map_ready_at) begin
         return;
       end
@@ -1303,6 +1399,8 @@ package rpl_peer_pkg;
       note_dut_state(sublink, header.kind, now);
       note_unsent(sublink, header, flit);
 
+      watch_init(sublink, header, now);
+
       // Restart of the far engine
       if (header.kind == KIND_INIT) begin
         if (header.restart) begin
@@ -1347,6 +1445,49 @@ package rpl_peer_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // A DUT sublink that returns clean after a failure starts INIT only once
+    // every flit of its stream taken before the failure is acknowledged, so
+    // the peer has accepted them all before that INIT arrives. It answers
+    // the peer's INIT (ack_kind 1) only once the moved flits of its stream
+    // have left the DUT's other receive buffers.
+    function void watch_init(int sublink, header_t header, real now);
+      if (header.kind != KIND_INIT) begin
+        return;
+      end
+      if (init_watch[sublink]) begin
+        init_watch[sublink]    = 1'b0;
+        init_watch_at[sublink] = now;
+        if (accepted_seq[sublink] < init_watch_seq[sublink] - 1) begin
+          report_error($sformatf("sublink %0d of the DUT started INIT with stream %0d flit %0d not yet accepted by the peer",
+                                 sublink, sublink, accepted_seq[sublink] + 1));
+        end
+      end
+      if (answer_watch[sublink] && header.ack_kind == ACK_ACK) begin
+        answer_watch[sublink] = 1'b0;
+        if (scoreboard != null && scoreboard.next_seq[1][sublink] < answer_watch_seq[sublink]) begin
+          report_error($sformatf("sublink %0d of the DUT answered the peer's INIT before stream %0d flit %0d was delivered",
+                                 sublink, sublink, scoreboard.next_seq[1][sublink]));
+        end
+      end
+    endfunction
+
+    // Every flit that a failed DUT sublink still held must have been moved
+    // and acknowledged before that sublink starts INIT, so none of them may
+    // reach the peer after the INIT.
+    function void watch_moved(int sublink, header_t header, flit_t flit);
+      int origin;
+      origin = int'(header.origin);
+      if (!header.migrated || sublink == origin || init_watch_seq[origin] == 0 || !payload_good(flit) ||
+          payload_seq(flit) >= init_watch_seq[origin]) begin
+        return;
+      end
+      watched_moves[origin]++;
+      if (!init_watch[origin]) begin
+        report_error($sformatf("stream %0d flit %0d, moved from sublink %0d of the DUT, arrived after its INIT",
+                               origin, payload_seq(flit), origin));
+      end
     endfunction
 
     // The DUT sends DOWN flits while DOWN and INIT flits while INIT, so the
@@ -1497,9 +1638,10 @@ package rpl_peer_pkg;
       distance = (int'(header.ssn) - rx_expect[sublink] + 256) % 256;
 
       // The DUT keeps at most a window of flits beyond the last ACK it can
-      // have seen, and starts no DATA flit once the peer's xoff has had time
-      // to reach it (two flights and both pipelines, 350 ns).
-      if (accepted_any[sublink] && distance >= WINDOW && distance < 256 - WINDOW) begin
+      // have seen, numbers them from ssn 0 after INIT, and starts no DATA
+      // flit once the peer's xoff has had time to reach it (two flights and
+      // both pipelines, 350 ns).
+      if (distance >= WINDOW && distance < 256 - WINDOW) begin
         report_error($sformatf("sublink %0d of the DUT sent ssn %0d, beyond its window (expect %0d)",
                                sublink, header.ssn, rx_expect[sublink]));
       end
@@ -1512,6 +1654,7 @@ package rpl_peer_pkg;
           ask_nak(sublink, 1'b1);
           return;
         end
+        watch_moved(sublink, header, flit);
         rx_expect[sublink]       = (rx_expect[sublink] + 1) % 256;
         accepted_any[sublink] = 1'b1;
         nak_pending[sublink]  = 1'b0;
@@ -1528,6 +1671,15 @@ package rpl_peer_pkg;
           end
         end else begin
           note_loop(sublink, header, flit, now);
+        end
+        if (payload_good(flit)) begin
+          if (payload_seq(flit) > accepted_seq[int'(header.origin)]) begin
+            accepted_seq[int'(header.origin)] = payload_seq(flit);
+          end
+          if (header.migrated && payload_seq(flit) < old_seq[int'(header.origin)]) begin
+            report_error($sformatf("sublink %0d of the DUT resent stream %0d flit %0d from before the peer's restart",
+                                   sublink, header.origin, payload_seq(flit)));
+          end
         end
         map_valid[index] = 1'b1;
         map_psn[index]   = header.psn;
@@ -1708,6 +1860,9 @@ package rpl_peer_pkg;
       endcase
 
       header = stamp(sublink, kind, now);
+      if (kind == KIND_INIT && !header.restart) begin
+        restart_clear_inits++;
+      end
 
       // Lane 0 of the peer is reset as its first INIT with ack_kind 1 leaves,
       // while the DUT may still go UP on it
@@ -1771,6 +1926,12 @@ package rpl_peer_pkg;
     // One lane-pair word on the peer's transmit clock of the sublink. Flits
     // are built tx_lead_words ahead, which stands for the transmit pipeline.
     function void transmit(int sublink, real now);
+      if (tx_held) begin
+        tx_word[sublink]   = '0;
+        tx_serial[sublink] = -1;
+        tx_index[sublink]  = -1;
+        return;
+      end
       if (out_word[sublink].size() <= tx_lead_words) begin
         build_flit(sublink, now);
       end
