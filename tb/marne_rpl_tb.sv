@@ -1115,6 +1115,298 @@ module marne_rpl_tb;
              peer.unsent_of[parked] - unsent, parked);
   endtask
 
+  // One verdict line for a phase whose result must be seen on its own
+  task automatic phase_verdict(input string name, input int errors_before);
+    if (error_count == errors_before) begin
+      $display("PHASE %s PASS", name);
+    end else begin
+      $display("PHASE %s FAIL: %0d errors", name, error_count - errors_before);
+    end
+  endtask
+
+  // A lane of sublink S is reset while many flits of stream S are in flight
+  // and the peer's switch holds stream S + 1, so survivor S + 1 gets no
+  // ACKs, its window stays nearly full behind the peer's xoff and the walk
+  // stops after a few flits. The last flits sent on sublink S are lost on
+  // the way, so only the walk can deliver them. Sublink S may start INIT
+  // only after every flit of its stream has been moved and acknowledged
+  // (clean return), and the peer's switch is released only after the lane
+  // has surely locked again. The search can first meet a payload word equal
+  // to the marker among the words still in the channel, which costs one
+  // more interval, so lock takes at most three intervals and the channel.
+  task automatic return_after_walk(int failed);
+    int          held;
+    int          taken;
+    int          in_flight;
+    int          drops;
+    int          moves;
+    real         released_at;
+    real         lock_bound;
+    logic [31:0] status;
+    held       = (failed + 1) % SUBLINKS;
+    lock_bound = real'(3 * (MARKER_WORDS + 1) + CHANNEL_WORDS) * LANE_PERIOD;
+    peer.sink_ready[held] = 1'b0;
+    #400;
+    if (peer.xoff_since[held] > $realtime) begin
+      report_error($sformatf("the peer did not set xoff on sublink %0d while its stream was held", held));
+    end
+    drops = peer.map_drops;
+    peer.drop_from_dut[failed] = 12;
+    @(negedge core_clk);
+    lane_rst_n[2*failed] = 1'b0;
+    #60;
+    @(negedge core_clk);
+    lane_rst_n[2*failed] = 1'b1;
+    released_at = $realtime;
+    #20;
+    taken     = board.sent[0][failed];
+    in_flight = taken - 1 - peer.accepted_seq[failed];
+    peer.watched_moves[failed]  = 0;
+    peer.init_watch_seq[failed] = taken;
+    peer.init_watch[failed]     = 1'b1;
+    $display("INFO %0.1f ns: lane %0d reset with %0d flits of stream %0d not yet accepted by the peer",
+             $realtime, 2*failed, in_flight, failed);
+
+    // The lane is locked again, and the walk is held
+    #(lock_bound + 200.0 - ($realtime - released_at));
+    peer.drop_from_dut[failed] = 0;
+    read_register(REG_STATUS, status);
+    moves = peer.watched_moves[failed];
+    if (link_of(status, failed) != LINK_DOWN) begin
+      report_error($sformatf("sublink %0d left DOWN (state %0d) while survivor %0d was held", failed,
+                             link_of(status, failed), held));
+    end
+    if (!status[16] || int'(status[20:18]) != held) begin
+      report_error($sformatf("the walk of sublink %0d is not running with survivor %0d (STATUS %h)", failed, held,
+                             status));
+    end
+    $display("INFO %0.1f ns: sw_rx%0d of the peer released, %0d moved flits of stream %0d received so far",
+             $realtime, held, moves, failed);
+    peer.sink_ready[held] = 1'b1;
+    released_at = $realtime;
+    wait_up(8'(1 << failed), 6000.0, $sformatf("sublink %0d after its flits were moved", failed));
+    if (peer.init_watch[failed]) begin
+      report_error($sformatf("the peer saw no INIT from sublink %0d", failed));
+    end else begin
+      $display("INFO sublink %0d started INIT %0.1f ns after the survivor's stream was released, %0d flits moved, %0d of them dropped by the peer's map",
+               failed, peer.init_watch_at[failed] - released_at, peer.watched_moves[failed], peer.map_drops - drops);
+    end
+    if (peer.watched_moves[failed] < 20 || peer.watched_moves[failed] - moves < 10) begin
+      report_error($sformatf("%0d flits of stream %0d moved, %0d of them after the survivor was released; the case needs about 26 and most of them held",
+                             peer.watched_moves[failed], failed, peer.watched_moves[failed] - moves));
+    end
+    peer.init_watch_seq[failed] = 0;
+  endtask
+
+  // Mirror of the case above at the DUT's receive side. The peer's sublink
+  // S fails with a flit of its stream lost on the way, moves it to survivor
+  // S + 1 and, once the DUT has accepted it, returns clean while sw_rx(S + 1)
+  // still holds it behind a flit of stream S + 1. The DUT may answer the
+  // peer's INIT (ack_kind 1) only after the moved flit has left its receive
+  // buffer, although the word that sw_rx(S + 1) shows is of another stream.
+  task automatic answer_after_delivery(int failed, logic [7:0] expected_up);
+    int          held;
+    int          granted;
+    int          moved;
+    real         limit;
+    logic [63:0] shown;
+    logic [31:0] status;
+    held = (failed + 1) % SUBLINKS;
+    peer.source_on[failed] = 1'b0;
+    peer.source_on[held]   = 1'b0;
+    #300;
+    sink_mode[held]          = 1;
+    peer.source_budget[held] = 1;
+    peer.source_on[held]     = 1'b1;
+    #200;
+    granted                    = board.sent[1][failed];
+    moved                      = board.port_count[1][failed][held];
+    peer.drop_to_dut[failed]   = 1;
+    peer.source_budget[failed] = 1;
+    peer.source_on[failed]     = 1'b1;
+    limit                      = $realtime + 200.0;
+    while (board.sent[1][failed] == granted && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    if (board.sent[1][failed] == granted) begin
+      report_error($sformatf("the peer sent no flit on sublink %0d", failed));
+    end
+    peer.enabled[failed]          = 1'b0;
+    peer.answer_watch_seq[failed] = board.sent[1][failed];
+    peer.answer_watch[failed]     = 1'b1;
+    $display("INFO %0.1f ns: peer sublink %0d disabled with a flit of its stream lost on the way", $realtime,
+             failed);
+    #100;
+    peer.enabled[failed] = 1'b1;
+
+    // Both ends are in INIT while sw_rx of the survivor holds the moved flit
+    limit  = $realtime + 3000.0;
+    status = '0;
+    while ((peer.link[failed] == LINK_DOWN || link_of(status, failed) == LINK_DOWN) && $realtime < limit) begin
+      read_register(REG_STATUS, status);
+    end
+    #300;
+    read_register(REG_STATUS, status);
+    if (peer.link[failed] != LINK_INIT || link_of(status, failed) != LINK_INIT) begin
+      report_error($sformatf("sublink %0d is in state %0d at the peer and %0d at the DUT, not INIT at both ends",
+                             failed, peer.link[failed], link_of(status, failed)));
+    end
+    if (board.next_seq[1][failed] >= board.sent[1][failed]) begin
+      report_error($sformatf("the moved flit of stream %0d left sw_rx%0d while it was held", failed, held));
+    end
+    shown = unmix64(sw_rx_data[held][127:64]);
+    if (!sw_rx_valid[held] || int'(shown[47:40]) != held) begin
+      report_error($sformatf("sw_rx%0d does not show a flit of stream %0d ahead of the moved flit", held, held));
+    end
+    sink_mode[held] = 0;
+    wait_up(expected_up, 3000.0, $sformatf("sublink %0d after sw_rx%0d was released", failed, held));
+    if (board.port_count[1][failed][held] != moved + 1) begin
+      report_error($sformatf("%0d moved flits of stream %0d delivered on sw_rx%0d, expected 1",
+                             board.port_count[1][failed][held] - moved, failed, held));
+    end
+    if (peer.answer_watch[failed]) begin
+      report_error($sformatf("the DUT never answered the peer's INIT on sublink %0d", failed));
+    end
+    peer.source_budget[failed] = -1;
+    peer.source_budget[held]   = -1;
+  endtask
+
+  // Every window full, then the peer's transmit reset: every sublink goes
+  // DOWN with 32 flits held, and no sublink is UP to take them, so each
+  // must return in place. Lock takes up to two due positions to be lost on
+  // the old marker phase and two intervals to be found on the new one, and
+  // the INIT exchange up to two ACK loops of 250 ns.
+  task automatic return_with_full_windows();
+    int  words [SUBLINKS];
+    real bound;
+    real resumed_at;
+    bound = real'(4 * (MARKER_WORDS + 1) + CHANNEL_WORDS) * LANE_PERIOD + 500.0;
+    for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+      peer.stay_up[sublink]   = 1'b0;
+      peer.hold_span[sublink] = 0;
+      peer.ack_hold[sublink]  = 1'b1;
+    end
+    #450;
+    for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+      if (peer.hold_span[sublink] < WINDOW) begin
+        report_error($sformatf("sublink %0d had only %0d flits outstanding before the peer's transmit reset",
+                               sublink, peer.hold_span[sublink]));
+      end
+    end
+    peer.hold_transmit(1'b1, $realtime);
+    for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+      peer.ack_hold[sublink] = 1'b0;
+    end
+    #200;
+    expect_status(8'h00, "peer's transmit reset with full windows");
+    peer.hold_transmit(1'b0, $realtime);
+    resumed_at = $realtime;
+    wait_up(8'hFF, bound, "return in place after the peer's transmit reset");
+    $display("INFO every sublink UP %0.1f ns after the peer's transmitter started again, bound %0.1f ns",
+             $realtime - resumed_at, bound);
+    foreach (words[stream]) begin
+      words[stream] = taken_words[stream];
+    end
+    #300;
+    foreach (words[stream]) begin
+      if (taken_words[stream] == words[stream]) begin
+        report_error($sformatf("sw_tx%0d took nothing after the return in place", stream));
+      end
+    end
+  endtask
+
+  // The peer's engine restarts. Flits that the DUT took before it saw the
+  // peer DOWN may be lost, since the DUT's answer discards its windows, and
+  // none of them may come back marked migrated.
+  task automatic restart_peer(logic [7:0] enables);
+    logic [31:0] status;
+    real         limit;
+    bit          any_up;
+    for (int stream = 0; stream < SUBLINKS; stream++) begin
+      board.note_lossy(0, stream, board.next_seq[0][stream], board.sent[0][stream] - 1);
+      peer.old_seq[stream] = board.sent[0][stream] - 1;
+    end
+    $display("INFO %0.1f ns: stream 0 of the DUT: %0d flits taken, %0d delivered to the peer", $realtime,
+             board.sent[0][0], board.next_seq[0][0]);
+    peer.core_reset(enables, $realtime);
+    limit  = $realtime + 1000.0;
+    any_up = 1'b1;
+    while (any_up && $realtime < limit) begin
+      read_register(REG_STATUS, status);
+      any_up = 1'b0;
+      for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+        if (link_of(status, sublink) == LINK_UP) begin
+          any_up = 1'b1;
+        end
+      end
+    end
+    if (any_up) begin
+      report_error("a sublink of the DUT stayed UP after the peer's core reset");
+    end
+    for (int stream = 0; stream < SUBLINKS; stream++) begin
+      board.note_lossy(0, stream, board.next_seq[0][stream], board.sent[0][stream] - 1);
+      peer.old_seq[stream] = board.sent[0][stream] - 1;
+    end
+  endtask
+
+  // After the peer's core reset its PSN counts restart at 0, while the
+  // DUT's receive map still held counts 0 to 7 of the stream unless the
+  // DUT cleared it when it answered the restart. The stream's first new
+  // flit (count 0) is lost with its sublink, moved to the survivor and
+  // looked up in that map.
+  task automatic restart_and_move(int stream);
+    int  survivor;
+    int  moved;
+    int  granted;
+    real bound;
+    real limit;
+    survivor = (stream + 1) % SUBLINKS;
+    bound    = real'(MARKER_WORDS + 1 + CHANNEL_WORDS) * LANE_PERIOD + 1500.0;
+    peer.source_budget[stream] = 8;
+    peer.source_on[stream]     = 1'b1;
+    #300;
+    restart_peer(8'hFF);
+    wait_up(8'hFF, bound, "return after the peer's core reset");
+
+    moved                      = board.port_count[1][stream][survivor];
+    granted                    = board.sent[1][stream];
+    peer.drop_to_dut[stream]   = 1;
+    peer.source_budget[stream] = 1;
+    limit                      = $realtime + 200.0;
+    while (board.sent[1][stream] == granted && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    if (peer.next_count[stream] != 1) begin
+      report_error($sformatf("the peer's first flit of stream %0d after its restart took count %0d, not 0", stream,
+                             peer.next_count[stream] - 1));
+    end
+    peer.enabled[stream] = 1'b0;
+    $display("INFO %0.1f ns: peer sublink %0d disabled with PSN %0d:0 lost on the way", $realtime, stream, stream);
+    #900;
+    peer.enabled[stream] = 1'b1;
+    if (board.port_count[1][stream][survivor] != moved + 1) begin
+      report_error($sformatf("the moved flit of stream %0d with count 0 after the peer's restart was not delivered on sw_rx%0d",
+                             stream, survivor));
+    end
+    wait_up(8'hFF, 3000.0, $sformatf("sublink %0d after the move", stream));
+  endtask
+
+  // A second core reset of the peer before any of its sublinks has passed
+  // through INIT again: only sublink 0 returns from the first, so every INIT
+  // that the DUT receives in between carries restart. The DUT must answer
+  // the second restart as well (Marne-RPL design review, R30).
+  task automatic restart_twice();
+    restart_peer(8'h01);
+    wait_up(8'h01, real'(MARKER_WORDS + 1 + CHANNEL_WORDS) * LANE_PERIOD + 1500.0, "sublink 0 after the first restart");
+    #250;
+    if (peer.restart_clear_inits != 0) begin
+      report_error($sformatf("the peer sent %0d INIT flits with restart clear between its restarts",
+                             peer.restart_clear_inits));
+    end
+    restart_peer(8'hFF);
+    wait_up(8'hFF, 6000.0, "return after the second restart");
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1315,6 +1607,7 @@ module marne_rpl_tb;
   task automatic run_backpressure();
     int replays_before;
     int replays_during;
+    int errors;
     watchdog_ns = 35000.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
@@ -1355,6 +1648,11 @@ module marne_rpl_tb;
     end
     expect_status(8'hFF, "after the backpressure");
     expect_downs(8'h00);
+
+    // Full windows and the peer's transmit reset
+    errors = error_count;
+    return_with_full_windows();
+    phase_verdict("full_windows", errors);
     stop_traffic();
     drain_and_check(3000.0);
     finish_run();
@@ -1364,6 +1662,8 @@ module marne_rpl_tb;
   task automatic run_idle_streams();
     real from;
     real rate;
+    int  errors;
+    bit  second_restart;
     watchdog_ns = 30000.0;
     source_on[1]      = 1'b0;
     source_on[4]      = 1'b0;
@@ -1371,6 +1671,8 @@ module marne_rpl_tb;
     peer.source_on[2] = 1'b0;
     peer.source_on[5] = 1'b0;
     peer.source_on[7] = 1'b0;
+    second_restart    = 1'b1;
+    void'($value$plusargs("second_restart=%d", second_restart));
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
     from = $realtime + 800.0;
@@ -1403,8 +1705,23 @@ module marne_rpl_tb;
       report_error("a stream that started after idling was not delivered");
     end
     disable_sweep(0, '{3, 5, 7}, '{5, 12, 19});
+
+    // The peer's core reset, then a moved flit of stream 5 with count 0
+    errors = error_count;
+    restart_and_move(5);
+    phase_verdict("restart_map", errors);
+
+    // A second core reset before any sublink passes through INIT again.
+    // +second_restart=0 leaves it out.
+    errors = error_count;
+    if (second_restart) begin
+      restart_twice();
+    end
     stop_traffic();
     drain_and_check(3000.0);
+    if (second_restart) begin
+      phase_verdict("second_restart", errors);
+    end
     finish_run();
   endtask
 
@@ -1418,6 +1735,7 @@ module marne_rpl_tb;
     real         reset_at;
     real         walk_at;
     int          lane_seen [LANES];
+    int          filled [6] = '{0, 1, 3, 4, 5, 6};
     watchdog_ns = 40000.0;
 
     // The peer starts with a restart of its own, which the DUT must answer.
@@ -1481,8 +1799,13 @@ module marne_rpl_tb;
     end
 
     // lane4_rx_rst_n: sublink 2 goes DOWN, and the walk that moves its flits
-    // may start only after the 500 cycles that DRAIN still holds
+    // may start only after the 500 cycles that DRAIN still holds. The peer
+    // holds its ACKs from here on, so the windows are full at tx_rst_n.
     #300;
+    for (int sublink = 0; sublink < 7; sublink++) begin
+      peer.hold_span[sublink] = 0;
+      peer.ack_hold[sublink]  = 1'b1;
+    end
     @(negedge core_clk);
     reset_at      = $realtime;
     lane_rst_n[4] = 1'b0;
@@ -1503,12 +1826,25 @@ module marne_rpl_tb;
 
     // tx_rst_n while the walk of sublink 2 runs: every sublink goes DOWN, the
     // others return in place, and the survivor must resend its renumbered
-    // window before the walk can finish (tests/cases/model_place_resend.txt)
+    // window before the walk can finish (tests/cases/model_place_resend.txt).
+    foreach (filled[index]) begin
+      if (peer.hold_span[filled[index]] < WINDOW) begin
+        report_error($sformatf("sublink %0d had only %0d flits outstanding at tx_rst_n", filled[index],
+                               peer.hold_span[filled[index]]));
+      end
+    end
+    read_register(REG_STATUS, value);
+    if (!value[16]) begin
+      report_error("the walk of sublink 2 no longer ran at tx_rst_n");
+    end
     for (int stream = 0; stream < SUBLINKS; stream++) begin
       peer.clean[stream] = 1'b0;
     end
     @(negedge tx_clk);
     tx_rst_n = 1'b0;
+    for (int sublink = 0; sublink < 7; sublink++) begin
+      peer.ack_hold[sublink] = 1'b0;
+    end
     #60;
     @(negedge tx_clk);
     tx_rst_n = 1'b1;
@@ -1563,6 +1899,7 @@ module marne_rpl_tb;
   // full when the copy starts
   task automatic run_survivor();
     int  chosen;
+    int  errors;
     real limit;
     real seen_at;
     logic [31:0] status;
@@ -1610,6 +1947,17 @@ module marne_rpl_tb;
     #1500;
     expect_status(8'h7D, "after both cuts");
     expect_downs(8'h82);
+
+    // Lane 10 reset while survivor 6 is held by the peer's xoff
+    errors = error_count;
+    return_after_walk(5);
+    phase_verdict("return_after_walk", errors);
+
+    // The peer's sublink 3 returns while sw_rx4 holds its moved flit
+    errors = error_count;
+    answer_after_delivery(3, 8'h7D);
+    phase_verdict("answer_after_delivery", errors);
+    expect_status(8'h7D, "after the returns of sublinks 5 and 3");
     stop_traffic();
     drain_and_check(4000.0);
     finish_run();
