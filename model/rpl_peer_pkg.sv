@@ -1038,20 +1038,14 @@ package rpl_peer_pkg;
       end
     endfunction
 
-    // A transmit reset of the peer: every sublink goes DOWN and its lanes
-    // send no valid word. After release the lanes start again with a marker,
-    // and each sublink returns in place.
+    // The peer's transmitter stops: every sublink goes DOWN and the lanes
+    // carry no valid word until it resumes where it stopped, so the DUT's
+    // lanes keep their marker phase and lose only their alignment. Each
+    // sublink then returns in place.
     function void hold_transmit(bit held, real now);
       tx_held = held;
       if (held) begin
         all_down(now);
-        return;
-      end
-      for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
-        out_word[sublink].delete();
-        out_serial[sublink].delete();
-        out_index[sublink].delete();
-        marker_due[sublink] = 0;
       end
     endfunction
 

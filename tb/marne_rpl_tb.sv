@@ -1131,9 +1131,10 @@ module marne_rpl_tb;
   // the way, so only the walk can deliver them. Sublink S may start INIT
   // only after every flit of its stream has been moved and acknowledged
   // (clean return), and the peer's switch is released only after the lane
-  // has surely locked again. The search can first meet a payload word equal
-  // to the marker among the words still in the channel, which costs one
-  // more interval, so lock takes at most three intervals and the channel.
+  // has surely locked again. The reset lasts until the peer's last DATA
+  // flit has passed, because a payload word equal to the marker would cost
+  // the search one more interval, so lock then takes at most two intervals
+  // and the channel.
   task automatic return_after_walk(int failed);
     int          held;
     int          taken;
@@ -1144,9 +1145,9 @@ module marne_rpl_tb;
     real         lock_bound;
     logic [31:0] status;
     held       = (failed + 1) % SUBLINKS;
-    lock_bound = real'(3 * (MARKER_WORDS + 1) + CHANNEL_WORDS) * LANE_PERIOD;
+    lock_bound = real'(2 * (MARKER_WORDS + 1) + CHANNEL_WORDS) * LANE_PERIOD;
     peer.sink_ready[held] = 1'b0;
-    #400;
+    #300;
     if (peer.xoff_since[held] > $realtime) begin
       report_error($sformatf("the peer did not set xoff on sublink %0d while its stream was held", held));
     end
@@ -1154,10 +1155,6 @@ module marne_rpl_tb;
     peer.drop_from_dut[failed] = 12;
     @(negedge core_clk);
     lane_rst_n[2*failed] = 1'b0;
-    #60;
-    @(negedge core_clk);
-    lane_rst_n[2*failed] = 1'b1;
-    released_at = $realtime;
     #20;
     taken     = board.sent[0][failed];
     in_flight = taken - 1 - peer.accepted_seq[failed];
@@ -1166,6 +1163,10 @@ module marne_rpl_tb;
     peer.init_watch[failed]     = 1'b1;
     $display("INFO %0.1f ns: lane %0d reset with %0d flits of stream %0d not yet accepted by the peer",
              $realtime, 2*failed, in_flight, failed);
+    #230;
+    @(negedge core_clk);
+    lane_rst_n[2*failed] = 1'b1;
+    released_at = $realtime;
 
     // The lane is locked again, and the walk is held
     #(lock_bound + 200.0 - ($realtime - released_at));
@@ -1271,16 +1272,16 @@ module marne_rpl_tb;
     peer.source_budget[held]   = -1;
   endtask
 
-  // Every window full, then the peer's transmit reset: every sublink goes
-  // DOWN with 32 flits held, and no sublink is UP to take them, so each
-  // must return in place. Lock takes up to two due positions to be lost on
-  // the old marker phase and two intervals to be found on the new one, and
-  // the INIT exchange up to two ACK loops of 250 ns.
+  // Every window full, then the peer's transmitter stops: every sublink
+  // goes DOWN with 32 flits held, and no sublink is UP to take them, so
+  // each must return in place. Alignment returns with the next pair of
+  // markers, within one interval and the channel, and the INIT exchange
+  // takes up to two ACK loops of 250 ns.
   task automatic return_with_full_windows();
     int  words [SUBLINKS];
     real bound;
     real resumed_at;
-    bound = real'(4 * (MARKER_WORDS + 1) + CHANNEL_WORDS) * LANE_PERIOD + 500.0;
+    bound = real'(MARKER_WORDS + 1 + CHANNEL_WORDS) * LANE_PERIOD + 500.0;
     for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
       peer.stay_up[sublink]   = 1'b0;
       peer.hold_span[sublink] = 0;
@@ -1289,7 +1290,7 @@ module marne_rpl_tb;
     #450;
     for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
       if (peer.hold_span[sublink] < WINDOW) begin
-        report_error($sformatf("sublink %0d had only %0d flits outstanding before the peer's transmit reset",
+        report_error($sformatf("sublink %0d had only %0d flits outstanding before the peer's transmitter stopped",
                                sublink, peer.hold_span[sublink]));
       end
     end
@@ -1298,11 +1299,11 @@ module marne_rpl_tb;
       peer.ack_hold[sublink] = 1'b0;
     end
     #200;
-    expect_status(8'h00, "peer's transmit reset with full windows");
+    expect_status(8'h00, "peer's transmitter stopped with full windows");
     peer.hold_transmit(1'b0, $realtime);
     resumed_at = $realtime;
-    wait_up(8'hFF, bound, "return in place after the peer's transmit reset");
-    $display("INFO every sublink UP %0.1f ns after the peer's transmitter started again, bound %0.1f ns",
+    wait_up(8'hFF, bound, "return in place after the peer's transmitter resumed");
+    $display("INFO every sublink UP %0.1f ns after the peer's transmitter resumed, bound %0.1f ns",
              $realtime - resumed_at, bound);
     foreach (words[stream]) begin
       words[stream] = taken_words[stream];
@@ -1382,7 +1383,10 @@ module marne_rpl_tb;
     end
     peer.enabled[stream] = 1'b0;
     $display("INFO %0.1f ns: peer sublink %0d disabled with PSN %0d:0 lost on the way", $realtime, stream, stream);
-    #900;
+    limit = $realtime + 1500.0;
+    while (board.port_count[1][stream][survivor] == moved && $realtime < limit) begin
+      #20;
+    end
     peer.enabled[stream] = 1'b1;
     if (board.port_count[1][stream][survivor] != moved + 1) begin
       report_error($sformatf("the moved flit of stream %0d with count 0 after the peer's restart was not delivered on sw_rx%0d",
@@ -1649,7 +1653,7 @@ module marne_rpl_tb;
     expect_status(8'hFF, "after the backpressure");
     expect_downs(8'h00);
 
-    // Full windows and the peer's transmit reset
+    // Full windows and the peer's transmitter stopped
     errors = error_count;
     return_with_full_windows();
     phase_verdict("full_windows", errors);
