@@ -1473,8 +1473,8 @@ package rpl_peer_pkg;
     function void watch_moved(int sublink, header_t header, flit_t flit);
       int origin;
       origin = int'(header.origin);
-      if (!header.migrated || sublink == origin || init_watch_seq[origin] == 0 || !payload_good(flit) ||
-          payload_seq(flit) >= init_watch_seq[origin]) begin
+      if (!header.migrated || sublink == origin || init_watch_seq[origin] == 0 ||
+          payload_name(flit) >> 48 != 64'(PAYLOAD_TAG) || payload_seq(flit) >= init_watch_seq[origin]) begin
         return;
       end
       watched_moves[origin]++;
@@ -1626,9 +1626,10 @@ package rpl_peer_pkg;
     endfunction
 
     function void receive_data(int sublink, header_t header, flit_t flit, real now);
-      int  distance;
-      int  slot;
-      int  index;
+      int          distance;
+      int          slot;
+      int          index;
+      logic [63:0] name;
       distance = (int'(header.ssn) - rx_expect[sublink] + 256) % 256;
 
       // The DUT keeps at most a window of flits beyond the last ACK it can
@@ -1666,13 +1667,16 @@ package rpl_peer_pkg;
         end else begin
           note_loop(sublink, header, flit, now);
         end
-        if (payload_good(flit)) begin
-          if (payload_seq(flit) > accepted_seq[int'(header.origin)]) begin
-            accepted_seq[int'(header.origin)] = payload_seq(flit);
+        // The payload itself is checked with the header, so its name is
+        // enough here, and it is much cheaper than a full comparison.
+        name = payload_name(flit);
+        if (name[63:48] == PAYLOAD_TAG) begin
+          if (int'(name[31:0]) > accepted_seq[int'(header.origin)]) begin
+            accepted_seq[int'(header.origin)] = int'(name[31:0]);
           end
-          if (header.migrated && payload_seq(flit) < old_seq[int'(header.origin)]) begin
+          if (header.migrated && int'(name[31:0]) < old_seq[int'(header.origin)]) begin
             report_error($sformatf("sublink %0d of the DUT resent stream %0d flit %0d from before the peer's restart",
-                                   sublink, header.origin, payload_seq(flit)));
+                                   sublink, header.origin, name[31:0]));
           end
         end
         map_valid[index] = 1'b1;
