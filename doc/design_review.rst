@@ -46,12 +46,14 @@ R11    high      Payload equal to the alignment marker is taken as a         Mar
                  every sublink down in turn.                                 (spec 3.2).                                                    moved ones counted), ``deskew`` (false marker
                                                                                                                                             pairs while a lane searches and while lock is
                                                                                                                                             verified)
-R12    high      A sublink that returns through INIT before its flits have   Clean return only when the sublink owns no flit and no flit    ``survivor``, message model
-                 moved loses the skipped flits and reorders the moved ones.  of its stream is in flight. The peer takes an INIT as seen
-                                                                             only when no other partition holds its stream (spec 5.1,
-                                                                             6.6).
-R13    high      After all sublinks go DOWN with full windows, the first     Return in place: a sublink that is not stale returns with      ``resets`` (tx_rst_n)
-                 to return has no free slot, and the walk hangs.             its flits, renumbered and marked migrated (spec 6.6).
+R12    high      A sublink that returns through INIT before its flits have   Clean return only when the sublink owns no flit and no flit    ``survivor`` (return_after_walk: a lane reset
+                 moved loses the skipped flits and reorders the moved ones.  of its stream is in flight. The peer takes an INIT as seen     with 26 flits in flight behind the survivor
+                                                                             only when no other partition holds its stream (spec 5.1,       peer xoff; answer_after_delivery: the mirror
+                                                                             6.6).                                                          at the DUT receive side), message model
+R13    high      After all sublinks go DOWN with full windows, the first     Return in place: a sublink that is not stale returns with      ``backpressure`` (full_windows: all eight
+                 to return has no free slot, and the walk hangs.             its flits, renumbered and marked migrated (spec 6.6).          windows full, then the peer transmitter stops
+                                                                                                                                            and resumes), ``resets`` (tx_rst_n with 32
+                                                                                                                                            flits outstanding on six sublinks)
 R14    high      A gap in sw_tx_valid inside a flit empties the transmit     Eight-word staging ring. A new flit starts only when all its   ``idle_streams`` (valid low for 20 to 46
                  FIFOs and misframes the link.                               words are present (spec 7.1).                                  cycles after word 0, 3, 6 and a moving word,
                                                                                                                                             on six streams)
@@ -59,8 +61,10 @@ R15    high      One stalled sublink holds PSN p and stops new traffic on    PSN
                  all eight after 256 grants.                                 waits only for its own stream (spec 6.1).                      switches for 2.3 us, the other seven at 829.1
                                                                                                                                             or more), ``replay`` (one replay each way,
                                                                                                                                             the others at full rate)
-R16    high      After a core reset at one end, the peer's receive map       Restart bit in INIT. The peer takes every sublink DOWN,        ``resets`` (core_rst_n)
-                 drops new flits that reuse old PSNs.                        discards its flits in flight and clears its map (spec 6.7).
+R16    high      After a core reset at one end, the peer's receive map       Restart bit in INIT. The peer takes every sublink DOWN,        ``resets`` (core_rst_n), ``idle_streams``
+                 drops new flits that reuse old PSNs.                        discards its flits in flight and clears its map (spec 6.7).    (restart_map: after the peer restart a new
+                                                                                                                                            flit of a count the map holds is moved and
+                                                                                                                                            delivered)
 R17    medium    Pacing the transmit FIFOs at half full cannot sustain       The pipeline stalls on the synchronized full flag, so the      ``workload``
                  0.83 words per cycle, because the pointer loop through      FIFOs run nearly full (spec 7.2).
                  two synchronizers and the pipeline is about 11 cycles.
@@ -83,8 +87,8 @@ R23    medium    Two lookups of one PSN within two cycles both miss, and     Sti
                  the flit is delivered twice.                                time, so the case should not arise, but it is not stated.
 R24    low       After a tx_clk reset a stale sublink cannot return in       Reworded (spec 2.3).                                           message model
                  place, so "every sublink returns in place" cannot hold.
-R25    medium    An INIT with restart set that is still in flight on a slow  Closed by the fix of R30. A restart clear clears only its own  directed test in ``resets`` pending
-                 sublink can arrive after one with restart clear, and the    sublink's answered state, so a later INIT with restart set on
+R25    medium    An INIT with restart set that is still in flight on a slow  Closed by the fix of R30. A restart clear clears only its own  not covered by a directed test (no run
+                 sublink can arrive after one with restart clear, and the    sublink's answered state, so a later INIT with restart set on  reorders the INIT flits of one restart)
                  restart is answered twice.                                  a slow sublink is still taken as answered (spec 6.7). It can
                                                                              still be answered twice if the peer stays in INIT over 512
                                                                              cycles after this end went UP.
@@ -103,11 +107,11 @@ R29    high      A sublink goes UP and DOWN again before its peer receives   A s
                  a flit of its UP, and parks a staged flit. The peer stays   flit of its stream, as for taking an INIT as seen (spec        in the bench
                  in INIT, goes UP on a newer flit and delivers it ahead of   5.1).
                  the parked one, which a survivor holds.
-R30    high      After a core reset at one end, every sublink there goes UP  The answered state is kept for each sublink and cleared by an  directed test in ``resets`` pending
-                 before any sends an INIT with restart clear, so the peer's  INIT with restart clear, a DATA flit or 512 cycles of UP on
-                 answered state is not cleared. A second core reset at that  that sublink, which stand in for the IDLE flits that the
-                 end, before a sublink there passes through INIT again, is   partition does not report. A restart is answered on a sublink
-                 not answered, and the flits that the peer resends are       whose state is clear and that is not UP (spec 6.7). A second
+R30    high      After a core reset at one end, every sublink there goes UP  The answered state is kept for each sublink and cleared by an  ``idle_streams`` (second_restart: a second
+                 before any sends an INIT with restart clear, so the peer's  INIT with restart clear, a DATA flit or 512 cycles of UP on    peer restart after the first sublink is UP
+                 answered state is not cleared. A second core reset at that  that sublink, which stand in for the IDLE flits that the       and has taken DATA). A second restart with no
+                 end, before a sublink there passes through INIT again, is   partition does not report. A restart is answered on a sublink  DATA flit and under 512 cycles of UP is not
+                 not answered, and the flits that the peer resends are       whose state is clear and that is not UP (spec 6.7). A second   covered.
                  delivered twice.                                            reset before any sublink has been UP for 512 cycles or taken
                                                                              a DATA flit is still not answered.
 R31    low       A lane clock or tx_clk that stops while its reset is        Still open, found by reading the RTL. Nothing is lost,         not covered. Every bench clock runs through

@@ -157,7 +157,8 @@ Each ``rpl_lane_rx`` searches its valid words for the lane's marker. When it
 finds one, it counts 1,024 more valid words and declares lock only if the next
 valid word is the marker again. A marker-valued word inside that count is
 passed over and does not restart it, so a false marker during the search
-delays lock by one interval. Once locked, a marker is recognized only at its
+delays lock by one interval. A lane that sees valid words therefore locks
+within two marker intervals, or three after a false marker. Once locked, a marker is recognized only at its
 due position, 1,025 valid words after the last one, so payload that equals
 the marker is carried like any other data. The word at a due position is
 taken as a marker and stripped, whether or not it matches. Two mismatches in a
@@ -462,7 +463,8 @@ A DOWN sublink ``d`` may start INIT in two cases.
   migrated, so the receive map drops any that were delivered before.
 
 When all sublinks are DOWN, the last survivor is never stale, so some sublink
-can always return. After a tx_clk reset every sublink returns in place.
+can always return. Once both ends are aligned and the 512-cycle dwell has passed, a
+sublink that returns in place is UP within two ACK loops (500 ns). After a tx_clk reset every sublink returns in place.
 
 6.7 Port restart
 ----------------
