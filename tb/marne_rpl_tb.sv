@@ -285,6 +285,7 @@ module marne_rpl_tb;
   int    gaps_made     [SUBLINKS];
   real   rx_latency;
   logic  apb_busy;
+  real   up_poll_ns;
 
   // ==========================================================================
   // Clocks
@@ -821,6 +822,7 @@ module marne_rpl_tb;
       group_period_ps[group] = LANE_PERIOD * 1000.0;
     end
     rx_latency  = 1.0e9;
+    up_poll_ns  = 20.0;
 
     // Every 29th flit of each stream carries lane markers as payload
     marker_flit_period = 29;
@@ -886,7 +888,7 @@ module marne_rpl_tb;
     limit = $realtime + timeout;
     done  = 1'b0;
     while (!done && $realtime < limit) begin
-      #200;
+      #(up_poll_ns);
       done = 1'b1;
       for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
         if (sublinks[sublink] && peer.link[sublink] != LINK_UP) begin
@@ -937,7 +939,7 @@ module marne_rpl_tb;
     limit   = $realtime + timeout;
     waiting = still_waiting();
     while (waiting > 0 && $realtime < limit) begin
-      #100;
+      #20;
       waiting = still_waiting();
     end
     if (waiting > 0) begin
@@ -1455,6 +1457,10 @@ module marne_rpl_tb;
     real rate_in;
     real rate_out;
     watchdog_ns = 40000.0;
+
+    // The meters' window follows the bring-up as polled every 200 ns, which
+    // words_per_kcycle has always been measured over
+    up_poll_ns  = 200.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
     for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
@@ -2080,6 +2086,11 @@ module marne_rpl_tb;
     real seen_at;
     logic [31:0] status;
     watchdog_ns = 35000.0;
+
+    // The cuts are timed from the bring-up as polled every 200 ns. The third
+    // one must fall within a few ns of a given phase of the copy and the NAK
+    // (see there), so the poll is kept.
+    up_poll_ns  = 200.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
     #500;
