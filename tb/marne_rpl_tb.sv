@@ -2273,9 +2273,12 @@ module marne_rpl_tb;
 
   // Skew of EB_DEPTH / 2 words is accepted, and 6 words hold the sublink DOWN
   // until the lanes are brought back in line. Meanwhile two spoiled markers
-  // in a row on lane 1 lose lock on sublink 0, which goes DOWN and returns.
+  // in a row on lane 1 lose lock on sublink 0, which goes DOWN and returns,
+  // and the lanes of sublink 6 search through false markers.
   task automatic run_deskew();
-    int downs;
+    int  downs;
+    real limit;
+    real quiet_limit;
     watchdog_ns = 40000.0;
     set_skew(2, 4);
     set_skew(5, 6);
@@ -2294,14 +2297,40 @@ module marne_rpl_tb;
     if (peer.link[5] == LINK_UP) begin
       report_error("sublink 5 came UP at the peer with 6 words of skew");
     end
-    channel.delay_lane(10, 6);
-    $display("INFO %0.1f ns: lane 10 delayed by 6 words", $realtime);
-    wait_up(8'hFF, 9000.0, "sublink 5 after the repair and sublink 0 after its lock loss");
-    if (channel.spoil_markers[1] != 0 || peer.downs[0] == downs) begin
-      report_error("two spoiled markers in a row on lane 1 did not take sublink 0 DOWN");
-    end
-    expect_downs(8'h01);
-    false_marker_search(6);
+
+    // Repair and lock loss on one side, false markers on sublink 6 on the
+    // other. Both wait for markers, so they share the time. Stream 6 pauses
+    // both ways first, so that sublink 6 holds no flit when its lanes are
+    // reset. Its flits would otherwise be moved to survivor 1 together with
+    // those of sublink 0, and that slow double failover is not the subject.
+    fork
+      begin
+        channel.delay_lane(10, 6);
+        $display("INFO %0.1f ns: lane 10 delayed by 6 words", $realtime);
+        limit = $realtime + 4000.0;
+        while (peer.downs[0] == downs && $realtime < limit) begin
+          #20;
+        end
+        wait_up(8'hBF, 9000.0, "sublink 5 after the repair and sublink 0 after its lock loss");
+        if (channel.spoil_markers[1] != 0 || peer.downs[0] == downs) begin
+          report_error("two spoiled markers in a row on lane 1 did not take sublink 0 DOWN");
+        end
+      end
+      begin
+        source_on[6]      = 1'b0;
+        peer.source_on[6] = 1'b0;
+        quiet_limit       = $realtime + 1000.0;
+        while ((board.next_seq[0][6] < board.sent[0][6] || board.next_seq[1][6] < board.sent[1][6]) &&
+               $realtime < quiet_limit) begin
+          #20;
+        end
+        #300;
+        false_marker_search(6);
+        source_on[6]      = 1'b1;
+        peer.source_on[6] = 1'b1;
+      end
+    join
+    expect_downs(8'h41);
     #500;
     stop_traffic();
     drain_and_check(3000.0);
