@@ -741,6 +741,7 @@ package rpl_peer_pkg;
     int            lane_count      [LANES];
     int            lane_misses     [LANES];
     int            lane_matches    [LANES];
+    int            lane_locks      [LANES];
     real           lane_last_write [LANES];
     logic [128:0]  lane_fifo       [LANES][$];
 
@@ -959,6 +960,7 @@ package rpl_peer_pkg;
         lane_count[lane]      = 0;
         lane_misses[lane]     = 0;
         lane_matches[lane]    = 0;
+        lane_locks[lane]      = 0;
         lane_last_write[lane] = 0.0;
       end
       for (int index = 0; index < TAGS; index++) begin
@@ -1335,6 +1337,7 @@ package rpl_peer_pkg;
           if (lane_count[lane] == MARKER_WORDS + 1) begin
             if (data == lane_marker(lane)) begin
               lane_state[lane]      = 2;
+              lane_locks[lane]++;
               lane_count[lane]      = 0;
               lane_misses[lane]     = 0;
               lane_last_write[lane] = now;

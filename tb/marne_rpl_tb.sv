@@ -1914,6 +1914,7 @@ module marne_rpl_tb;
     real         reset_at;
     real         walk_at;
     int          lane_seen [LANES];
+    int          locks_seen [LANES];
     int          filled [6] = '{0, 1, 3, 4, 5, 6};
     watchdog_ns = 40000.0;
 
@@ -1943,6 +1944,9 @@ module marne_rpl_tb;
       peer.clean[stream] = 1'b0;
     end
     answered = peer.restarts_answered;
+    for (int lane = 0; lane < LANES; lane++) begin
+      locks_seen[lane] = peer.lane_locks[lane];
+    end
     @(negedge core_clk);
     core_rst_n = 1'b0;
     expect_slave_error(1'b0, REG_STATUS, "STATUS read in core reset", 1'b0);
@@ -1960,13 +1964,14 @@ module marne_rpl_tb;
 
     // The transmit FIFOs were flushed, so the DUT's lanes restarted with a
     // new marker phase. The peer's checks of the DUT's words resume only
-    // once every lane has matched a marker in that phase.
+    // once every lane has locked again or matched a marker in that phase.
     for (int lane = 0; lane < LANES; lane++) begin
       lane_seen[lane] = peer.lane_matches[lane];
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      while (peer.lane_matches[lane] == lane_seen[lane] || peer.lane_state[lane] != 2) begin
-        #100;
+      while ((peer.lane_matches[lane] == lane_seen[lane] && peer.lane_locks[lane] == locks_seen[lane]) ||
+             peer.lane_state[lane] != 2) begin
+        #20;
       end
     end
     wait_up(8'h7F, 15000.0, "lanes locked to the new marker phase");
@@ -2006,6 +2011,8 @@ module marne_rpl_tb;
     // tx_rst_n while the walk of sublink 2 runs: every sublink goes DOWN, the
     // others return in place, and the survivor must resend its renumbered
     // window before the walk can finish (tests/cases/model_place_resend.txt).
+    // The reset is held past the peer's lane loss time, so that its lanes
+    // search again at once rather than after two missed markers.
     foreach (filled[index]) begin
       if (peer.hold_span[filled[index]] < WINDOW) begin
         report_error($sformatf("sublink %0d had only %0d flits outstanding at tx_rst_n", filled[index],
@@ -2024,7 +2031,7 @@ module marne_rpl_tb;
     for (int sublink = 0; sublink < 7; sublink++) begin
       peer.ack_hold[sublink] = 1'b0;
     end
-    #60;
+    #100;
     @(negedge tx_clk);
     tx_rst_n = 1'b1;
     apb_access(1'b0, REG_STATUS, '0, value, error, 1'b1);
