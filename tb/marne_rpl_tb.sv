@@ -1625,11 +1625,11 @@ module marne_rpl_tb;
     wait_up(8'hFF, 25000.0, "bring-up");
     #600;
     kill_sublink(3);
-    #2000;
-    expect_status(8'hF7, "after the cut");
-    expect_downs(8'h08);
+    #1000;
     stop_traffic();
     drain_and_check(4000.0);
+    expect_status(8'hF7, "after the cut and the drain");
+    expect_downs(8'h08);
     finish_run();
   endtask
 
@@ -1705,6 +1705,7 @@ module marne_rpl_tb;
     int held_words;
     int held_flits;
     real from;
+    real limit;
     int errors;
     watchdog_ns = 35000.0;
     release_resets();
@@ -1738,7 +1739,10 @@ module marne_rpl_tb;
     end
     expect_full_rate(3, 3, "stream 3 held at both switches");
     peer.sink_ready[3] = 1'b1;
-    #400;
+    limit              = $realtime + 400.0;
+    while (board.delivered[0][3] == held_flits && $realtime < limit) begin
+      #20;
+    end
     if (board.delivered[0][3] == held_flits) begin
       report_error("stream 3 did not resume after the peer's switch released it");
     end
@@ -1806,7 +1810,7 @@ module marne_rpl_tb;
       gap_after[gapped[index]]  = after[index];
       gap_cycles[gapped[index]] = cycles[index];
     end
-    #1500;
+    #1000;
     foreach (gapped[index]) begin
       gap_after[gapped[index]] = -1;
     end
@@ -1842,6 +1846,7 @@ module marne_rpl_tb;
     real rate;
     int  errors;
     bit  second_restart;
+    real limit;
     watchdog_ns = 30000.0;
     source_on[1]      = 1'b0;
     source_on[4]      = 1'b0;
@@ -1878,7 +1883,10 @@ module marne_rpl_tb;
     // An idle stream starts
     source_on[1]      = 1'b1;
     peer.source_on[2] = 1'b1;
-    #600;
+    limit             = $realtime + 600.0;
+    while ((board.delivered[0][1] == 0 || board.delivered[1][2] == 0) && $realtime < limit) begin
+      #20;
+    end
     if (board.delivered[0][1] == 0 || board.delivered[1][2] == 0) begin
       report_error("a stream that started after idling was not delivered");
     end
@@ -2178,6 +2186,7 @@ module marne_rpl_tb;
 
   // sw_rx4 held when sublink 4 is cut: the moved flits of stream 4 must wait
   task automatic run_origin_backpressure();
+    real limit;
     watchdog_ns = 30000.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
@@ -2193,7 +2202,10 @@ module marne_rpl_tb;
       report_error("moved flits of stream 4 were delivered before sw_rx4 drained");
     end
     sink_mode[4] = 0;
-    #1000;
+    limit        = $realtime + 1000.0;
+    while (board.port_count[1][4][5] == 0 && $realtime < limit) begin
+      #20;
+    end
     if (board.port_count[1][4][5] == 0) begin
       report_error("no moved flit of stream 4 was delivered on sw_rx5");
     end
@@ -2357,11 +2369,11 @@ module marne_rpl_tb;
     lane_stopped[1] = 1'b1;
     tail_allowed[0] = staged_allowed;
     $display("INFO %0.1f ns: lane 1 clock stopped", $realtime);
-    #2000;
-    expect_status(8'hFE, "after the lane stop");
-    expect_downs(8'h01);
+    #1000;
     stop_traffic();
     drain_and_check(4000.0);
+    expect_status(8'hFE, "after the lane stop and the drain");
+    expect_downs(8'h01);
     finish_run();
   endtask
 
@@ -2373,6 +2385,7 @@ module marne_rpl_tb;
     int          downs;
     int          tails;
     int          value_downs;
+    real         limit;
     watchdog_ns = 30000.0;
     release_resets();
     #200;
@@ -2393,21 +2406,23 @@ module marne_rpl_tb;
       end
     end
 
-    // Errors
+    // Errors on registers that must not move yet
+    expect_slave_error(1'b1, REG_STATUS, "write of STATUS");
+    for (int counter = 0; counter < 6; counter++) begin
+      expect_slave_error(1'b1, counter_address(counter + 2, counter), "write of a counter");
+    end
+    expect_register(counter_address(2, CNT_FLITS_TX), 32'h0, 32'hFFFF_FFFF, "FLITS_TX after a write");
+    expect_register(REG_STATUS, 32'h0002_0000, 32'h0003_FFFF, "STATUS with every sublink disabled");
+    write_register(REG_CTRL, 32'h0000_00FF);
+
+    // Other errors, while the sublinks come UP
     foreach (unlisted[index]) begin
       expect_slave_error(1'b0, unlisted[index], "read of an unlisted address");
       expect_slave_error(1'b1, unlisted[index], "write of an unlisted address");
     end
     expect_slave_error(1'b1, REG_ID, "write of ID");
-    expect_slave_error(1'b1, REG_STATUS, "write of STATUS");
     expect_slave_error(1'b1, REG_REPLAY_LAT, "write of REPLAY_LAT");
-    for (int counter = 0; counter < 6; counter++) begin
-      expect_slave_error(1'b1, counter_address(counter + 2, counter), "write of a counter");
-    end
     expect_register(REG_ID, 32'h4D52_0001, 32'hFFFF_FFFF, "ID after a write");
-    expect_register(counter_address(2, CNT_FLITS_TX), 32'h0, 32'hFFFF_FFFF, "FLITS_TX after a write");
-    expect_register(REG_STATUS, 32'h0002_0000, 32'h0003_FFFF, "STATUS with every sublink disabled");
-    write_register(REG_CTRL, 32'h0000_00FF);
 
     // Read and write
     write_register(REG_DRAIN, 32'h0000_BEEF);
@@ -2463,7 +2478,11 @@ module marne_rpl_tb;
     peer.clean[0]        = 1'b0;
     peer.reset_at_ack[0] = 1'b1;
     write_register(REG_CTRL, 32'h0000_00FC);
-    #600;
+    limit = $realtime + 600.0;
+    value = '1;
+    while ((link_of(value, 0) != LINK_DOWN || link_of(value, 1) != LINK_DOWN) && $realtime < limit) begin
+      read_register(REG_STATUS, value);
+    end
     expect_status(8'hFC, "sublinks 0 and 1 disabled");
     expect_register(REG_IRQ_STATUS, 32'h0000_0003, 32'h0000_0003, "IRQ_STATUS after the disable");
     #100;
