@@ -285,6 +285,7 @@ module marne_rpl_tb;
   int    gaps_made     [SUBLINKS];
   real   rx_latency;
   logic  apb_busy;
+  real   up_poll_ns;
 
   // ==========================================================================
   // Clocks
@@ -821,6 +822,7 @@ module marne_rpl_tb;
       group_period_ps[group] = LANE_PERIOD * 1000.0;
     end
     rx_latency  = 1.0e9;
+    up_poll_ns  = 20.0;
 
     // Every 29th flit of each stream carries lane markers as payload
     marker_flit_period = 29;
@@ -886,7 +888,7 @@ module marne_rpl_tb;
     limit = $realtime + timeout;
     done  = 1'b0;
     while (!done && $realtime < limit) begin
-      #200;
+      #(up_poll_ns);
       done = 1'b1;
       for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
         if (sublinks[sublink] && peer.link[sublink] != LINK_UP) begin
@@ -937,7 +939,7 @@ module marne_rpl_tb;
     limit   = $realtime + timeout;
     waiting = still_waiting();
     while (waiting > 0 && $realtime < limit) begin
-      #100;
+      #20;
       waiting = still_waiting();
     end
     if (waiting > 0) begin
@@ -1455,6 +1457,10 @@ module marne_rpl_tb;
     real rate_in;
     real rate_out;
     watchdog_ns = 40000.0;
+
+    // The meters' window follows the bring-up as polled every 200 ns, which
+    // words_per_kcycle has always been measured over
+    up_poll_ns  = 200.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
     for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
@@ -1619,11 +1625,11 @@ module marne_rpl_tb;
     wait_up(8'hFF, 25000.0, "bring-up");
     #600;
     kill_sublink(3);
-    #2000;
-    expect_status(8'hF7, "after the cut");
-    expect_downs(8'h08);
+    #1000;
     stop_traffic();
     drain_and_check(4000.0);
+    expect_status(8'hF7, "after the cut and the drain");
+    expect_downs(8'h08);
     finish_run();
   endtask
 
@@ -1699,6 +1705,7 @@ module marne_rpl_tb;
     int held_words;
     int held_flits;
     real from;
+    real limit;
     int errors;
     watchdog_ns = 35000.0;
     release_resets();
@@ -1732,7 +1739,10 @@ module marne_rpl_tb;
     end
     expect_full_rate(3, 3, "stream 3 held at both switches");
     peer.sink_ready[3] = 1'b1;
-    #400;
+    limit              = $realtime + 400.0;
+    while (board.delivered[0][3] == held_flits && $realtime < limit) begin
+      #20;
+    end
     if (board.delivered[0][3] == held_flits) begin
       report_error("stream 3 did not resume after the peer's switch released it");
     end
@@ -1800,7 +1810,7 @@ module marne_rpl_tb;
       gap_after[gapped[index]]  = after[index];
       gap_cycles[gapped[index]] = cycles[index];
     end
-    #1500;
+    #1000;
     foreach (gapped[index]) begin
       gap_after[gapped[index]] = -1;
     end
@@ -1836,6 +1846,7 @@ module marne_rpl_tb;
     real rate;
     int  errors;
     bit  second_restart;
+    real limit;
     watchdog_ns = 30000.0;
     source_on[1]      = 1'b0;
     source_on[4]      = 1'b0;
@@ -1872,7 +1883,10 @@ module marne_rpl_tb;
     // An idle stream starts
     source_on[1]      = 1'b1;
     peer.source_on[2] = 1'b1;
-    #600;
+    limit             = $realtime + 600.0;
+    while ((board.delivered[0][1] == 0 || board.delivered[1][2] == 0) && $realtime < limit) begin
+      #20;
+    end
     if (board.delivered[0][1] == 0 || board.delivered[1][2] == 0) begin
       report_error("a stream that started after idling was not delivered");
     end
@@ -1908,6 +1922,7 @@ module marne_rpl_tb;
     real         reset_at;
     real         walk_at;
     int          lane_seen [LANES];
+    int          locks_seen [LANES];
     int          filled [6] = '{0, 1, 3, 4, 5, 6};
     watchdog_ns = 40000.0;
 
@@ -1937,6 +1952,9 @@ module marne_rpl_tb;
       peer.clean[stream] = 1'b0;
     end
     answered = peer.restarts_answered;
+    for (int lane = 0; lane < LANES; lane++) begin
+      locks_seen[lane] = peer.lane_locks[lane];
+    end
     @(negedge core_clk);
     core_rst_n = 1'b0;
     expect_slave_error(1'b0, REG_STATUS, "STATUS read in core reset", 1'b0);
@@ -1954,13 +1972,14 @@ module marne_rpl_tb;
 
     // The transmit FIFOs were flushed, so the DUT's lanes restarted with a
     // new marker phase. The peer's checks of the DUT's words resume only
-    // once every lane has matched a marker in that phase.
+    // once every lane has locked again or matched a marker in that phase.
     for (int lane = 0; lane < LANES; lane++) begin
       lane_seen[lane] = peer.lane_matches[lane];
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      while (peer.lane_matches[lane] == lane_seen[lane] || peer.lane_state[lane] != 2) begin
-        #100;
+      while ((peer.lane_matches[lane] == lane_seen[lane] && peer.lane_locks[lane] == locks_seen[lane]) ||
+             peer.lane_state[lane] != 2) begin
+        #20;
       end
     end
     wait_up(8'h7F, 15000.0, "lanes locked to the new marker phase");
@@ -2000,6 +2019,8 @@ module marne_rpl_tb;
     // tx_rst_n while the walk of sublink 2 runs: every sublink goes DOWN, the
     // others return in place, and the survivor must resend its renumbered
     // window before the walk can finish (tests/cases/model_place_resend.txt).
+    // The reset is held past the peer's lane loss time, so that its lanes
+    // search again at once rather than after two missed markers.
     foreach (filled[index]) begin
       if (peer.hold_span[filled[index]] < WINDOW) begin
         report_error($sformatf("sublink %0d had only %0d flits outstanding at tx_rst_n", filled[index],
@@ -2018,7 +2039,7 @@ module marne_rpl_tb;
     for (int sublink = 0; sublink < 7; sublink++) begin
       peer.ack_hold[sublink] = 1'b0;
     end
-    #60;
+    #100;
     @(negedge tx_clk);
     tx_rst_n = 1'b1;
     apb_access(1'b0, REG_STATUS, '0, value, error, 1'b1);
@@ -2080,6 +2101,11 @@ module marne_rpl_tb;
     real seen_at;
     logic [31:0] status;
     watchdog_ns = 35000.0;
+
+    // The cuts are timed from the bring-up as polled every 200 ns. The third
+    // one must fall within a few ns of a given phase of the copy and the NAK
+    // (see there), so the poll is kept.
+    up_poll_ns  = 200.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
     #500;
@@ -2160,6 +2186,7 @@ module marne_rpl_tb;
 
   // sw_rx4 held when sublink 4 is cut: the moved flits of stream 4 must wait
   task automatic run_origin_backpressure();
+    real limit;
     watchdog_ns = 30000.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
@@ -2175,7 +2202,10 @@ module marne_rpl_tb;
       report_error("moved flits of stream 4 were delivered before sw_rx4 drained");
     end
     sink_mode[4] = 0;
-    #1000;
+    limit        = $realtime + 1000.0;
+    while (board.port_count[1][4][5] == 0 && $realtime < limit) begin
+      #20;
+    end
     if (board.port_count[1][4][5] == 0) begin
       report_error("no moved flit of stream 4 was delivered on sw_rx5");
     end
@@ -2262,9 +2292,12 @@ module marne_rpl_tb;
 
   // Skew of EB_DEPTH / 2 words is accepted, and 6 words hold the sublink DOWN
   // until the lanes are brought back in line. Meanwhile two spoiled markers
-  // in a row on lane 1 lose lock on sublink 0, which goes DOWN and returns.
+  // in a row on lane 1 lose lock on sublink 0, which goes DOWN and returns,
+  // and the lanes of sublink 6 search through false markers.
   task automatic run_deskew();
-    int downs;
+    int  downs;
+    real limit;
+    real quiet_limit;
     watchdog_ns = 40000.0;
     set_skew(2, 4);
     set_skew(5, 6);
@@ -2283,14 +2316,40 @@ module marne_rpl_tb;
     if (peer.link[5] == LINK_UP) begin
       report_error("sublink 5 came UP at the peer with 6 words of skew");
     end
-    channel.delay_lane(10, 6);
-    $display("INFO %0.1f ns: lane 10 delayed by 6 words", $realtime);
-    wait_up(8'hFF, 9000.0, "sublink 5 after the repair and sublink 0 after its lock loss");
-    if (channel.spoil_markers[1] != 0 || peer.downs[0] == downs) begin
-      report_error("two spoiled markers in a row on lane 1 did not take sublink 0 DOWN");
-    end
-    expect_downs(8'h01);
-    false_marker_search(6);
+
+    // Repair and lock loss on one side, false markers on sublink 6 on the
+    // other. Both wait for markers, so they share the time. Stream 6 pauses
+    // both ways first, so that sublink 6 holds no flit when its lanes are
+    // reset. Its flits would otherwise be moved to survivor 1 together with
+    // those of sublink 0, and that slow double failover is not the subject.
+    fork
+      begin
+        channel.delay_lane(10, 6);
+        $display("INFO %0.1f ns: lane 10 delayed by 6 words", $realtime);
+        limit = $realtime + 4000.0;
+        while (peer.downs[0] == downs && $realtime < limit) begin
+          #20;
+        end
+        wait_up(8'hBF, 9000.0, "sublink 5 after the repair and sublink 0 after its lock loss");
+        if (channel.spoil_markers[1] != 0 || peer.downs[0] == downs) begin
+          report_error("two spoiled markers in a row on lane 1 did not take sublink 0 DOWN");
+        end
+      end
+      begin
+        source_on[6]      = 1'b0;
+        peer.source_on[6] = 1'b0;
+        quiet_limit       = $realtime + 1000.0;
+        while ((board.next_seq[0][6] < board.sent[0][6] || board.next_seq[1][6] < board.sent[1][6]) &&
+               $realtime < quiet_limit) begin
+          #20;
+        end
+        #300;
+        false_marker_search(6);
+        source_on[6]      = 1'b1;
+        peer.source_on[6] = 1'b1;
+      end
+    join
+    expect_downs(8'h41);
     #500;
     stop_traffic();
     drain_and_check(3000.0);
@@ -2310,11 +2369,11 @@ module marne_rpl_tb;
     lane_stopped[1] = 1'b1;
     tail_allowed[0] = staged_allowed;
     $display("INFO %0.1f ns: lane 1 clock stopped", $realtime);
-    #2000;
-    expect_status(8'hFE, "after the lane stop");
-    expect_downs(8'h01);
+    #1000;
     stop_traffic();
     drain_and_check(4000.0);
+    expect_status(8'hFE, "after the lane stop and the drain");
+    expect_downs(8'h01);
     finish_run();
   endtask
 
@@ -2326,6 +2385,7 @@ module marne_rpl_tb;
     int          downs;
     int          tails;
     int          value_downs;
+    real         limit;
     watchdog_ns = 30000.0;
     release_resets();
     #200;
@@ -2346,21 +2406,23 @@ module marne_rpl_tb;
       end
     end
 
-    // Errors
+    // Errors on registers that must not move yet
+    expect_slave_error(1'b1, REG_STATUS, "write of STATUS");
+    for (int counter = 0; counter < 6; counter++) begin
+      expect_slave_error(1'b1, counter_address(counter + 2, counter), "write of a counter");
+    end
+    expect_register(counter_address(2, CNT_FLITS_TX), 32'h0, 32'hFFFF_FFFF, "FLITS_TX after a write");
+    expect_register(REG_STATUS, 32'h0002_0000, 32'h0003_FFFF, "STATUS with every sublink disabled");
+    write_register(REG_CTRL, 32'h0000_00FF);
+
+    // Other errors, while the sublinks come UP
     foreach (unlisted[index]) begin
       expect_slave_error(1'b0, unlisted[index], "read of an unlisted address");
       expect_slave_error(1'b1, unlisted[index], "write of an unlisted address");
     end
     expect_slave_error(1'b1, REG_ID, "write of ID");
-    expect_slave_error(1'b1, REG_STATUS, "write of STATUS");
     expect_slave_error(1'b1, REG_REPLAY_LAT, "write of REPLAY_LAT");
-    for (int counter = 0; counter < 6; counter++) begin
-      expect_slave_error(1'b1, counter_address(counter + 2, counter), "write of a counter");
-    end
     expect_register(REG_ID, 32'h4D52_0001, 32'hFFFF_FFFF, "ID after a write");
-    expect_register(counter_address(2, CNT_FLITS_TX), 32'h0, 32'hFFFF_FFFF, "FLITS_TX after a write");
-    expect_register(REG_STATUS, 32'h0002_0000, 32'h0003_FFFF, "STATUS with every sublink disabled");
-    write_register(REG_CTRL, 32'h0000_00FF);
 
     // Read and write
     write_register(REG_DRAIN, 32'h0000_BEEF);
@@ -2416,7 +2478,11 @@ module marne_rpl_tb;
     peer.clean[0]        = 1'b0;
     peer.reset_at_ack[0] = 1'b1;
     write_register(REG_CTRL, 32'h0000_00FC);
-    #600;
+    limit = $realtime + 600.0;
+    value = '1;
+    while ((link_of(value, 0) != LINK_DOWN || link_of(value, 1) != LINK_DOWN) && $realtime < limit) begin
+      read_register(REG_STATUS, value);
+    end
     expect_status(8'hFC, "sublinks 0 and 1 disabled");
     expect_register(REG_IRQ_STATUS, 32'h0000_0003, 32'h0000_0003, "IRQ_STATUS after the disable");
     #100;
