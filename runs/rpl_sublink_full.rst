@@ -25,6 +25,7 @@ R11   5e7b382  placement     RTL with R22, R26 and R29, chains by clock net
 C2    5e7b382  clock tree    hold repair cut to 1.2% of area
 G2    5e7b382  global route  no overflow, two enable paths short by 12 ps
 D2    5e7b382  detail route  stopped after three passes, 2,136 violations
+D4    cdd76f5  detail route  the same route again, passes stay as slow, stopped
 ====  =======  ============  ===================================================
 
 2. mig_hold at the partition's edge (R10)
@@ -214,7 +215,46 @@ adjustments alone therefore do not make the route converge, and the
 crowding at the pins (65% utilization, 16,141 scan flip-flops) is the next
 lead. E3 was stopped after its first pass.
 
-7. Not checked
+7. Detailed route again (D4)
+============================
+
+D4 ran the flow from the clock tree on, because a comment in
+``post_cts.tcl`` had changed since C2 and the stages follow content. The
+tree and global route came out as C2 and G2 (9,498 um2, 64% utilization
+after the tree, no overflow, core_clk -11.9 ps at two clock-gate enables of
+the receive buffer, hold repaired to its 8 ps margin). Detailed routing
+then ran on 8 threads on a machine shared with bench runs, to learn whether
+the passes after the third become cheaper once few violations are left.
+
+=======  ==============  ==========
+Pass     Violations      Time (min)
+=======  ==============  ==========
+0        22,998          43
+1        3,241           77
+2        2,136           70
+3        stopped at 20%  (5.4 at 20%)
+=======  ==============  ==========
+
+The figures equal D2's pass for pass, since the route repeats exactly at a
+fixed thread count. The fourth pass reached 20% of its work in 5.4 minutes,
+the pace of the first three, so the later passes are not cheaper here and
+at about an hour each the route could not finish in the session. D4 was
+stopped in that pass.
+
+A diagnostic route of the same database (``-droute_end_iter 1
+-drc_report_iter_step 1``) was meant to write the first pass's markers for
+a map of where they lie. The router ran a second pass before writing any
+report, and the run was stopped in it, so the markers were not mapped.
+
+The causes therefore remain as in section 6: pin access on M2 and M3 at
+64% utilization after the tree, with 16,141 scan flip-flops. The next runs
+should map the markers of one pass (the report of the first pass, or
+``check_drc`` on a stopped route's database), then weigh the layer
+adjustments of E2 together with cell padding in the detailed placement and
+a placement density close to the utilization, judged by the first
+detailed pass.
+
+8. Not checked
 ==============
 
 Detailed routing, the final report, GDS, extraction, the routed views and

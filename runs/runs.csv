@@ -30,3 +30,4 @@ TS1,marne_rpl,c5170b2,synth,,,,,,,56740,"top synthesized with partition views an
 CI3,both,28e726d,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME: 8 of 8 steps passed in 41 min 57 s, with the partition detailed route running beside it"
 E2,rpl_sublink,5e7b382,global_route,,,,0,,,,"experiment on C2 without repair: layer adjustments M2 0.50, M3 0.40, M4-M6 0.15 cut M2 demand from 150,143 to 117,341 and M3 from 330,899 to 271,928, moving wire to M4 and M5; not committed to the flow, no detailed route"
 E3,rpl_sublink,5e7b382,detail_route,,,,,19989,,,"experiment: first detailed pass on E2 (without repair), 12 threads on an idle machine, 35 min, 19,989 violations against D2 22,998 (-13%); M2 shorts 1,384 against 2,198; stopped after the first pass"
+D4,rpl_sublink,cdd76f5,detail_route,-11.9,-21.5,,0,2136,9498.0,,"tree and global route redone on a comment change and equal to C2 and G2; passes 0 to 2 as D2 (22,998, 3,241, 2,136; 43, 77 and 70 min on 8 threads), pass 3 at the same pace, stopped"

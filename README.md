@@ -13,13 +13,16 @@ port-wide logic.
 
 **Status: not signed off.** The partition has been through its clock tree
 and global route at full size, with every clock met at placement and within
-12 ps after the tree. Its first detailed route was slow to converge (22,998,
-3,241 and 2,136 violations after three passes of about an hour each, mostly
-on M2 and M3) and was stopped. The top level
-has been placed, trial-routed and given a clock tree, and is far from its
-targets (core_clk -265 ps at placement, 72,429 cells against a bar of
-34,000). No `signoff` run of a whole level has been made, RTL freeze has not
-been declared, and the open items are listed below and in `signoff/pending`.
+12 ps after the tree. Its detailed route does not converge in a session
+(22,998, 3,241 and 2,136 violations after three passes of about an hour
+each, mostly on M2 and M3, and a fourth pass at the same pace), so it was
+stopped twice (D2, D4). The top level has been placed, trial-routed and
+given a clock tree, and is far from its targets. Its RTL now captures the
+APB request in the core domain, gives each partition its own survivor
+select bit and answers a port restart for each sublink, and synthesizes to
+51,203 cells against a bar of 34,000. No `signoff` run of a whole level has
+been made, RTL freeze has not been declared, and the open items are listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,9 +36,9 @@ database are estimates.
 | Throughput, least sublink and direction  | at least 829 words / 1,000 cycles | 829.2                              | bench `workload`, commit 28e726d               |
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 249.4 ns                                   | bench `workload`, commit 97192bf               |
-| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels, 39.1 s of CPU time (top) | `signoff run --only bench`, commit 28e726d |
-| Mutants caught, partition                | 85% all, 70% control      | 80.0% (24 of 30), 90% (18 of 20)           | `--only mutants`, commit 28e726d               |
-| Mutants caught, top                      | 85% all, 70% control      | 80.0% (24 of 30), 70% (14 of 20)           | `--only mutants`, commit 28e726d               |
+| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 42.8 s of CPU time before the last trim, 137,390 simulated core cycles after it (-8.9%) | `signoff run --only bench`, commits 55195bf and 7fae2f5 |
+| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), 90% (18 of 20)           | `--only mutants`, bench of 135fe1d             |
+| Mutants caught, top                      | 85% all, 70% control      | 76.7% (23 of 30), 75% (15 of 20)           | `--only mutants`, bench of 7fae2f5 on the present top RTL |
 | Line and branch coverage, top bench      | 90%                       | 98.96% lines, 98.07% branches              | `--only coverage`, bench of 97192bf on the RTL before 5e7b382 |
 | Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.16% branches              | `--only coverage`, commit be46c31              |
 | Partition size at synthesis              | 1.5 times the planned cells | 41,657 cells, passes                     | `--only size`, commit be46c31                  |
@@ -44,7 +47,7 @@ database are estimates.
 | Partition lane and tx WNS at placement   | -60 ps at this stage      | +531 ps, +477 ps                           | R11                                            |
 | Partition core_clk WNS after the tree    | met at sign-off           | -7.1 ps (placement parasitics)             | C2                                             |
 | Partition global route                   | no overflow               | 0 overflow, M3 at 62%                      | G2                                             |
-| Partition detailed route                 | no violations             | 2,136 after three passes, stopped          | D2                                             |
+| Partition detailed route                 | no violations             | 2,136 after three passes, stopped (twice)  | D2, D4                                         |
 | Partition cells                          | 56,000 bar                | 42,718 placed, 47,647 after the tree       | R11, C2                                        |
 | Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 65% after the tree | R11, C2                             |
 | SLVT share                               | at most 32% of cells      | 1.3% (partition after the tree)            | C2, `scripts/slvt_share.tcl`                   |
@@ -53,7 +56,7 @@ database are estimates.
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 211.1 ps worst delay, 77.8 ps worst spread (estimate, after the tree) | C2, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 91.0 ps (fails), lanes 27 ps, tx 10 ps (estimate) | C2, `scripts/clock_tree.tcl`   |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -265 ps                                    | T3, runs/marne_rpl_trial.rst                   |
-| Top cells                                | 34,000 bar                | 72,429 placed                              | T3                                             |
+| Top cells                                | 34,000 bar                | 51,203 synthesized (72,429 placed in T3 on the earlier RTL) | TS2, commit 999b4db; T3              |
 | Top trial global route                   | no overflow               | 5,046 overflows (M4 2,895, M2 1,584)       | T3                                             |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 663 to 1,635 ps at top registers  | T7 (tree without repair)                       |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
@@ -63,12 +66,13 @@ database are estimates.
 
 - The partition's detailed route needs a less crowded M2 and M3 before its GDS, routed views, `signoff` run and the own reports on the routed database (runs/rpl_sublink_full.rst, section 6).
 - The partition's core_clk tree takes 391 to 482 ps of the 600 ps insertion budget, so the top's trunk has at most 118 ps.
-- The top level misses its placement goal and its cell bar, overflows in the trial route, and its clock tree is far from balanced (runs/marne_rpl_trial.rst). Its RTL needs work on the survivor fan-out and the APB read crossing.
+- The top level misses its placement goal and its cell bar, overflows in the trial route, and its clock tree is far from balanced (runs/marne_rpl_trial.rst). The RTL fixes of the survivor fan-out and the APB read crossing have not been placed yet. rpl_psn_alloc (about 20,800 cells) is the largest unit, and cutting it needs a change of architecture.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Mutant scores are below the 85% bar at both levels (signoff/pending).
 - core_clk skew in the partition is 91 ps against 80 ps.
-- Findings R23, R25, R27, R28, R30 and R31 of doc/design_review.rst are open.
-- The top's make targets follow file dates, not content.
+- Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part: a second restart before any sublink has been UP for 512 cycles or taken a DATA flit is still not answered, because the partition does not report received IDLE flits. R25 has no directed test.
+- The partition's ECO stage (`make sublink_eco`) is written but has not been run.
+- The twelve bench runs took 42.8 s of CPU time before the last trim, which cut 8.9% of the simulated time; whether they are now under 40 s on an idle machine has not been measured.
 - CI takes about 42 minutes with mutants and coverage at both levels (a run from a fresh clone passed all 8 steps in 41 min 57 s beside the partition's detailed route), over its 20-minute aim.
 
 ## Use
