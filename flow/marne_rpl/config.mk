@@ -113,9 +113,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY   = 0.60
 export POST_RESIZE_TCL = $(MARNE_FLOW_DIR)/place_repair.tcl
 
-# The top's own flip-flops are stitched with the partition's script, on
-# scan ports 256 to 287, after the partitions' chains on ports 0 to 255
-export POST_GLOBAL_PLACE_TCL = $(MARNE_ROOT)/flow/rpl_sublink/scan_stitch.tcl
+# After global placement the shared units are moved into their boxes
+# (unit_boxes.tcl), and then the top's own flip-flops are stitched with the
+# partition's script, on scan ports 256 to 287, after the partitions' chains
+# on ports 0 to 255
+export POST_GLOBAL_PLACE_TCL = $(MARNE_FLOW_DIR)/unit_boxes.tcl
 export SCAN_CLOCKS           = core_clk tx_clk apb_clk
 export SCAN_FIRST_PORT       = 256
 
