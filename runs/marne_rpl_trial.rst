@@ -35,6 +35,12 @@ T4    clock tree with insertion delays gives the clock gates a tree of their
 T5    tree without insertion delays, repair after the budgets are read again
       stalls and is stopped
 T7    tree without repair, read for latency and skew
+T8    netlist TS2 placed with T3's scripts, the shared units spread over the
+      band's north strip and the replay ports drawn into it
+T9    the placer's own fences give every region a negative target density
+      and do not converge, stopped
+T10   shared units and replay ports moved into boxes after global placement,
+      placed, trial route stopped
 ====  =============================================================================
 
 P1 ran on provisional views, written in a scratch folder from the
@@ -327,3 +333,175 @@ T3's resized database took the row removal by script rather than from a new
 floorplan. ``stage_report.tcl`` first crashed (signal 11) on T7's database,
 because it read a path's slack after the next path search had freed it, and
 was mended before T7's figures were taken.
+
+11. Placement of the reduced top (T8 to T10)
+============================================
+
+The top was synthesized again (TS2) from the RTL of 714cfd2, which
+registers the APB request in the core domain, gives each partition its own
+survivor select bit and shrinks the counters. The netlist holds 51,185
+cells, against TS1's 56,740. It was placed three times on the partition
+views of the placed database, on 4 threads, and the trial route of the
+last placement was stopped before it ended. The units are listed below with their synthesized cells.
+
+==================  =======  =========
+Unit                TS1      TS2
+==================  =======  =========
+rpl_psn_alloc       18,221   20,761
+rpl_apb_regs        10,249    7,133
+rpl_failover         9,613    6,788
+rpl_replay_port x8  15,088   13,056
+rpl_rx_map           3,330    3,395
+==================  =======  =========
+
+11.1 Spread of the shared units (T8)
+------------------------------------
+
+T8 placed the new netlist with T3's scripts. The APB crossing is gone from
+the worst paths (the request word now reaches ``core_rdata`` with 116 ps to
+spare), but repair stalled at -722.9 ps with 4,496 failing endpoints. The
+30 worst endpoints all lie inside the shared units:
+
+.. code-block:: text
+
+   u_failover/u_found_gate/u_icg/ENA (ICGx1_ASAP7_75t_R)  902.58 1625.88 -723.30 (VIOLATED)
+   u_psn_alloc/sram_wdata[25]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  946.52 1642.48 -695.96 (VIOLATED)
+   u_rx_map/sram_addr[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  898.92 1538.38 -639.46 (VIOLATED)
+   u_psn_alloc/tag_valid[27]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  932.11 1569.44 -637.33 (VIOLATED)
+
+The worst path leaves ``u_failover/scan_low[0]`` through a chain of 45
+BUFx12f (about 970 ps) that slew repair built along a net spread over the
+whole strip. Global placement had put the units as listed below (cell
+centres from the 10th to the 90th percentile). The allocator, the failover
+controller and the APB counters lie over one another in the band's north
+strip, and the replay ports follow the migration bus up into that strip,
+100 um and more from their SRAM pins and their partitions. The 40 um tiles
+of that strip held 26 to 43% cell area, against under 10% elsewhere in the
+band.
+
+================  ====================  ====================
+Unit              x (um)                y (um)
+================  ====================  ====================
+u_psn_alloc       122.9 to 399.5        340.9 to 390.0
+u_failover         56.6 to 376.5        320.4 to 416.5
+u_apb_regs          3.0 to 145.1        353.2 to 403.5
+u_rx_map          358.2 to 573.9        229.9 to 405.1
+u_replay_port0     21.1 to 134.4        324.9 to 414.3
+u_replay_port6    403.5 to 625.5        376.2 to 419.4
+================  ====================  ====================
+
+11.2 Fences in the placer (T9)
+------------------------------
+
+T9 put each unit in an exclusive region (``dbRegion``, ``dbGroup``): the
+replay ports in the zones west of their SRAMs, the allocator and the
+failover controller above the replay row west of the transmit map, the
+receive map east of its SRAM and above the ledge, and the APB registers in
+the band's north-west corner, with the target density lowered to 0.45.
+The placer counted the whole core's fixed area against each region and gave
+every region a negative target density:
+
+.. code-block:: text
+
+   [INFO GPL-0019] Utilization:                   -38.888 %
+   [INFO GPL-0023] Placement target density:      -0.3800
+          30 |   7.7319 |  2.532067e+06 |   +0.02% |  7.08e-09 |  (ports)
+          30 |   1.4029 |  2.532067e+06 |   +0.02% |  2.24e-10 |  (shared)
+
+The overflow of every region stayed where it started, and the run was
+stopped after 30 iterations. The region above the ledge alone cannot hold
+the allocator and the failover controller in any case, since their 3,200
+um2 of cells would fill 45% of its 7,100 um2 of rows, through which the
+ledge partitions' SRAM nets run west.
+
+11.3 Units in boxes (T10)
+-------------------------
+
+T10 keeps the placer's run as it is and moves each unit into its box
+afterwards (``unit_boxes.tcl``, before the scan stitch). Every cell keeps
+its rank among its unit's cells along x and along y, the ranks are spread
+evenly over the box, and the legalizer then places them with the rest. A
+box is four times its cells' synthesized area, so that it is a quarter full
+before repair. The target density stays at 0.60, so T8 and T10 share the
+same global placement.
+
+.. code-block:: text
+
+   [INFO FLW-0962] replay5    1575 cells,  262.4 um2, from 347.8..431.6 x 227.9..422.6 into 358.0..370.0 x 234.9..318.9 um (26% full).
+   [INFO FLW-0962] shared    24888 cells, 3198.5 um2, from 102.6..390.6 x 339.7..395.7 into 245.5..377.9 x 320.9..417.5 um (25% full).
+   [INFO FLW-0962] map        3172 cells,  538.3 um2, from 353.1..574.2 x 229.1..404.9 into 401.6..423.9 x 320.9..417.5 um (25% full).
+   [INFO FLW-0962] apb        6536 cells, 1189.1 um2, from   3.0..145.1 x 353.2..403.5 into   1.1.. 81.3 x 358.2..417.5 um (25% full).
+
+Slew repair then added 20,059 buffers on 9,507 nets, against T8's 26,982 on
+11,580, and setup repair started from -1,009.5 ps and 3,688 failing
+endpoints, against -1,746.5 ps and 4,746.
+After repair the worst path still starts at ``u_failover/scan_low[0]``,
+but through 15 buffers (465 ps) instead of 45, and then 11 levels of logic
+to the clock gate's enable (-197.9 ps). The next are the switch inputs
+``sw_rx_ready`` of sublinks 5 and 1 (-185.6 and -174.4 ps), which cross the
+band from the north edge and which the boxes do not touch.
+
+11.4 Trial global route (T10)
+-----------------------------
+
+The trial route of T10 was started with T3's ten rounds of rip-up. Each
+round took 4 to 6 minutes, against about 3 in T3, and the route was
+stopped in its ninth round at the end of the session, before it wrote its
+summary, heat map or pictures. T10 therefore has no routing figures, and
+its congestion is not known.
+
+11.5 Figures
+------------
+
+The figures at detailed placement, with placement parasitics, are listed
+below with T3's trial route. T3's netlist is that of 9d2d9b2, and T8 and
+T10 place TS2. Utilization is the cell area over the 92,183 um2 of rows
+that global placement finds free.
+
+===========================  ==========  ============  ============
+Figure                       T3          T8            T10
+===========================  ==========  ============  ============
+core_clk setup WNS (ps)      -265.4      -723.3        -197.9
+Crossing WNS (ps)            -330.1      -13.5         -13.7
+Setup TNS (ps)               -84,036     -1,051,804    -248,277
+Failing endpoints            1,621       4,500         3,055
+Hold WNS, fast (ps)          -17.3       11.2          -4.9
+Cells                        72,429      83,606        76,628
+Cell area (um2)              10,159      13,465        12,482
+Utilization                  11.0%       14.6%         13.5%
+Trial route WNS (ps)         -478.9      .             stopped
+Overflow M2                  1,584       .             stopped
+Overflow M4                  2,895       .             stopped
+Overflow M6                  341         .             stopped
+Overflow, total              5,046       .             stopped
+Band, worst gcell            103.0%      .             stopped
+Ledge region, worst gcell    97.1%       .             stopped
+===========================  ==========  ============  ============
+
+T10's failing count is that of the repair's last pass before legalization,
+and its hold figure is from the trial route's placement report, both with
+ideal clocks. T8's figures are from ``stage_report.tcl``.
+
+T8 starts from a worse placement than T3 on a smaller netlist: its repair
+began at -1,746.5 ps with 4,746 failing endpoints, against T3's -1,149.6 ps
+and 2,338, and stalled after about 1,500 passes. The cause was not
+isolated. The allocator grew from 18,221 to 20,761 cells, and every one of
+T8's 30 worst endpoints lies in the allocator, the failover controller or
+the receive map.
+
+11.6 Not done
+-------------
+
+Neither T8 nor T10 was trial-routed to the end, so no routing figure of
+the present netlist exists, and whether the boxes relieve the band's M2 and
+M4 overflow is still open. ``make top_report TOP_STAGE=3_place`` was not
+run on T10. T10's netlist and global placement equal T8's, so the difference
+at placement comes from the boxes alone. No tree was built. The boxes
+are applied after global placement and the placer does not see them, so
+the nets between the units and the partitions were not placed again around
+the new positions. The clock tree stage's repair adds buffers that no box
+holds. The worst path is a 256-way fan-out of ``scan_low`` into a deep
+reduction that ends on a clock gate's enable in the same cycle, which
+placement alone will not mend. The region above the ledge holds none of
+the shared logic, which departs from the floorplan's plan for it and from
+the design review's finding R4, whose routing purpose it still serves.

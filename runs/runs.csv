@@ -30,3 +30,7 @@ TS1,marne_rpl,c5170b2,synth,,,,,,,56740,"top synthesized with partition views an
 CI3,both,28e726d,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME: 8 of 8 steps passed in 41 min 57 s, with the partition detailed route running beside it"
 E2,rpl_sublink,5e7b382,global_route,,,,0,,,,"experiment on C2 without repair: layer adjustments M2 0.50, M3 0.40, M4-M6 0.15 cut M2 demand from 150,143 to 117,341 and M3 from 330,899 to 271,928, moving wire to M4 and M5; not committed to the flow, no detailed route"
 E3,rpl_sublink,5e7b382,detail_route,,,,,19989,,,"experiment: first detailed pass on E2 (without repair), 12 threads on an idle machine, 35 min, 19,989 violations against D2 22,998 (-13%); M2 shorts 1,384 against 2,198; stopped after the first pass"
+TS2,marne_rpl,999b4db,synth,,,,,,6644.1,51185,"RTL of 714cfd2 synthesized in the main build: psn_alloc 20,761, replay ports 13,056, apb_regs 7,133, failover 6,788, rx_map 3,395 cells"
+T8,marne_rpl,999b4db,place,-723.3,-1051804.4,11.2,,,13465.1,83606,"TS2 with T3's scripts: repair from -1746.5 stalled at -722.9, 4500 failing; every worst endpoint in psn_alloc, failover or rx_map; replay ports drawn into the band's north strip; APB crossing met (+115.9); not trial-routed"
+T9,marne_rpl,uncommitted,global_place,,,,,,,,"placer regions (dbRegion exclusive) for ports, shared, map and apb at density 0.45: GPL-0023 target densities -0.38 to -0.03, region overflow flat for 30 iterations, stopped"
+T10,marne_rpl,726a3d3,place,-197.9,-248276.7,-4.9,,,12481.9,76628,"TS2, T8's global placement with replay ports, psn_alloc and failover, rx_map and apb_regs moved into boxes: slew buffers 20059 (T8 26982), repair from -1009.5 to -194.7, 3055 failing; worst scan_low fan-out into u_found_gate; hold at fast with ideal clocks; trial route stopped in its ninth rip-up round"
