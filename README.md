@@ -20,7 +20,7 @@ stopped twice (D2, D4). The top level has been placed, trial-routed and
 given a clock tree, and is far from its targets. Its RTL now captures the
 APB request in the core domain, gives each partition its own survivor
 select bit and answers a port restart for each sublink, and synthesizes to
-51,203 cells against a bar of 34,000. No `signoff` run of a whole level has
+51,185 cells against a bar of 34,000. No `signoff` run of a whole level has
 been made, RTL freeze has not been declared, and the open items are listed
 below and in `signoff/pending`.
 
@@ -55,8 +55,8 @@ database are estimates.
 | Scan shift through every chain           | every chain               | 32 of 32 (partition, R10 placement and C1 tree); 288 of 288 (top global placement with R11's partition) | `scripts/scan_shift.sh` |
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 211.1 ps worst delay, 77.8 ps worst spread (estimate, after the tree) | C2, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 91.0 ps (fails), lanes 27 ps, tx 10 ps (estimate) | C2, `scripts/clock_tree.tcl`   |
-| Top core_clk WNS at placement            | -50 ps at this stage      | -265 ps                                    | T3, runs/marne_rpl_trial.rst                   |
-| Top cells                                | 34,000 bar                | 51,203 synthesized (72,429 placed in T3 on the earlier RTL) | TS2, commit 999b4db; T3              |
+| Top core_clk WNS at placement            | -50 ps at this stage      | -197.9 ps (crossings -13.7 ps)             | T10, runs/marne_rpl_trial.rst section 11       |
+| Top cells                                | 34,000 bar                | 51,185 synthesized, 76,628 placed         | TS2, commit 999b4db; T10                       |
 | Top trial global route                   | no overflow               | 5,046 overflows (M4 2,895, M2 1,584)       | T3                                             |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 663 to 1,635 ps at top registers  | T7 (tree without repair)                       |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
@@ -66,7 +66,7 @@ database are estimates.
 
 - The partition's detailed route needs a less crowded M2 and M3 before its GDS, routed views, `signoff` run and the own reports on the routed database (runs/rpl_sublink_full.rst, section 6).
 - The partition's core_clk tree takes 391 to 482 ps of the 600 ps insertion budget, so the top's trunk has at most 118 ps.
-- The top level misses its placement goal and its cell bar, overflows in the trial route, and its clock tree is far from balanced (runs/marne_rpl_trial.rst). The RTL fixes of the survivor fan-out and the APB read crossing have not been placed yet. rpl_psn_alloc (about 20,800 cells) is the largest unit, and cutting it needs a change of architecture.
+- The top level misses its placement goal and its cell bar, overflows in the trial route, and its clock tree is far from balanced (runs/marne_rpl_trial.rst). With the RTL fixes of the survivor fan-out and the APB read crossing and the shared units held in boxes (T10), core_clk is at -197.9 ps at placement, worst on a 256-way fan-out of the failover's scan pointer into a clock-gate enable, which needs pipelining; T10 has no trial route yet. T10 places the allocator and failover controller in the band west of the map SRAMs rather than above the ledge as doc/floorplan.rst plans, so the floorplan document and finding R4 must follow, or the placement must. rpl_psn_alloc (about 20,800 cells) is the largest unit, and cutting it needs a change of architecture.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Mutant scores are below the 85% bar at both levels (signoff/pending).
 - core_clk skew in the partition is 91 ps against 80 ps.
