@@ -206,7 +206,7 @@ between the partitions and the SRAM row. With
 global-route parasitics core_clk fell to -478.9 ps and the crossings to
 -387.9 ps.
 
-The layout is in runs/marne_rpl_placement.png, with ``u_psn_alloc`` green,
+T3's layout was drawn with ``u_psn_alloc`` green,
 ``u_failover`` yellow, ``u_rx_map`` cyan, ``u_apb_regs`` magenta, the replay
 ports red and the map SRAMs dark green and purple. The replay ports stand in
 the zones west of their SRAMs, and the allocator, failover and APB logic
@@ -449,6 +449,12 @@ round took 4 to 6 minutes, against about 3 in T3, and the route was
 stopped in its ninth round at the end of the session, before it wrote its
 summary, heat map or pictures. T10 therefore has no routing figures, and
 its congestion is not known.
+
+The placed layout of T10 is now runs/marne_rpl_placement.png, drawn by
+``flow/marne_rpl/picture.tcl`` in the colours of section 6. The allocator
+and failover controller fill one block west of the map SRAMs, the APB
+registers the band's north-west corner, the receive map a column east of
+the map SRAMs, and each replay port a strip west of its SRAM.
 
 11.5 Figures
 ------------
