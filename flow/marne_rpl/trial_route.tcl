@@ -94,20 +94,9 @@ foreach {name low_x low_y high_x high_y} $regions {
 # ----------------------------------------------------------------------------
 
 # One pixel per 0.75 um keeps a picture of the whole die under 300 KB
+source $::env(MARNE_FLOW_DIR)/picture.tcl
 gui::save_display_controls
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-
-# Units in the GUI's highlight colours: green, yellow, cyan, magenta, red,
-# dark green and purple
-set group 0
-foreach unit {u_psn_alloc u_failover u_rx_map u_apb_regs u_replay_port? u_map_tx u_map_rx} {
-  select -type Inst -name $unit/* -highlight $group
-  incr group
-}
-gui::clear_selections
+show_units
 
 set area [list 0 0 $outline::die_width $outline::die_height]
 save_image -resolution 0.75 -area $area $reports/3_trial_placement.png
