@@ -25,8 +25,10 @@ R2     high      A prefetched PSN on a stream that then idles blocks every   PSN
 R3     high      Record, release and grant on one single-port transmit map   Tags and owners in flip-flops. The map takes one write per     ``workload``
                  need 2.5 accesses per flit and cap the port near 500        flit and one read per moved flit (spec 6.2, 6.3).
                  words per 1,000 cycles.
-R4     high      Ledge partitions' SRAM and control nets (about 1,264)       A top region of at least 40 um above the ledge for the         top global route (runs/)
-                 cannot pass a 10 um strip with 642 tracks.                  failover, PSN and receive map logic.
+R4     high      Ledge partitions' SRAM and control nets (about 1,264)       A top region of at least 40 um above the ledge for the         T3 trial route (ledge region at most 97.1%).
+                 cannot pass a 10 um strip with 642 tracks.                  failover, PSN and receive map logic.                           T10 places the allocator and failover
+                                                                                                                                            controller in the band instead, which departs
+                                                                                                                                            from this fix and has no trial route yet
 R5     medium    The logic of both ends adds about 65 ns to a 250 ns         The 250 ns loop includes both ends' logic. ACK in every        ``workload`` (ack_loop_ns,
                  channel loop and the window stalls.                         header. Channel set to 180 ns in the workload run.             words_per_kcycle)
 R6     high      tx_rst_n alone restarts the FIFO read pointer while the     Either side's reset flushes both sides, ports stay not ready   ``resets``
