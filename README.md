@@ -84,6 +84,7 @@ database are estimates.
 | `make sublink_place`   | the partition from synthesis through detailed placement          |
 | `make sublink_final`   | the partition through its clock tree, routing and GDS            |
 | `make sublink_views`   | the partition's LEF and Liberty views, one corner a session      |
+| `make sublink_eco`     | setup and hold repair on the routed partition, from sign-off's parasitics (not yet run) |
 | `make top_place`       | the top level from synthesis through placement                   |
 | `make top_gds`         | the top level through its clock tree, routing and GDS            |
 | `make reports`         | the project's own reports on both levels' final databases        |
