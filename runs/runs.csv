@@ -35,3 +35,4 @@ TS2,marne_rpl,999b4db,synth,,,,,,6644.1,51185,"RTL of 714cfd2 synthesized in the
 T8,marne_rpl,999b4db,place,-723.3,-1051804.4,11.2,,,13465.1,83606,"TS2 with T3's scripts: repair from -1746.5 stalled at -722.9, 4500 failing; every worst endpoint in psn_alloc, failover or rx_map; replay ports drawn into the band's north strip; APB crossing met (+115.9); not trial-routed"
 T9,marne_rpl,uncommitted,global_place,,,,,,,,"placer regions (dbRegion exclusive) for ports, shared, map and apb at density 0.45: GPL-0023 target densities -0.38 to -0.03, region overflow flat for 30 iterations, stopped"
 T10,marne_rpl,726a3d3,place,-197.9,-248276.7,-4.9,,,12481.9,76628,"TS2, T8's global placement with replay ports, psn_alloc and failover, rx_map and apb_regs moved into boxes: slew buffers 20059 (T8 26982), repair from -1009.5 to -194.7, 3055 failing; worst scan_low fan-out into u_found_gate; hold at fast with ideal clocks; trial route stopped in its ninth rip-up round"
+CI4,both,45da075,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME: 8 of 8 steps passed in 37 min 52 s; mutants 25 of 30 (partition) and 23 of 30 (top), both open; coverage 99.77/99.44% and 99.01/98.31%"

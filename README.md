@@ -37,10 +37,10 @@ database are estimates.
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 249.4 ns                                   | bench `workload`, commit 97192bf               |
 | Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 42.8 s of CPU time before the last trim, 137,390 simulated core cycles after it (-8.9%) | `signoff run --only bench`, commits 55195bf and 7fae2f5 |
-| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), 90% (18 of 20)           | `--only mutants`, bench of 135fe1d             |
-| Mutants caught, top                      | 85% all, 70% control      | 76.7% (23 of 30), 75% (15 of 20)           | `--only mutants`, bench of 7fae2f5 on the present top RTL |
-| Line and branch coverage, top bench      | 90%                       | 98.96% lines, 98.07% branches              | `--only coverage`, bench of 97192bf on the RTL before 5e7b382 |
-| Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.16% branches              | `--only coverage`, commit be46c31              |
+| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), 90% (18 of 20)           | `--only mutants` in CI, commit 45da075         |
+| Mutants caught, top                      | 85% all, 70% control      | 76.7% (23 of 30), 75% (15 of 20)           | `--only mutants` in CI, commit 45da075         |
+| Line and branch coverage, top bench      | 90%                       | 99.01% lines, 98.31% branches              | `--only coverage` in CI, commit 45da075        |
+| Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.44% branches              | `--only coverage` in CI, commit 45da075        |
 | Partition size at synthesis              | 1.5 times the planned cells | 41,657 cells, passes                     | `--only size`, commit be46c31                  |
 | Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh`, commit 9e42739           |
 | Partition core_clk WNS at placement      | -50 ps at this stage      | +20.6 ps                                   | R11                                            |
@@ -72,8 +72,7 @@ database are estimates.
 - core_clk skew in the partition is 91 ps against 80 ps.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part: a second restart before any sublink has been UP for 512 cycles or taken a DATA flit is still not answered, because the partition does not report received IDLE flits. R25 has no directed test.
 - The partition's ECO stage (`make sublink_eco`) is written but has not been run.
-- The twelve bench runs took 42.8 s of CPU time before the last trim, which cut 8.9% of the simulated time; whether they are now under 40 s on an idle machine has not been measured.
-- CI takes about 42 minutes with mutants and coverage at both levels (a run from a fresh clone passed all 8 steps in 41 min 57 s beside the partition's detailed route), over its 20-minute aim.
+- CI takes about 38 minutes with mutants and coverage at both levels (a run from a fresh clone of 45da075 with an empty HOME passed all 8 steps in 37 min 52 s), over its 20-minute aim. In that run the partition-level bench noted 42 s for its twelve runs, under the load of the other steps, and the top-level bench gave no such note.
 
 ## Use
 
