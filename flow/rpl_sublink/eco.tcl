@@ -10,9 +10,9 @@ read_sdc $::env(SUBLINK_SDC)
 source [file dirname [info script]]/flow_constraints.tcl
 set_propagated_clock [all_clocks]
 
-# Parasitics of sign-off, one file for each corner
-foreach corner {slow fast} {
-  set spef $::env(SUBLINK_ECO_SPEF_DIR)/$corner.spef
+# Parasitics of sign-off, whose corners are named SS and FF
+foreach {corner signoff_corner} {slow SS fast FF} {
+  set spef $::env(SUBLINK_ECO_SPEF_DIR)/$signoff_corner.spef
   if {![file exists $spef]} {
     error "eco.tcl: no parasitics for $corner at $spef"
   }
