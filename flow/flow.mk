@@ -13,6 +13,8 @@ RPL_SUBLINK_WORK     = $(CURDIR)/build/rpl_sublink
 RPL_SUBLINK_RESULTS  = $(RPL_SUBLINK_WORK)/results/asap7/rpl_sublink/base
 RPL_SUBLINK_CORES   ?= 4
 
+include $(CURDIR)/flow/rpl_sublink/routability.mk
+
 # The platform's list, plus DFFHQx4, which has no scan twin. Synthesis also
 # leaves out SLVT, which costs no area and so would be spent off the critical
 # paths. Repair then swaps in SLVT only where a path needs it.
@@ -45,8 +47,9 @@ SUBLINK_STAMPS = $(RPL_SUBLINK_WORK)/stamps
 SUBLINK_INPUTS_synth     = $(RPL_SUBLINK_SOURCES)
 SUBLINK_INPUTS_floorplan = $(addprefix $(RPL_SUBLINK_HOOKS)/,floorplan.tcl scan_swap.tcl flow_constraints.tcl tapcell.tcl pdn.tcl)
 SUBLINK_INPUTS_gp        = $(RPL_SUBLINK_HOOKS)/scan_stitch.tcl
-SUBLINK_INPUTS_place     = $(RPL_SUBLINK_HOOKS)/place_repair.tcl
-SUBLINK_INPUTS_cts       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_cts.tcl post_cts.tcl flow_constraints.tcl)
+SUBLINK_INPUTS_place     = $(addprefix $(RPL_SUBLINK_HOOKS)/,place_repair.tcl routability.mk)
+SUBLINK_INPUTS_cts       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_cts.tcl post_cts.tcl flow_constraints.tcl routability.mk)
+SUBLINK_INPUTS_grt       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_global_route.tcl routability.mk)
 
 .PHONY: FORCE
 $(SUBLINK_STAMPS)/%.sha: FORCE
@@ -64,16 +67,16 @@ $(RPL_SUBLINK_RESULTS)/3_3_place_gp.odb: $(RPL_SUBLINK_RESULTS)/2_floorplan.odb 
 	$(RPL_SUBLINK_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RPL_SUBLINK_RESULTS)/3_place.odb: $(RPL_SUBLINK_RESULTS)/3_3_place_gp.odb $(SUBLINK_STAMPS)/place.sha
-	$(RPL_SUBLINK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(RPL_SUBLINK_ORFS) $(RPL_SUBLINK_PAD_ARGS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RPL_SUBLINK_RESULTS)/4_cts.odb: $(RPL_SUBLINK_RESULTS)/3_place.odb $(SUBLINK_STAMPS)/cts.sha
-	$(RPL_SUBLINK_ORFS) do-cts
+	$(RPL_SUBLINK_ORFS) $(RPL_SUBLINK_PAD_ARGS) do-cts
 
-$(RPL_SUBLINK_RESULTS)/5_1_grt.odb: $(RPL_SUBLINK_RESULTS)/4_cts.odb
-	$(RPL_SUBLINK_ORFS) do-5_1_grt
+$(RPL_SUBLINK_RESULTS)/5_1_grt.odb: $(RPL_SUBLINK_RESULTS)/4_cts.odb $(SUBLINK_STAMPS)/grt.sha
+	$(RPL_SUBLINK_ORFS) $(RPL_SUBLINK_PAD_ARGS) $(RPL_SUBLINK_GRT_ARGS) do-5_1_grt
 
 $(RPL_SUBLINK_RESULTS)/5_route.odb: $(RPL_SUBLINK_RESULTS)/5_1_grt.odb
-	$(RPL_SUBLINK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(RPL_SUBLINK_ORFS) $(RPL_SUBLINK_DRT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RPL_SUBLINK_RESULTS)/6_final.gds: $(RPL_SUBLINK_RESULTS)/5_route.odb
 	$(RPL_SUBLINK_ORFS) do-finish do-gds

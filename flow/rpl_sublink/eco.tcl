@@ -46,6 +46,7 @@ foreach net [$block getNets] {
 
 # Repair
 source $::env(FASTROUTE_TCL)
+source [file dirname [info script]]/pre_global_route.tcl
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
