@@ -47,13 +47,15 @@ placement_pid=$!
 top_chain &
 top_pid=$!
 
-# Sign-off groups that need only the sources, both levels side by side
+# Sign-off groups that need only the sources, both levels side by side. The
+# top's mutants take longest, so they get the most jobs.
 step sublink_bench signoff run signoff/rpl_sublink.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/sublink_bench &
 sublink_pid=$!
-step top_bench signoff run signoff/marne_rpl.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/top_bench
-step reset_x scripts/reset_x.sh
+step reset_x scripts/reset_x.sh &
+reset_pid=$!
+step top_bench signoff run signoff/marne_rpl.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/top_bench
 
-wait "$sublink_pid" "$placement_pid" "$top_pid"
+wait "$sublink_pid" "$reset_pid" "$placement_pid" "$top_pid"
 
 passed=0
 failed=0
