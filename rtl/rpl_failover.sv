@@ -125,7 +125,22 @@ module rpl_failover
   logic [4:0]        scan_low;
   logic [4:0]        scan_left;
   logic [7:0]        scan_index;
+  logic [7:0]        scan_stream_select;
+  logic [31:0]       scan_low_select;
+  logic [7:0][31:0]  row_valid_bits;
+  logic [7:0][2:0][31:0] row_owner_bits;
+  logic [7:0]        row_valid;
+  logic [7:0][2:0]   row_owner;
+  logic              scan_valid;
+  logic [2:0]        scan_owner;
   logic              scan_hit;
+  logic              look_active;
+  logic              look_load;
+  logic              look_take;
+  logic              look_clk;
+  logic              look_valid;
+  logic [2:0]        look_owner;
+  logic [7:0]        look_index;
   logic              scan_restart;
   logic              scan_take;
   logic              found_valid;
@@ -283,30 +298,84 @@ module rpl_failover
   // Each stream is scanned from its oldest possible count, count - 32, which
   // sits at index count[4:0], so the tags are met in count order.
   assign scan_index = {scan_stream, scan_low};
-  assign scan_hit   = tag_valid[scan_index] & drained[tag_owner[scan_index]];
+
+  // The tag is selected by one-hot copies of the index, which are decoded
+  // a cycle ahead. A binary index bit would drive every tag's mux, while a
+  // low select bit drives 32 gates and a stream select bit 4.
+  always_comb begin
+    for (int stream = 0; stream < 8; stream++) begin
+      for (int low = 0; low < 32; low++) begin
+        row_valid_bits[stream][low] = tag_valid[stream * 32 + low] & scan_low_select[low];
+        for (int position = 0; position < 3; position++) begin
+          row_owner_bits[stream][position][low] = tag_owner[stream * 32 + low][position] & scan_low_select[low];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < 8; stream++) begin
+      row_valid[stream] = scan_stream_select[stream] & (|row_valid_bits[stream]);
+      for (int position = 0; position < 3; position++) begin
+        row_owner[stream][position] = scan_stream_select[stream] & (|row_owner_bits[stream][position]);
+      end
+    end
+  end
+
+  always_comb begin
+    scan_owner = '0;
+    for (int stream = 0; stream < 8; stream++) begin
+      scan_owner = scan_owner | row_owner[stream];
+    end
+  end
+
+  assign scan_valid = |row_valid;
+
+  // The lookup stage holds the next tag while the current one is judged, so
+  // the scan still steps once a cycle. Its valid bit and owner are taken when
+  // it is loaded and may be kept through a stall. This is safe because a tag
+  // with a drained owner changes only when the walk moves it, which is behind
+  // the scan, or when the tags are cleared, which aborts the walk. A tag that
+  // is granted, parked or released meanwhile has an owner that is not
+  // drained, and a change of drained starts the scan over.
+  assign look_take = look_active & (~found_valid | scan_take);
+  assign look_load = scan_active & (~look_active | look_take);
+  assign scan_hit  = look_valid & drained[look_owner];
 
   always_ff @(posedge clk) begin
     if (!reset_n || scan_restart) begin
-      scan_active <= scan_restart;
-      scan_stream <= '0;
-      scan_low    <= stream_oldest[0];
-      scan_left   <= 5'd31;
-      found_valid <= 1'b0;
+      scan_active        <= scan_restart;
+      scan_stream        <= '0;
+      scan_stream_select <= 8'd1;
+      scan_low           <= stream_oldest[0];
+      scan_low_select    <= 32'd1 << stream_oldest[0];
+      scan_left          <= 5'd31;
+      look_active        <= 1'b0;
+      found_valid        <= 1'b0;
     end else begin
+      if (look_take) begin
+        look_active <= 1'b0;
+      end
+      if (look_load) begin
+        look_active <= 1'b1;
+      end
       if (scan_take) begin
         found_valid <= 1'b0;
       end
-      if (scan_active && (!found_valid || scan_take)) begin
-        if (scan_hit) begin
-          found_valid <= 1'b1;
-        end
+      if (look_take && scan_hit) begin
+        found_valid <= 1'b1;
+      end
+      if (look_load) begin
         if (scan_left != 5'd0) begin
-          scan_low  <= scan_low + 5'd1;
-          scan_left <= scan_left - 5'd1;
+          scan_low        <= scan_low + 5'd1;
+          scan_low_select <= {scan_low_select[30:0], scan_low_select[31]};
+          scan_left       <= scan_left - 5'd1;
         end else if (scan_stream != 3'd7) begin
-          scan_stream <= scan_stream + 3'd1;
-          scan_low    <= stream_oldest[scan_stream + 3'd1];
-          scan_left   <= 5'd31;
+          scan_stream        <= scan_stream + 3'd1;
+          scan_stream_select <= scan_stream_select << 1;
+          scan_low           <= stream_oldest[scan_stream + 3'd1];
+          scan_low_select    <= 32'd1 << stream_oldest[scan_stream + 3'd1];
+          scan_left          <= 5'd31;
         end else begin
           scan_active <= 1'b0;
         end
@@ -314,7 +383,22 @@ module rpl_failover
     end
   end
 
-  assign found_load = scan_active & scan_hit & (~found_valid | scan_take);
+  rpl_clock_gate u_look_gate (
+    .clk       (clk),
+    .enable    (look_load),
+    .scan_en   (scan_en),
+    .gated_clk (look_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
+    look_valid <= scan_valid;
+    look_owner <= scan_owner;
+    look_index <= scan_index;
+  end
+
+  // The found index follows every judged tag and stops on a hit, where
+  // found_valid holds the scan. It is only read while found_valid is set.
+  assign found_load = look_take;
 
   rpl_clock_gate u_found_gate (
     .clk       (clk),
@@ -324,7 +408,7 @@ module rpl_failover
   );
 
   always_ff @(posedge found_clk) begin
-    found_index <= scan_index;
+    found_index <= look_index;
   end
 
   // ---------------------------------------------------------------------------
@@ -367,7 +451,7 @@ module rpl_failover
     if (walk_running && !walk_abort && walk_quiet) begin
       if (rescan) begin
         scan_restart = prepare_state == PREPARE_EMPTY;
-      end else if (!scan_active && !found_valid && prepare_state == PREPARE_EMPTY && |movable_owner) begin
+      end else if (!scan_active && !look_active && !found_valid && prepare_state == PREPARE_EMPTY && |movable_owner) begin
         scan_restart = 1'b1;
       end
     end
