@@ -94,8 +94,13 @@ module rpl_psn_alloc
   logic [ENTRY_BITS-1:0]           write_head;
   logic                            walk_go;
   logic                            write_go;
+  logic [7:0]                      write_upper;
+  logic [7:0]                      write_pool;
+  logic [7:0]                      write_grant;
+  logic [7:0]                      write_after;
+  logic                            write_below;
   logic [2:0]                      write_choice;
-  logic [2:0]                      round_robin;
+  logic [7:0]                      round_robin;
   logic                            read_stage;
 
   function automatic logic [7:0] tag_index(input logic [15:0] psn);
@@ -311,8 +316,6 @@ module rpl_psn_alloc
 
   for (genvar part = 0; part < 8; part++) begin : gen_queue
 
-    localparam logic [2:0] PART = 3'(part);
-
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         queue_count[part]     <= '0;
@@ -351,7 +354,7 @@ module rpl_psn_alloc
 
     assign queue_nonempty[part]         = queue_count[part] != 2'd0;
     assign queue_head[part]             = queue_entry[part][queue_read_ptr[part]];
-    assign queue_pop[part]              = write_go & (write_choice == PART);
+    assign queue_pop[part]              = write_go & write_grant[part];
     assign queue_conflict[part * 3 + 2] = enter_valid[part] & (enter_index[part] == walk_index);
 
     always_ff @(posedge clk) begin
@@ -373,15 +376,22 @@ module rpl_psn_alloc
   assign walk_go         = walk_read & ~walk_conflict;
   assign walk_read_taken = walk_go;
 
+  // Round robin from the queue after the last one served. round_robin marks
+  // the queues above it, and the grant is the lowest marked queue that has
+  // an entry, or else the lowest queue that has one. The grant stays one-hot
+  // so that it selects the head without a chain of binary muxes.
   always_comb begin
-    write_go     = 1'b0;
-    write_choice = round_robin;
-    for (int offset = 7; offset >= 0; offset--) begin
-      if (queue_nonempty[round_robin + offset[2:0]]) begin
-        write_go     = ~walk_go;
-        write_choice = round_robin + offset[2:0];
-      end
+    write_upper  = queue_nonempty & round_robin;
+    write_pool   = (write_upper != 8'd0) ? write_upper : queue_nonempty;
+    write_below  = 1'b0;
+    write_choice = '0;
+    for (int part = 0; part < 8; part++) begin
+      write_grant[part] = write_pool[part] & ~write_below;
+      write_after[part] = write_below;
+      write_below       = write_below | write_pool[part];
+      write_choice      = write_choice | ({3{write_grant[part]}} & part[2:0]);
     end
+    write_go = (|queue_nonempty) & ~walk_go;
   end
 
   always_ff @(posedge clk) begin
@@ -397,12 +407,17 @@ module rpl_psn_alloc
       read_stage      <= walk_go;
       walk_data_valid <= read_stage;
       if (write_go) begin
-        round_robin <= write_choice + 3'd1;
+        round_robin <= write_after;
       end
     end
   end
 
-  assign write_head = queue_head[write_choice];
+  always_comb begin
+    write_head = '0;
+    for (int part = 0; part < 8; part++) begin
+      write_head = write_head | ({ENTRY_BITS{write_grant[part]}} & queue_head[part]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (walk_go) begin
