@@ -75,10 +75,17 @@ module rpl_rx_map (
   logic                              any_full;
   logic [7:0]                        write_request;
   logic                              write_go;
-  logic [2:0]                        write_choice;
-  logic [2:0]                        round_robin;
+  logic [7:0]                        write_upper;
+  logic [7:0]                        write_pool;
+  logic [7:0]                        write_grant;
+  logic [7:0]                        write_after;
+  logic                              write_below;
+  logic [7:0]                        round_robin;
   logic                              lookup_go;
+  logic [7:0]                        lookup_first;
+  logic                              lookup_below;
   logic [2:0]                        lookup_choice;
+  logic [15:0]                       lookup_psn;
   logic                              record_go;
   logic [7:0]                        clear_addr;
 
@@ -109,8 +116,6 @@ module rpl_rx_map (
   // ---------------------------------------------------------------------------
 
   for (genvar part = 0; part < 8; part++) begin : gen_queue
-
-    localparam logic [2:0] PART = 3'(part);
 
     logic push;
 
@@ -155,7 +160,7 @@ module rpl_rx_map (
     assign queue_nonempty[part] = queue_count[part] != 2'd0;
     assign queue_full[part]     = queue_count[part][1];
     assign queue_head[part]     = queue_entry[part][queue_read_ptr[part]];
-    assign queue_pop[part]      = write_go & (write_choice == PART);
+    assign queue_pop[part]      = write_go & write_grant[part];
 
     // A partition writes at most once every eight cycles, and a full queue
     // is served within eight, so a write never meets a full queue that is
@@ -267,39 +272,51 @@ module rpl_rx_map (
 
   // A lookup goes ahead of queued writes, except that a full queue is served
   // first. Writes cannot be held back, so a full queue must never be passed.
+  // Both choices are kept one-hot, so that they select the PSN without a
+  // chain of binary muxes. round_robin marks the queues above the one served
+  // last, and the write goes to the lowest marked queue that asks, or else
+  // to the lowest queue that asks.
   always_comb begin
     any_full      = |queue_full;
     write_request = any_full ? queue_full : queue_nonempty;
 
+    lookup_below  = 1'b0;
     lookup_choice = '0;
-    pending_pick  = '0;
-    for (int part = 7; part >= 0; part--) begin
-      if (pending[part]) begin
-        lookup_choice = part[2:0];
-      end
+    for (int part = 0; part < 8; part++) begin
+      lookup_first[part] = pending[part] & ~lookup_below;
+      lookup_below       = lookup_below | pending[part];
+      lookup_choice      = lookup_choice | ({3{lookup_first[part]}} & part[2:0]);
     end
-    lookup_go = |pending & record_room & ~any_full & ~clear_busy;
-    if (lookup_go) begin
-      pending_pick[lookup_choice] = 1'b1;
-    end
+    lookup_go    = |pending & record_room & ~any_full & ~clear_busy;
+    pending_pick = {8{lookup_go}} & lookup_first;
 
     record_go = (record_count != 4'd0) & ~any_full & ~lookup_go & ~clear_busy;
 
-    write_go     = 1'b0;
-    write_choice = round_robin;
-    for (int offset = 7; offset >= 0; offset--) begin
-      if (write_request[round_robin + offset[2:0]]) begin
-        write_go     = ~lookup_go & ~record_go & ~clear_busy;
-        write_choice = round_robin + offset[2:0];
-      end
+    write_upper = write_request & round_robin;
+    write_pool  = (write_upper != 8'd0) ? write_upper : write_request;
+    write_below = 1'b0;
+    for (int part = 0; part < 8; part++) begin
+      write_grant[part] = write_pool[part] & ~write_below;
+      write_after[part] = write_below;
+      write_below       = write_below | write_pool[part];
     end
+    write_go = (|write_request) & ~lookup_go & ~record_go & ~clear_busy;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       round_robin <= '0;
     end else if (write_go) begin
-      round_robin <= write_choice + 3'd1;
+      round_robin <= write_after;
+    end
+  end
+
+  always_comb begin
+    lookup_psn = '0;
+    write_head = '0;
+    for (int part = 0; part < 8; part++) begin
+      lookup_psn = lookup_psn | ({16{lookup_first[part]}} & pending_psn[part]);
+      write_head = write_head | ({16{write_grant[part]}} & queue_head[part]);
     end
   end
 
@@ -325,7 +342,7 @@ module rpl_rx_map (
 
   always_ff @(posedge clk) begin
     stage_a_part   <= lookup_choice;
-    stage_a_psn    <= pending_psn[lookup_choice];
+    stage_a_psn    <= lookup_psn;
     stage_b_part   <= stage_a_part;
     stage_b_psn    <= stage_a_psn;
     stage_b_queued <= stage_a_queued;
@@ -366,14 +383,13 @@ module rpl_rx_map (
   end
 
   assign record_head = record_entry[record_read_ptr];
-  assign write_head  = queue_head[write_choice];
 
   always_ff @(posedge clk) begin
     if (clear_busy) begin
       sram_addr  <= clear_addr;
       sram_wdata <= '0;
     end else if (lookup_go) begin
-      sram_addr  <= map_index(pending_psn[lookup_choice]);
+      sram_addr  <= map_index(lookup_psn);
       sram_wdata <= '0;
     end else if (record_go) begin
       sram_addr  <= map_index(record_head);
