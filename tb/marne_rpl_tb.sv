@@ -1506,8 +1506,8 @@ module marne_rpl_tb;
                peer.loop_count, peer.loop_longest, rx_latency);
       $display("FIGURE ack_loop_ns %0.1f", peer.loop_longest + rx_latency);
     end
-    expect_downs(8'h00);
     stop_traffic();
+    expect_downs(8'h00);
     drain_and_check(3000.0);
     finish_run();
   endtask
@@ -1651,10 +1651,11 @@ module marne_rpl_tb;
     if (chosen != 4) begin
       report_error($sformatf("survivor %0d after the second cut, expected 4", chosen));
     end
-    #2000;
+    wait_walk_end(3000.0);
+    #500;
+    stop_traffic();
     expect_status(8'hF3, "after both cuts");
     expect_downs(8'h0C);
-    stop_traffic();
     drain_and_check(4000.0);
     finish_run();
   endtask
@@ -1717,7 +1718,7 @@ module marne_rpl_tb;
     sink_mode[3]       = 1;
     peer.sink_ready[3] = 1'b0;
     from               = $realtime + 300.0;
-    set_window(from, from + 1600.0);
+    set_window(from, from + 1000.0);
     #300;
     others     = 0;
     held_words = taken_words[3];
@@ -1725,7 +1726,7 @@ module marne_rpl_tb;
     for (int stream = 0; stream < SUBLINKS; stream++) begin
       others -= (stream == 3) ? 0 : board.sent[0][stream];
     end
-    #1600;
+    #1000;
     for (int stream = 0; stream < SUBLINKS; stream++) begin
       others += (stream == 3) ? 0 : board.sent[0][stream];
     end
@@ -1746,10 +1747,11 @@ module marne_rpl_tb;
     if (board.delivered[0][3] == held_flits) begin
       report_error("stream 3 did not resume after the peer's switch released it");
     end
+    // All eight held for longer than ACK_TIMEOUT and one ACK loop
     for (int stream = 0; stream < SUBLINKS; stream++) begin
       sink_mode[stream] = 1;
     end
-    #2000;
+    #1300;
     for (int stream = 0; stream < SUBLINKS; stream++) begin
       sink_mode[stream] = 0;
     end
@@ -1810,7 +1812,7 @@ module marne_rpl_tb;
       gap_after[gapped[index]]  = after[index];
       gap_cycles[gapped[index]] = cycles[index];
     end
-    #1000;
+    #700;
     foreach (gapped[index]) begin
       gap_after[gapped[index]] = -1;
     end
@@ -1859,8 +1861,8 @@ module marne_rpl_tb;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
     from = $realtime + 800.0;
-    set_window(from, from + 1500.0);
-    #2400;
+    set_window(from, from + 1000.0);
+    #1900;
     for (int stream = 0; stream < SUBLINKS; stream++) begin
       if (source_on[stream]) begin
         rate = tx_meter[stream].per_kcycle(core_period);
@@ -2209,8 +2211,8 @@ module marne_rpl_tb;
     if (board.port_count[1][4][5] == 0) begin
       report_error("no moved flit of stream 4 was delivered on sw_rx5");
     end
-    expect_downs(8'h10);
     stop_traffic();
+    expect_downs(8'h10);
     drain_and_check(4000.0);
     finish_run();
   endtask
