@@ -578,9 +578,13 @@ document.
 Each of the 48 event counters counts its low six bits in its own
 incrementer and sets a carry when they wrap. One shared incrementer adds
 the carries into the upper 26 bits, visiting the counters in turn, one per
-core cycle, and skips a turn in the cycle of a register read. A carry is
-therefore added within 49 cycles, before the 64 events that the next one
-needs at one event per cycle. A read adds a carry that is still waiting.
+core cycle, and skips a turn in the cycle of a core register access. The
+sum is registered and written into the counter in the next cycle, which
+also clears the carry. Core register accesses are more than 50 core cycles
+apart, so a turn is skipped at most once while a carry waits. A carry is
+therefore added within 50 cycles, before the 64 events that the next one
+needs at one event per cycle. A read adds a carry that is still waiting,
+including one whose sum is about to be written.
 
 9. Partition internal signals
 =============================

@@ -70,8 +70,9 @@ module rpl_apb_regs
 
   // Counters are split into a low part, counted at each event, and a high
   // part that takes the low part's carry through one shared incrementer.
-  // The high parts are served in turn, one per cycle, so a carry waits at
-  // most COUNTERS + 1 cycles, less than the 2^LOW_BITS events until the next.
+  // The high parts are served in turn, one per cycle, and written one cycle
+  // after their turn, so a carry waits at most COUNTERS + 2 cycles, less
+  // than the 2^LOW_BITS events until the next.
   localparam int LOW_BITS        = 6;
   localparam int HIGH_BITS       = 32 - LOW_BITS;
 
@@ -155,6 +156,11 @@ module rpl_apb_regs
   logic                               serve;
   logic [HIGH_BITS-1:0]               high_selected;
   logic [HIGH_BITS-1:0]               high_next;
+  logic                               write_pending;
+  logic                               write_load;
+  logic                               write_clk;
+  logic [5:0]                         write_index;
+  logic [HIGH_BITS-1:0]               write_value;
   logic [HIGH_BITS-1:0]               high_data;
   logic [31:0]                        counter_value;
   logic [2:0]        replay_latency;
@@ -553,11 +559,41 @@ module rpl_apb_regs
 
   assign high_selected = count_high[select_index];
   assign high_next     = high_selected + 1'b1;
-  assign high_data     = counter_clear ? '0 : high_next;
+
+  // Increment stage
+  //
+  // The sum is registered and written one cycle later, so that the read mux
+  // and the incrementer do not share a cycle with the fan-out to all high
+  // parts. The carry is cleared with the write rather than at the turn,
+  // because a read in the cycle of the write must still add it.
+  assign write_load = serve & carry[serve_index];
+
+  always_ff @(posedge core_clk) begin
+    if (counter_clear) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_load;
+    end
+  end
+
+  rpl_clock_gate u_write_gate (
+    .clk       (core_clk),
+    .enable    (write_load),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_index <= serve_index;
+    write_value <= high_next;
+  end
+
+  // Write stage
+  assign high_data = counter_clear ? '0 : write_value;
 
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_high
 
-    assign high_load[index] = serve & carry[index] & (serve_index == 6'(index));
+    assign high_load[index] = write_pending & (write_index == 6'(index));
 
     rpl_clock_gate u_high_gate (
       .clk       (core_clk),
