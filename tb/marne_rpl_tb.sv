@@ -286,6 +286,9 @@ module marne_rpl_tb;
   real   rx_latency;
   logic  apb_busy;
   real   up_poll_ns;
+  int    counter_clears;
+  int    counter_last        [SUBLINKS][6];
+  int    counter_last_clears [SUBLINKS][6];
 
   // ==========================================================================
   // Clocks
@@ -980,10 +983,29 @@ module marne_rpl_tb;
     peer.steady_to   = to;
   endtask
 
+  // Either reset clears the counters
+  always @(negedge core_rst_n or negedge apb_rst_n) begin
+    counter_clears++;
+  end
+
+  // A counter never reads lower than before unless a reset came between.
+  // A read that overlaps a reset is neither compared nor kept.
   task automatic read_counter(input int sublink, input int counter, output int value);
     logic [31:0] data;
+    int          clears;
+    clears = counter_clears;
     read_register(counter_address(sublink, counter), data);
     value = int'(data);
+    if (clears != counter_clears) begin
+      counter_last_clears[sublink][counter] = -1;
+    end else begin
+      if (counter_last_clears[sublink][counter] == clears && data < 32'(counter_last[sublink][counter])) begin
+        report_error($sformatf("counter %0d of sublink %0d reads %0d after %0d", counter, sublink, data,
+                               counter_last[sublink][counter]));
+      end
+      counter_last[sublink][counter]        = value;
+      counter_last_clears[sublink][counter] = clears;
+    end
   endtask
 
   task automatic expect_counter(input int sublink, input int counter, input int expected, input string name);
