@@ -580,8 +580,8 @@ incrementer and sets a carry when they wrap. One shared incrementer adds
 the carries into the upper 26 bits, visiting the counters in turn, one per
 core cycle, and skips a turn in the cycle of a core register access. The
 sum is registered and written into the counter in the next cycle, which
-also clears the carry. Core register accesses are more than 50 core cycles
-apart, so a turn is skipped at most once while a carry waits. A carry is
+also clears the carry. A core register access takes about eight apb_clk
+cycles, so a turn is skipped at most once while a carry waits. A carry is
 therefore added within 50 cycles, before the 64 events that the next one
 needs at one event per cycle. A read adds a carry that is still waiting,
 including one whose sum is about to be written.
