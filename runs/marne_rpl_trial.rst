@@ -511,3 +511,71 @@ reduction that ends on a clock gate's enable in the same cycle, which
 placement alone will not mend. The region above the ledge holds none of
 the shared logic, which departs from the floorplan's plan for it and from
 the design review's finding R4, whose routing purpose it still serves.
+
+12. Main-build placement and RTL for the worst paths (T11, T12)
+===============================================================
+
+T11 placed the top in the main build from commit 1ae6915, on 3 threads,
+with the scripts of T10. It repeated T10 to the cell: 76,628 cells,
+core_clk -197.9 ps and crossings -13.7 ps at placement. Its trial global
+route then ran to the end, in 75 minutes and ten rounds of rip-up, and left
+far more overflow than T3:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3292511       1232605           37.44%             6 /  1 / 4176
+   M3             4175554       2171990           52.02%             1 /  7 / 10261
+   M5             3337014       1477108           44.26%             0 /  6 / 6629
+   Total         18709278       7444018           39.79%            17 / 22 / 30914
+   [INFO FLW-0931] Routing usage, ledge    23621 gcells, mean  57.8%, worst  94.3%, 0 over 100%.
+   [INFO FLW-0931] Routing usage, band    339444 gcells, mean  77.7%, worst 132.4%, 11216 over 100%.
+
+The ledge region still carries its nets without a gcell over capacity, but
+the band is over capacity in 11,216 gcells. The heat map
+(``runs/marne_rpl_congestion.png``, drawn by ``flow/marne_rpl/trial_route.tcl``)
+is hottest in the band's north half, where the boxes of T10 gather the
+allocator, the failover controller and the APB registers, and around the
+replay SRAMs, whose zones the replay ports and the switch nets share. The
+boxes therefore traded wire length for congestion, and the band as drawn
+cannot hold the shared logic and the switch nets at this cell count. With
+global-route parasitics core_clk read -829.9 ps and the reset crossing into
+sublink 0 -148.4 ps.
+
+T12 placed the RTL of c61a8bd, which removes the three worst path families
+of T10 by design. The failover controller selects a tag by one-hot copies of
+the scan index and judges it from a lookup register one cycle later, the
+receive map and the allocator choose their writes by one-hot round robin,
+and the event counters register the carry's sum before it is written to
+the high part. Synthesis (TS3) gave 49,693 cells, against TS2's 51,185.
+The figures at placement are listed below, both with ideal clocks.
+
+=========================  ============  ============
+Figure                     T11           T12
+=========================  ============  ============
+core_clk WNS               -197.9 ps     -72.2 ps
+core_clk TNS               -248,263 ps   -26,133 ps
+core_clk failing           3,061         1,042
+Crossings WNS              -13.7 ps      -6.2 ps
+Cells                      76,628        69,902
+Slew buffers               20,059        15,180
+=========================  ============  ============
+
+Repair began at -438.5 ps on ``u_apb_regs/write_value``, the new first
+stage of the carry service, and ended at -72.4 ps. The worst endpoints
+after it are the partitions' switch inputs, which the top alone cannot
+mend (design review R33):
+
+.. code-block:: text
+
+   u_sublink5/sw_rx_ready (rpl_sublink)  626.63  698.81  -72.18 (VIOLATED)
+   u_sublink2/sw_tx_valid (rpl_sublink)  758.37  828.29  -69.92 (VIOLATED)
+   u_failover/scan_low_select[8]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  946.90  998.33  -51.43 (VIOLATED)
+
+The partition's view asks for 343 ps of setup at ``sw_rx_ready`` and 212 ps
+at ``sw_tx_valid``, and the wire from the north edge takes most of the
+rest. The worst top-internal paths start at the top's synchronized core
+reset, which reaches every top register through one chain of about twelve
+buffers after a NAND2 with a 502 ps output slew. The same net makes the
+reset crossing into ``u_apb_regs/u_core_alive_sync`` miss its 700 ps by
+6.2 ps.

@@ -36,3 +36,7 @@ T8,marne_rpl,999b4db,place,-723.3,-1051804.4,11.2,,,13465.1,83606,"TS2 with T3's
 T9,marne_rpl,uncommitted,global_place,,,,,,,,"placer regions (dbRegion exclusive) for ports, shared, map and apb at density 0.45: GPL-0023 target densities -0.38 to -0.03, region overflow flat for 30 iterations, stopped"
 T10,marne_rpl,726a3d3,place,-197.9,-248276.7,-4.9,,,12481.9,76628,"TS2, T8's global placement with replay ports, psn_alloc and failover, rx_map and apb_regs moved into boxes: slew buffers 20059 (T8 26982), repair from -1009.5 to -194.7, 3055 failing; worst scan_low fan-out into u_found_gate; hold at fast with ideal clocks; trial route stopped in its ninth rip-up round"
 CI4,both,45da075,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME: 8 of 8 steps passed in 37 min 52 s; mutants 25 of 30 (partition) and 23 of 30 (top), both open; coverage 99.77/99.44% and 99.01/98.31%"
+T11,marne_rpl,1ae6915,place,-197.9,-248262.9,-4.9,,,12481.9,76628,"T10 repeated in the main build on 3 threads, equal to the cell"
+T11,marne_rpl,1ae6915,trial_grt,-829.9,-855566.8,-13.1,30914,,12481.9,76628,"trial global route to the end, 75 min: band mean 77.7% and 11216 gcells over 100%, ledge region mean 57.8% worst 94.3% none over; ideal clocks"
+TS3,marne_rpl,c61a8bd,synth,,,,,,,49693,"one-hot tag scan with a lookup stage, one-hot map write choices, two-stage counter carry: psn_alloc 20,421, apb_regs 7,065, failover 5,800, replay ports 13,040, rx_map 3,077"
+T12,marne_rpl,c61a8bd,place,-72.2,-26133.2,-10.0,,,11206.2,69902,"repair from -438.5; worst the partitions' sw_rx_ready and sw_tx_valid (R33), then scan_low_select behind the core reset chain at -51.4; crossings -6.2; ideal clocks"
