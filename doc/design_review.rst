@@ -126,10 +126,11 @@ R32    low       A lane that searches for lock could pair marker-valued      IDL
                  payload with a true marker if control flits carried         CRC, so a searching lane sees payload for less than one        searches and while lock is verified)
                  payload, since lock then rests on payload alone.            marker interval (spec 4.1). A false marker during the search
                                                                              only delays lock by one interval (spec 3.2).
-R33    high      A partition's sw_rx_ready reaches the clock-gate enables    Still open. The ready must reach a register or a short path    Top placement T11 (sw_rx_ready of sublinks 5
-                 of its receive buffer's slot rows and output register,      to one inside the partition (for example an output register    and 1 at -185.6 and -174.4 ps) and the
-                 behind an input delay of 550 ps, so the partition's timing  that takes ready registered, with one more slot of skid),      partition's global route G2 (sw_rx_ready into
-                 view asks for 343 ps of setup after its pin. The top's      which changes the partition's RTL and comes with its next      a slot-row gate enable at -9.7 ps).
-                 wire from the north edge to sublinks 5 and 1 then misses    full pass.
-                 by 186 and 174 ps at placement.
+R33    high      A partition's sw_rx_ready reaches the clock-gate enables    Still open. Each input must reach a register or a short path   Top placements T11 (sw_rx_ready of sublinks 5
+                 of its receive buffer's slot rows and output register, and  to one inside the partition (for example a receive output      and 1 at -185.6 and -174.4 ps) and T12
+                 sw_tx_valid those of its transmit staging, behind an input  register that takes ready registered, with one slot of skid,   (sw_rx_ready -72.2 ps, sw_tx_valid -69.9 ps),
+                 delay of 550 ps, so the partition's timing view asks for    and a transmit input register), which changes the partition's  and the partition's global route G2
+                 343 and 212 ps of setup after the pins. The top's wire      RTL and comes with its next full pass.                         (sw_rx_ready into a slot-row gate enable at
+                 from the north edge then leaves every south partition's                                                                    -9.7 ps).
+                 switch inputs short at placement.
 =====  ========  ==========================================================  =============================================================  =============================================
