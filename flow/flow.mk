@@ -128,6 +128,14 @@ sublink_views:
 	    RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
 	    SUBLINK_VIEW_SOURCE=$(SUBLINK_VIEW_SOURCE)
 
+# Layout picture of the routed partition
+SUBLINK_PICTURE ?= $(CURDIR)/build/rpl_sublink_routed.png
+
+.PHONY: sublink_picture
+sublink_picture: $(RPL_SUBLINK_RESULTS)/6_final.gds
+	PICTURE_ODB=$(RPL_SUBLINK_RESULTS)/6_final.odb PICTURE_PNG=$(SUBLINK_PICTURE) \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit $(CURDIR)/$(RPL_SUBLINK_HOOKS)/picture.tcl
+
 sublink_ci:
 	flow/ci_place.sh
 
