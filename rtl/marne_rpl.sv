@@ -983,7 +983,7 @@ module marne_rpl (
 
   rpl_replay_port u_replay_port0 (
     .clk          (core_clock),
-    .reset_n      (core_reset_n),
+    .reset_n_in   (core_reset_n),
     .scan_en      (scan_en),
     .ram_req      (ram_req[0]),
     .ram_write    (ram_write[0]),
@@ -1013,7 +1013,7 @@ module marne_rpl (
 
   rpl_replay_port u_replay_port1 (
     .clk          (core_clock),
-    .reset_n      (core_reset_n),
+    .reset_n_in   (core_reset_n),
     .scan_en      (scan_en),
     .ram_req      (ram_req[1]),
     .ram_write    (ram_write[1]),
@@ -1043,7 +1043,7 @@ module marne_rpl (
 
   rpl_replay_port u_replay_port2 (
     .clk          (core_clock),
-    .reset_n      (core_reset_n),
+    .reset_n_in   (core_reset_n),
     .scan_en      (scan_en),
     .ram_req      (ram_req[2]),
     .ram_write    (ram_write[2]),
@@ -1073,7 +1073,7 @@ module marne_rpl (
 
   rpl_replay_port u_replay_port3 (
     .clk          (core_clock),
-    .reset_n      (core_reset_n),
+    .reset_n_in   (core_reset_n),
     .scan_en      (scan_en),
     .ram_req      (ram_req[3]),
     .ram_write    (ram_write[3]),
@@ -1103,7 +1103,7 @@ module marne_rpl (
 
   rpl_replay_port u_replay_port4 (
     .clk          (core_clock),
-    .reset_n      (core_reset_n),
+    .reset_n_in   (core_reset_n),
     .scan_en      (scan_en),
     .ram_req      (ram_req[4]),
     .ram_write    (ram_write[4]),
@@ -1133,7 +1133,7 @@ module marne_rpl (
 
   rpl_replay_port u_replay_port5 (
     .clk          (core_clock),
-    .reset_n      (core_reset_n),
+    .reset_n_in   (core_reset_n),
     .scan_en      (scan_en),
     .ram_req      (ram_req[5]),
     .ram_write    (ram_write[5]),
@@ -1163,7 +1163,7 @@ module marne_rpl (
 
   rpl_replay_port u_replay_port6 (
     .clk          (core_clock),
-    .reset_n      (core_reset_n),
+    .reset_n_in   (core_reset_n),
     .scan_en      (scan_en),
     .ram_req      (ram_req[6]),
     .ram_write    (ram_write[6]),
@@ -1193,7 +1193,7 @@ module marne_rpl (
 
   rpl_replay_port u_replay_port7 (
     .clk          (core_clock),
-    .reset_n      (core_reset_n),
+    .reset_n_in   (core_reset_n),
     .scan_en      (scan_en),
     .ram_req      (ram_req[7]),
     .ram_write    (ram_write[7]),
@@ -1227,7 +1227,7 @@ module marne_rpl (
 
   rpl_psn_alloc u_psn_alloc (
     .clk             (core_clock),
-    .reset_n         (core_reset_n),
+    .reset_n_in      (core_reset_n),
     .scan_en         (scan_en),
     .link_state      (link_state_seen),
     .tag_clear       (tag_clear),
@@ -1275,7 +1275,7 @@ module marne_rpl (
 
   rpl_rx_map u_rx_map (
     .clk             (core_clock),
-    .reset_n         (core_reset_n),
+    .reset_n_in      (core_reset_n),
     .scan_en         (scan_en),
     .clear_start     (map_clear_start),
     .clear_busy      (map_clear_busy),
@@ -1306,7 +1306,7 @@ module marne_rpl (
 
   rpl_failover u_failover (
     .clk                (core_clock),
-    .reset_n            (core_reset_n),
+    .reset_n_in         (core_reset_n),
     .scan_en            (scan_en),
     .link_state         (link_state),
     .mig_ready          (mig_ready),
@@ -1365,7 +1365,7 @@ module marne_rpl (
     .apb_pslverr       (apb_pslverr),
     .irq               (irq),
     .core_clk          (core_clock),
-    .core_reset_n      (core_reset_n),
+    .core_reset_n_in   (core_reset_n),
     .scan_en           (scan_en),
     .evt_flit_tx       (evt_flit_tx),
     .evt_flit_rx       (evt_flit_rx),

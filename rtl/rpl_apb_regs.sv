@@ -20,7 +20,7 @@ module rpl_apb_regs
 
   // Core domain
   input  logic             core_clk,
-  input  logic             core_reset_n,
+  input  logic             core_reset_n_in,
   input  logic             scan_en,
   input  logic [7:0]       evt_flit_tx,
   input  logic [7:0]       evt_flit_rx,
@@ -121,6 +121,7 @@ module rpl_apb_regs
   logic              prdata_clk;
 
   // Core domain
+  logic              core_reset_n;
   logic              request_seen;
   logic              request_taken;
   logic              ack;
@@ -407,6 +408,17 @@ module rpl_apb_regs
   // ===========================================================================
   // Core domain
   // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+
+  // The synchronized core reset is registered once more here, so that its
+  // net to the unit's flip-flops stays inside the unit. The unit therefore
+  // enters and leaves reset one core_clk cycle after the synchronizer.
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_reset_n_in;
+  end
 
   // ---------------------------------------------------------------------------
   // Crossings

@@ -6,7 +6,7 @@ module rpl_failover
   import rpl_pkg::*;
 (
   input  logic              clk,
-  input  logic              reset_n,
+  input  logic              reset_n_in,
   input  logic              scan_en,
 
   // Partition state
@@ -97,6 +97,7 @@ module rpl_failover
     RESTART_RELEASE
   } restart_state_t;
 
+  logic              reset_n;
   logic [7:0]        link_down;
   logic [7:0]        link_up;
   logic              any_up;
@@ -204,6 +205,17 @@ module rpl_failover
   logic [7:0]        up_settled;
   logic [3:0]        force_count;
   logic              clear_started;
+
+  // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+
+  // The synchronized core reset is registered once more here, so that its
+  // net to the unit's flip-flops stays inside the unit. The unit therefore
+  // enters and leaves reset one core_clk cycle after the synchronizer.
+  always_ff @(posedge clk) begin
+    reset_n <= reset_n_in;
+  end
 
   // ---------------------------------------------------------------------------
   // Partition state

@@ -6,7 +6,7 @@ module rpl_psn_alloc
   import rpl_pkg::*;
 (
   input  logic              clk,
-  input  logic              reset_n,
+  input  logic              reset_n_in,
   input  logic              scan_en,
 
   // Link view
@@ -54,6 +54,7 @@ module rpl_psn_alloc
   // Map entry fields below the two spare bits
   localparam int ENTRY_BITS = 29;
 
+  logic                            reset_n;
   logic [7:0]                      link_up;
   logic [7:0]                      grant;
   logic [7:0]                      slot_free;
@@ -106,6 +107,17 @@ module rpl_psn_alloc
   function automatic logic [7:0] tag_index(input logic [15:0] psn);
     return {psn[15:13], psn[4:0]};
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+
+  // The synchronized core reset is registered once more here, so that its
+  // net to the unit's flip-flops stays inside the unit. The unit therefore
+  // enters and leaves reset one core_clk cycle after the synchronizer.
+  always_ff @(posedge clk) begin
+    reset_n <= reset_n_in;
+  end
 
   // ---------------------------------------------------------------------------
   // Grants

@@ -4,7 +4,7 @@
 
 module rpl_replay_port (
   input  logic         clk,
-  input  logic         reset_n,
+  input  logic         reset_n_in,
   input  logic         scan_en,
 
   // Partition request
@@ -35,12 +35,24 @@ module rpl_replay_port (
   output logic [255:0] ram_rdata
 );
 
+  logic reset_n;
   logic own_read_issued;
   logic copy_read_issued;
   logic own_read_ready;
   logic read_clk;
   logic relay_load;
   logic relay_clk;
+
+  // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+
+  // The synchronized core reset is registered once more here, so that its
+  // net to the unit's flip-flops stays inside the unit. The unit therefore
+  // enters and leaves reset one core_clk cycle after the synchronizer.
+  always_ff @(posedge clk) begin
+    reset_n <= reset_n_in;
+  end
 
   // ---------------------------------------------------------------------------
   // SRAM access

@@ -4,7 +4,7 @@
 
 module rpl_rx_map (
   input  logic             clk,
-  input  logic             reset_n,
+  input  logic             reset_n_in,
   input  logic             scan_en,
 
   // Clearing
@@ -28,6 +28,7 @@ module rpl_rx_map (
 
   localparam int RECORD_DEPTH = 8;
 
+  logic                              reset_n;
   logic [7:0]                        write_valid;
   logic [7:0]                        lookup_valid;
   logic [7:0][15:0]                  request_psn;
@@ -92,6 +93,17 @@ module rpl_rx_map (
   function automatic logic [7:0] map_index(input logic [15:0] psn);
     return {psn[15:13], psn[4:0]};
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+
+  // The synchronized core reset is registered once more here, so that its
+  // net to the unit's flip-flops stays inside the unit. The unit therefore
+  // enters and leaves reset one core_clk cycle after the synchronizer.
+  always_ff @(posedge clk) begin
+    reset_n <= reset_n_in;
+  end
 
   // ---------------------------------------------------------------------------
   // Request inputs
