@@ -94,6 +94,19 @@ released through ``rpl_reset_sync``. These are ``core_rst_n``, ``tx_rst_n``,
 synchronizers have asynchronous flip-flops, and ``test_mode`` holds their
 outputs inactive. All other registers reset synchronously or not at all.
 
+In the top, the output of the core_clk reset synchronizer is registered once
+more in each unit that it resets (every ``rpl_replay_port``,
+``rpl_psn_alloc``, ``rpl_rx_map``, ``rpl_failover`` and the core side of
+``rpl_apb_regs``), so that each unit's reset net is local. These copies have
+no reset and are scanned like other flip-flops. The top's units therefore
+enter and leave a core reset together, one core_clk cycle after the
+partitions. Counting from the first core_clk edge at which ``core_rst_n`` is
+seen high, a partition's registers take their first step at edge 3 and the
+top's units at edge 4, and the core domain that APB accesses see (section 5
+of the interface document) follows the copy in ``rpl_apb_regs``. These are
+the edges of simulation. In silicon the partitions' synchronizers and the
+top's are separate, so either can release one edge later.
+
 Either side's reset flushes both sides of an elastic buffer or transmit FIFO.
 The reset of each side is carried to the other side by a synchronizer, and the
 running side holds its pointers at zero until both sides are out of reset.
