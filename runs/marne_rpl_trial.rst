@@ -579,3 +579,28 @@ reset, which reaches every top register through one chain of about twelve
 buffers after a NAND2 with a 502 ps output slew. The same net makes the
 reset crossing into ``u_apb_regs/u_core_alive_sync`` miss its 700 ps by
 6.2 ps.
+
+T13 placed the RTL of b5326c3, in which each top unit registers the
+synchronized core reset once, so that every unit's reset net is local
+(TS4, 50,301 cells). The crossings now pass (+3.3 ps) and the failing
+endpoints fell from 1,042 to 219 (TNS -26,133 to -3,417 ps), but the worst
+slack moved to -139.4 ps at ``u_sublink2/sw_rx_ready``. That input is a
+wire from the die's north edge to the partition pin, and its delay changed
+by up to 68 ps between T12 and T13 with the buffers placed along it, so it
+stays the top's limit until R33 is fixed in the partition. The worst
+top-internal endpoints of T13 are ``u_psn_alloc/sram_wdata`` (-73.8 ps) and
+``u_apb_regs/core_rdata`` (-40.7 ps), which repair began at -768.8 ps.
+
+=========================  ============  ============
+Figure                     T12           T13
+=========================  ============  ============
+core_clk WNS               -72.2 ps      -139.4 ps
+core_clk TNS               -26,133 ps    -3,417 ps
+core_clk failing           1,042         219
+Crossings WNS              -6.2 ps       +3.3 ps
+Worst top-internal         -51.4 ps      -73.8 ps
+Cells                      69,902        71,710
+=========================  ============  ============
+
+The core_clk target at placement (-50 ps) is therefore met by neither run
+and stays open.

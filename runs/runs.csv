@@ -40,3 +40,4 @@ T11,marne_rpl,1ae6915,place,-197.9,-248262.9,-4.9,,,12481.9,76628,"T10 repeated 
 T11,marne_rpl,1ae6915,trial_grt,-829.9,-855566.8,-13.1,30914,,12481.9,76628,"trial global route to the end, 75 min: band mean 77.7% and 11216 gcells over 100%, ledge region mean 57.8% worst 94.3% none over; ideal clocks"
 TS3,marne_rpl,c61a8bd,synth,,,,,,,49693,"one-hot tag scan with a lookup stage, one-hot map write choices, two-stage counter carry: psn_alloc 20,421, apb_regs 7,065, failover 5,800, replay ports 13,040, rx_map 3,077"
 T12,marne_rpl,c61a8bd,place,-72.2,-26133.2,-10.0,,,11206.2,69902,"repair from -438.5; worst the partitions' sw_rx_ready and sw_tx_valid (R33), then scan_low_select behind the core reset chain at -51.4; crossings -6.2; ideal clocks"
+T13,marne_rpl,b5326c3,place,-139.4,-3417.0,-8.9,,,11540.0,71710,"top units register the core reset locally (TS4 50,301 cells): failing 1042 to 219, crossings met (+3.3); worst still the partitions' sw_rx_ready (-139.4 to -67.0), then psn_alloc sram_wdata -73.8 and apb core_rdata -40.7; ideal clocks"
