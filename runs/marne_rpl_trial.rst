@@ -532,15 +532,11 @@ far more overflow than T3:
    [INFO FLW-0931] Routing usage, band    339444 gcells, mean  77.7%, worst 132.4%, 11216 over 100%.
 
 The ledge region still carries its nets without a gcell over capacity, but
-the band is over capacity in 11,216 gcells. The heat map
-(``runs/marne_rpl_congestion.png``, drawn by ``flow/marne_rpl/trial_route.tcl``)
-is hottest in the band's north half, where the boxes of T10 gather the
-allocator, the failover controller and the APB registers, and around the
-replay SRAMs, whose zones the replay ports and the switch nets share. The
-boxes therefore traded wire length for congestion, and the band as drawn
-cannot hold the shared logic and the switch nets at this cell count. With
-global-route parasitics core_clk read -829.9 ps and the reset crossing into
-sublink 0 -148.4 ps.
+the band is over capacity in 11,216 gcells, hottest in its north half,
+where the boxes of T10 gather the allocator, the failover controller and
+the APB registers, and around the replay SRAMs, whose zones the replay
+ports and the switch nets share. With global-route parasitics core_clk
+read -829.9 ps and the reset crossing into sublink 0 -148.4 ps.
 
 T12 placed the RTL of c61a8bd, which removes the three worst path families
 of T10 by design. The failover controller selects a tag by one-hot copies of
@@ -604,3 +600,25 @@ Cells                      69,902        71,710
 
 The core_clk target at placement (-50 ps) is therefore met by neither run
 and stays open.
+
+The trial route of T12 ran to the end in 49 minutes. The new RTL, with
+6,700 fewer placed cells and without the binary mux trees of the scan and
+the map choices, cut the overflow to a quarter of T11's:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3292077       1015389           30.84%             2 /  1 / 3087
+   M4             3172094        912794           28.78%             3 /  1 / 1795
+   M6             2436033        646308           26.53%             4 /  0 / 1354
+   Total         18708844       6118081           32.70%            12 / 10 / 7321
+   [INFO FLW-0931] Routing usage, ledge    23621 gcells, mean  58.0%, worst  97.1%, 0 over 100%.
+   [INFO FLW-0931] Routing usage, band    339444 gcells, mean  72.6%, worst 114.3%, 1740 over 100%.
+
+The band still holds 1,740 gcells over capacity, so the top does not yet
+route. Its heat map (``runs/marne_rpl_congestion.png``) and layout
+(``runs/marne_rpl_placement.png``), both drawn by
+``flow/marne_rpl/trial_route.tcl`` on T12, show the hot area over the
+replay SRAM row and the shared logic north of it. With global-route
+parasitics core_clk read -424.2 ps and the crossings -113.3 ps. T13 was
+not trial-routed.

@@ -26,6 +26,7 @@ C2    5e7b382  clock tree    hold repair cut to 1.2% of area
 G2    5e7b382  global route  no overflow, two enable paths short by 12 ps
 D2    5e7b382  detail route  stopped after three passes, 2,136 violations
 D4    cdd76f5  detail route  the same route again, passes stay as slow, stopped
+P1    e8effea  GDS           layer adjustments and padding, four passes, 119 left
 ====  =======  ============  ===================================================
 
 2. mig_hold at the partition's edge (R10)
@@ -254,7 +255,75 @@ adjustments of E2 together with cell padding in the detailed placement and
 a placement density close to the utilization, judged by the first
 detailed pass.
 
-8. Not checked
+8. Route to GDS with layer adjustments and padding (P1)
+=======================================================
+
+P1 ran the flow from detail placement on, on 12 threads, with three changes
+that now stand in ``flow/rpl_sublink/routability.mk``. Global route reads
+the layer adjustments of E2 (0.50 on M2, 0.40 on M3, 0.15 on M4 to M6), set
+in ``pre_global_route.tcl`` so that the placer does not inflate cells by
+them. Detail placement, the tree's legalisation and global route's repair
+pad every cell by one site on each side, against the pin-access markers of
+D2 and D4 on M1 and M2. Detailed route stops after its fourth pass, so
+that a route which converges slowly still ends in a GDS.
+
+The padding moved cells by 0.2 um on average and 1.0 um at most, and
+global route had no overflow. Its demand by layer is listed below against
+G2's.
+
+=====  ===========  ===========
+Layer  G2 demand    P1 demand
+=====  ===========  ===========
+M2     150,143      120,772
+M3     330,899      276,267
+M4     89,016       129,957
+M5     140,078      203,985
+M6     3,173        9,830
+=====  ===========  ===========
+
+The passes of the detailed route are listed below with D4's. P1's machine
+also ran the top's placements and the benches, so its times are not a
+clean comparison.
+
+=======  ============  ==========  ============  ==========
+Pass     D4            D4 (min)    P1            P1 (min)
+=======  ============  ==========  ============  ==========
+0        22,998        43          20,010        40.5
+1        3,241         77          2,486         49.6
+2        2,136         70          1,678         40.9
+3        stopped       .           119           32.3
+=======  ============  ==========  ============  ==========
+
+The first pass left about as many markers as E3 (19,989) did with the
+layer adjustments alone, so the padding did little there. The passes after
+it fell faster than D4's, and the fourth cut the markers from 1,678 to
+119, which is where the cap ended the route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 119.
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing        2      8     24      0      7      0      4      0      1
+   eolKeepOut           0      3     12      0     18      0      0      0      3
+   Short                0      4      6      0      1      0      0      0      0
+
+At the rate of the last pass, one or two more passes would probably have
+cleared the route, so the next run should lift the cap to six passes. The
+final report of the flow, on its own extraction, read core_clk at
+-6.54 ps (TNS -12.87 ps), and its static drop estimate 0.52% against the
+partition's 0.5%:
+
+.. code-block:: text
+
+   core_clk period_min = 1006.54 fmax = 993.50
+   Worstcase IR drop: 3.25e-03 V
+   Percentage drop  : 0.52 %
+
+The layout of P1 is ``runs/rpl_sublink_routed.png``, drawn by
+``flow/rpl_sublink/picture.tcl`` (``make sublink_picture``) in the unit
+colours of the placement picture.
+
+9. Not checked
 ==============
 
 Detailed routing, the final report, GDS, extraction, the routed views and

@@ -41,3 +41,4 @@ T11,marne_rpl,1ae6915,trial_grt,-829.9,-855566.8,-13.1,30914,,12481.9,76628,"tri
 TS3,marne_rpl,c61a8bd,synth,,,,,,,49693,"one-hot tag scan with a lookup stage, one-hot map write choices, two-stage counter carry: psn_alloc 20,421, apb_regs 7,065, failover 5,800, replay ports 13,040, rx_map 3,077"
 T12,marne_rpl,c61a8bd,place,-72.2,-26133.2,-10.0,,,11206.2,69902,"repair from -438.5; worst the partitions' sw_rx_ready and sw_tx_valid (R33), then scan_low_select behind the core reset chain at -51.4; crossings -6.2; ideal clocks"
 T13,marne_rpl,b5326c3,place,-139.4,-3417.0,-8.9,,,11540.0,71710,"top units register the core reset locally (TS4 50,301 cells): failing 1042 to 219, crossings met (+3.3); worst still the partitions' sw_rx_ready (-139.4 to -67.0), then psn_alloc sram_wdata -73.8 and apb core_rdata -40.7; ideal clocks"
+T12,marne_rpl,c61a8bd,trial_grt,-424.2,,-10.0,7321,,11206.2,69902,"trial global route to the end, 49 min: band mean 72.6% and 1740 gcells over 100% (T11 11216), ledge region none over; crossings -113.3; ideal clocks"
