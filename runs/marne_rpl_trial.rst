@@ -450,8 +450,9 @@ stopped in its ninth round at the end of the session, before it wrote its
 summary, heat map or pictures. T10 therefore has no routing figures, and
 its congestion is not known.
 
-The placed layout of T10 is now runs/marne_rpl_placement.png, drawn by
-``flow/marne_rpl/picture.tcl`` in the colours of section 6. The allocator
+T10's placed layout, drawn by ``flow/marne_rpl/picture.tcl`` in the
+colours of section 6, was runs/marne_rpl_placement.png until T12's
+replaced it (section 12). The allocator
 and failover controller fill one block west of the map SRAMs, the APB
 registers the band's north-west corner, the receive map a column east of
 the map SRAMs, and each replay port a strip west of its SRAM.
