@@ -623,3 +623,26 @@ route. Its heat map (``runs/marne_rpl_congestion.png``) and layout
 replay SRAM row and the shared logic north of it. With global-route
 parasitics core_clk read -424.2 ps and the crossings -113.3 ps. T13 was
 not trial-routed.
+
+T14 placed the same netlist on the routed partition's views of P1, to see
+whether the switch inputs were an artefact of the placed views, which had
+ideal clocks. They are not. The routed view asks for only 29.5 ps of setup
+at ``sw_tx_valid``, but OpenSTA, with the top's clocks still ideal, takes
+the partition's own 280 ps of tree off the capture, as a top whose tree is
+balanced to the partition's registers will:
+
+.. code-block:: text
+
+                      550.0  550.0 ^ input external delay
+     1   33.3  259.9  178.6  728.6 ^ sw_tx0_valid (in)
+                72.3   18.9  806.3 ^ u_sublink0/sw_tx_valid (rpl_sublink)
+                             970.0 ^ u_sublink0/core_clk (rpl_sublink)
+                     -280.2  689.8   macro clock tree delay
+                      -29.5  660.4   library setup time
+                            -145.9   slack (VIOLATED)
+
+core_clk read -145.9 ps (TNS -13,509 ps, 667 failing) and fast hold
+-71.4 ps at the partitions' pins. The worst top-internal endpoint is again
+``u_psn_alloc/sram_wdata`` (-66.9 ps). Design review R33 holds: the
+partition's switch inputs reach clock gates whose clock runs 200 ps ahead
+of its registers, and the fix is in the partition's RTL.

@@ -42,3 +42,6 @@ TS3,marne_rpl,c61a8bd,synth,,,,,,,49693,"one-hot tag scan with a lookup stage, o
 T12,marne_rpl,c61a8bd,place,-72.2,-26133.2,-10.0,,,11206.2,69902,"repair from -438.5; worst the partitions' sw_rx_ready and sw_tx_valid (R33), then scan_low_select behind the core reset chain at -51.4; crossings -6.2; ideal clocks"
 T13,marne_rpl,b5326c3,place,-139.4,-3417.0,-8.9,,,11540.0,71710,"top units register the core reset locally (TS4 50,301 cells): failing 1042 to 219, crossings met (+3.3); worst still the partitions' sw_rx_ready (-139.4 to -67.0), then psn_alloc sram_wdata -73.8 and apb core_rdata -40.7; ideal clocks"
 T12,marne_rpl,c61a8bd,trial_grt,-424.2,,-10.0,7321,,11206.2,69902,"trial global route to the end, 49 min: band mean 72.6% and 1740 gcells over 100% (T11 11216), ledge region none over; crossings -113.3; ideal clocks"
+P1,rpl_sublink,e8effea,global_route,-5.7,-23.1,,0,,9660,,"layer adjustments M2 0.50, M3 0.40, M4-M6 0.15 and one-site detail placement padding: M2 demand 120,772 (G2 150,143), M3 276,267 (330,899); worst the input link_origin_busy[7]"
+P1,rpl_sublink,e8effea,gds,-6.5,-12.9,,0,119,9659.6,48169,"detailed route capped at four passes on 12 threads: 20,010, 2,486, 1,678 and 119 violations (40, 50, 41, 32 min); WNS and TNS from the flow's final report on its own extraction"
+T14,marne_rpl,b5326c3,place,-145.9,-13508.8,-71.4,,,11410.2,70763,"T13's netlist on the routed partition views of P1: the view's 280 ps tree is taken off the capture at the partition pins, so sw_tx_valid -145.9 and sw_rx_ready -124.5 (R33); worst top-internal psn_alloc sram_wdata -66.9; ideal clocks"

@@ -147,6 +147,47 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 # ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# The last flop of a chain drives scan_out, which is read only in shift mode
+[[crossing]]
+scheme = "static"
+from   = ["u_lane0_buffer.g_entry[*].entry_word", "u_lane1_buffer.g_entry[*].entry_word",
+          "u_lane1_fifo.g_write_sync[1].u_write_pointer_sync.data_out"]
+to     = ["scan_out"]
+reason = "scan_out is read only in shift mode, where scan_clk clocks every chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane0_buffer.write_count[3]", "u_lane0_buffer.write_gray",
+          "u_lane1_buffer.write_count[3]", "u_lane1_buffer.write_gray",
+          "u_lane0_fifo.read_gray", "u_lane0_fifo.write_gray", "u_lane0_fifo.write_count[3]",
+          "u_lane1_fifo.read_gray", "u_lane1_fifo.write_gray", "u_lane1_fifo.write_count[3]",
+          "u_lane0_fifo.read_request", "u_lane0_fifo.write_request",
+          "u_lane0_fifo.u_read_request_sync.data_out", "u_lane0_fifo.u_write_request_sync.data_out",
+          "u_lane1_fifo.read_request", "u_lane1_fifo.write_request",
+          "u_lane1_fifo.u_read_request_sync.data_out", "u_lane1_fifo.u_write_request_sync.data_out",
+          "u_lane0_rx.locked", "u_lane1_rx.locked", "u_lane_tx.running"]
+reason = "Gray pointers of the elastic buffers and transmit FIFOs, the FIFOs' reset handshakes, and the lane lock and transmit running flags, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane0_buffer.g_entry[*].entry_word", "u_lane1_buffer.g_entry[*].entry_word",
+          "u_lane0_fifo.g_entry[*].entry_word", "u_lane1_fifo.g_entry[*].entry_word"]
+reason = "buffer and FIFO words, read only where the synchronized Gray pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "tx_rst_n", "lane0_rx_rst_n", "lane1_rx_rst_n"]
+reason = "each asynchronous reset enters its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.second_stage", "u_lane0_reset_sync.second_stage", "u_lane1_reset_sync.second_stage"]
+reason = "an elastic buffer takes each side's synchronized reset through a reset synchronizer of the other side's clock"
+
+# ----------------------------------------------------------------------------
 # Macros of the top, which the top's bench needs around the partition
 # ----------------------------------------------------------------------------
 
