@@ -323,14 +323,76 @@ The layout of P1 is ``runs/rpl_sublink_routed.png``, drawn by
 ``flow/rpl_sublink/picture.tcl`` (``make sublink_picture``) in the unit
 colours of the placement picture.
 
-9. Not checked
-==============
+9. Sign-off of P1
+=================
 
-Detailed routing, the final report, GDS, extraction, the routed views and
-the `signoff` run of the partition were not reached in this pass. The clock
-and Gray reports ran only with placement parasitics. The scan shift
-simulation ran on the netlists of R10's placement and C1's tree (32 of 32
-chains each), not on this pass's or a routed one. Hold after the tree was judged by the flow's repair on its own
-estimate; the project's timing report on C2 and G2 reads 47 to 66 fast
-hold endpoints short by up to 30 ps with placement parasitics, and those
-were not traced.
+``signoff run signoff/rpl_sublink.toml -j 6`` ran on P1's GDS, database and
+netlists in 68 minutes, beside the top's placements and a CI run, and ended
+in SIGNOFF FAIL. The views
+for the top were then written one corner a session (``make
+sublink_views``), and the project's own reports ran on the routed
+database. The groups that failed are listed below with their worst item;
+``signoff/pending`` gives each with its cause.
+
+============  ==========  ===================================================
+Group         Items       Worst item
+============  ==========  ===================================================
+routing       4 of 22     119 markers, around u_tx_pipe's slot clock roots
+lvs           6 of 7      6 shorts at the same unfinished routes
+crossings     2 of 4      6,910 crossings had no entry; passes with the
+                          entries written since (``--only crossings``)
+electrical    5 of 13     slew 0.370 ns against 0.32 at the lane 1 reset input
+slack         26 of 36    -410.6 ps setup from scan_in in func mode, -74.9 ps
+                          hold in shift mode, -32.0 ps hold at FF
+clocks        14 of 19    core_clk port skew 86.0 ps against 50 ps
+gatesim       0 of 24     assertion rpl_rx_map.sv:182 at the first edge from
+                          a random start
+mutants       1 of 2      25 of 30 caught (83.3%)
+faults        4 of 5      late_clock_leaf: clock_tree already fails clean
+record        0 of 1      run without ``--record``, no row in runs/signoff.csv
+============  ==========  ===================================================
+
+Design, bench, coverage, size, structure, placement, grid, parasitics,
+corners, equiv, rtl, constrained, sdc, exceptions, power, IR drop, DRC and
+goals passed. DRC ran on 36 of the die's 168 windows, and its note counts
+17,751 markers in 13 rules that stock blocks break too, which it does not
+judge. The static drop passed with ideal supplies on the 37 M6 pin shapes
+of each rail.
+
+The routing markers and the six shorts lie mostly within a few microns of
+(64, 177) um, where the root nets of the transmit pipeline's slot clock
+gates meet (slots 6 to 31 among the markers' nets). The setup misses in
+func mode start at ``scan_in``, because the scan ports carry input budgets
+in every mode; the functional misses are within 11 ps, sw_rx_ready into a
+slot-row gate enable (-11.0 ps, design review R33) and the lane 0 FIFO's
+read select into ``phy_tx0_data`` (-7.5 ps). Gate-level simulation fails in
+every run from two of three random starts and from all ones: the top's
+RTL assertions in ``rpl_rx_map``, ``rpl_psn_alloc`` and ``rpl_apb_regs``
+judge their queues at the first edge, before the reset has acted. Arming
+them with a register behind a synthesis switch was tried and refused by the
+design check, so they must move into the testbench.
+
+The project's own reports on P1 are listed below.
+
+==================================  ================  =============================
+Report                              Limit             P1
+==================================  ================  =============================
+Gray pointers, delay and spread     700 ps, 120 ps    123.4 ps, 33.3 ps
+Buffer data words, delay, spread    700 ps, 120 ps    213.2 ps, 74.2 ps
+core_clk skew, slow and fast        80 ps             122.9 ps, 104.0 ps (fail)
+core_clk insertion                  600 ps            376.6 to 499.5 ps
+Lane and tx clock skew              80 ps             23.6 ps, 6.3 ps
+SLVT share                          32%               1.5% (704 of 48,169)
+Scan shift, every chain             every chain       32 of 32
+Utilization from the outline        58% at start      65.4% routed
+==================================  ================  =============================
+
+10. Not checked
+===============
+
+No ECO was run on P1, so its setup, hold, slew and skew misses stand as
+routed. The crossing entries were run alone (``--only crossings``, 9 of 10
+items, the tenth being the pending row that it made obsolete) and not in a
+full run. The partition's views of P1 were used by the top's placement T14
+only. Flat timing across the hierarchy needs the top's routed database and
+was not run.

@@ -9,20 +9,21 @@ levels: the hardened partition `rpl_sublink`, placed eight times, and the top
 `marne_rpl` with eight 256x256 replay SRAMs, two 256x34 map SRAMs and the
 port-wide logic.
 
-![Placed rpl_sublink partition](runs/rpl_sublink_placement.png)
+![Routed rpl_sublink partition](runs/rpl_sublink_routed.png)
 
-**Status: not signed off.** The partition has been through its clock tree
-and global route at full size, with every clock met at placement and within
-12 ps after the tree. Its detailed route does not converge in a session
-(22,998, 3,241 and 2,136 violations after three passes of about an hour
-each, mostly on M2 and M3, and a fourth pass at the same pace), so it was
-stopped twice (D2, D4). The top level has been placed, trial-routed and
-given a clock tree, and is far from its targets. Its RTL now captures the
-APB request in the core domain, gives each partition its own survivor
-select bit and answers a port restart for each sublink, and synthesizes to
-51,185 cells against a bar of 34,000. No `signoff` run of a whole level has
-been made, RTL freeze has not been declared, and the open items are listed
-below and in `signoff/pending`.
+**Status: not signed off.** The partition has been taken to GDS at full
+size (run P1) and through a full `signoff` run. Its detailed route was
+capped at four passes and left 119 violations, which also show as six
+shorts in the layout check, and its timing, electrical, clock, crossing and
+gate-level checks have misses that `signoff/pending` lists with their
+figures and causes. Its DRC (on 36 of the 168 windows that the
+command draws), equivalence, RTL comparison, IR drop, power and
+constraint checks pass. The top level has been placed three
+times on its recent RTL (T12 to T14) and trial-routed once (T12). Its
+worst paths are now the partitions' switch inputs (design review R33), its
+band still has 1,740 gcells over capacity, and no clock tree, route or
+`signoff` run of the top has been made on this RTL. RTL freeze has not been
+declared.
 
 ## Targets and results
 
@@ -36,43 +37,43 @@ database are estimates.
 | Throughput, least sublink and direction  | at least 829 words / 1,000 cycles | 829.2                              | bench `workload`, commit 28e726d               |
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 249.4 ns                                   | bench `workload`, commit 97192bf               |
-| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 42.8 s of CPU time before the last trim, 137,390 simulated core cycles after it (-8.9%) | `signoff run --only bench`, commits 55195bf and 7fae2f5 |
-| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), 90% (18 of 20)           | `--only mutants` in CI, commit 45da075         |
-| Mutants caught, top                      | 85% all, 70% control      | 76.7% (23 of 30), 75% (15 of 20)           | `--only mutants` in CI, commit 45da075         |
-| Line and branch coverage, top bench      | 90%                       | 99.01% lines, 98.31% branches              | `--only coverage` in CI, commit 45da075        |
-| Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.44% branches              | `--only coverage` in CI, commit 45da075        |
+| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 136 us simulated, 26.4 s of CPU time on a lightly loaded machine, 37 to 41 s under load | `signoff run --only bench`, commit 8963226 |
+| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), control passes           | CI and the full run P1, commit 4df0ad0 |
+| Mutants caught, top                      | 85% all, 70% control      | 80.0% (24 of 30), control 80% (16 of 20), on the draw of the present RTL | CI from a fresh clone, commit d7ce934 |
+| Line and branch coverage, top bench      | 90%                       | 99.04% lines, 98.32% branches              | `--only coverage` in CI, commit d7ce934        |
+| Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.44% branches              | `--only coverage` in CI, commit d7ce934        |
 | Partition size at synthesis              | 1.5 times the planned cells | 41,657 cells, passes                     | `--only size`, commit be46c31                  |
 | Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh`, commit 9e42739           |
 | Partition core_clk WNS at placement      | -50 ps at this stage      | +20.6 ps                                   | R11                                            |
 | Partition lane and tx WNS at placement   | -60 ps at this stage      | +531 ps, +477 ps                           | R11                                            |
-| Partition core_clk WNS after the tree    | met at sign-off           | -7.1 ps (placement parasitics)             | C2                                             |
-| Partition global route                   | no overflow               | 0 overflow, M3 at 62%                      | G2                                             |
-| Partition detailed route                 | no violations             | 2,136 after three passes, stopped (twice)  | D2, D4                                         |
-| Partition cells                          | 56,000 bar                | 42,718 placed, 47,647 after the tree       | R11, C2                                        |
-| Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 65% after the tree | R11, C2                             |
-| SLVT share                               | at most 32% of cells      | 1.3% (partition after the tree)            | C2, `scripts/slvt_share.tcl`                   |
+| Partition core_clk WNS after the tree    | met at sign-off           | -7.1 ps (C2, placement parasitics); -6.5 ps in the flow's final report of P1 | C2, P1 |
+| Partition global route                   | no overflow               | 0 overflow, M3 at 68% with the layer adjustments | P1 |
+| Partition detailed route                 | no violations             | 119 after four capped passes (20,010, 2,486, 1,678, 119); routing 4 of 22 and lvs 6 of 7 items pass | P1; `signoff run`, commit 4df0ad0 |
+| Partition cells                          | 56,000 bar                | 42,718 placed, 48,169 routed               | R11, P1                                        |
+| Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 65.4% routed | R11, P1 (`scripts/clock_tree.tcl`) |
+| SLVT share                               | at most 32% of cells      | 1.5% (704 of 48,169, routed partition)     | P1, `scripts/slvt_share.tcl`                   |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, 327 to 527 (partition); 32 of up to 307 (top, global placement) | R11; top scratch run |
-| Scan shift through every chain           | every chain               | 32 of 32 (partition, R10 placement and C1 tree); 288 of 288 (top global placement with R11's partition) | `scripts/scan_shift.sh` |
-| Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 211.1 ps worst delay, 77.8 ps worst spread (estimate, after the tree) | C2, `scripts/gray_bus.tcl` |
-| Skew in a partition domain               | 80 ps                     | core_clk 91.0 ps (fails), lanes 27 ps, tx 10 ps (estimate) | C2, `scripts/clock_tree.tcl`   |
-| Top core_clk WNS at placement            | -50 ps at this stage      | -197.9 ps (crossings -13.7 ps)             | T10, runs/marne_rpl_trial.rst section 11       |
-| Top cells                                | 34,000 bar                | 51,185 synthesized, 76,628 placed         | TS2, commit 999b4db; T10                       |
-| Top trial global route                   | no overflow               | 5,046 overflows (M4 2,895, M2 1,584)       | T3                                             |
+| Scan shift through every chain           | every chain               | 32 of 32 on the routed partition's netlist; 288 of 288 (top global placement with R11's partition) | P1, `scripts/scan_shift.sh` |
+| Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 213.2 ps worst delay, 74.2 ps worst spread, extracted | P1, `scripts/gray_bus.tcl` |
+| Skew in a partition domain               | 80 ps                     | core_clk 122.9 ps slow, 104.0 ps fast (fails); lanes 23.6 ps, tx 6.3 ps, extracted | P1, `scripts/clock_tree.tcl` |
+| Top core_clk WNS at placement            | -50 ps at this stage      | -72.2 ps (T12), -139.4 ps (T13), -145.9 ps (T14), worst at the partitions' switch inputs; top-internal -51.4 to -73.8 ps | T12 to T14, runs/marne_rpl_trial.rst section 12 |
+| Top cells                                | 34,000 bar                | 50,301 synthesized, 71,710 placed          | TS4, T13                                       |
+| Top trial global route                   | no overflow               | 7,321 overflows, 1,740 band gcells over capacity, ledge region clear | T12 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 663 to 1,635 ps at top registers  | T7 (tree without repair)                       |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
-| Routing, DRC, LVS, IR drop, timing at sign-off, flat timing | as specified | not run                          |                                                |
+| Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing, lvs, crossings, electrical, slack, clocks, gatesim, faults, record fail; mutants open; 19 groups pass; crossings pass alone with the new entries | P1, commit 4df0ad0 |
+| Top routing, `signoff` run, flat timing  | as specified              | not run                                    |                                                |
 
 ## Open items
 
-- The partition's detailed route needs a less crowded M2 and M3 before its GDS, routed views, `signoff` run and the own reports on the routed database (runs/rpl_sublink_full.rst, section 6).
-- The partition's core_clk tree takes 391 to 482 ps of the 600 ps insertion budget, so the top's trunk has at most 118 ps.
-- The top level misses its placement goal and its cell bar, overflows in the trial route, and its clock tree is far from balanced (runs/marne_rpl_trial.rst). With the RTL fixes of the survivor fan-out and the APB read crossing and the shared units held in boxes (T10), core_clk is at -197.9 ps at placement, worst on a 256-way fan-out of the failover's scan pointer into a clock-gate enable, which needs pipelining; T10 has no trial route yet. T10 places the allocator and failover controller in the band west of the map SRAMs rather than above the ledge as doc/floorplan.rst plans, so the floorplan document and finding R4 must follow, or the placement must. rpl_psn_alloc (about 20,800 cells) is the largest unit, and cutting it needs a change of architecture.
+- The partition's detailed route ends at its cap of four passes with 119 violations (run P1), clustered where the root nets of the transmit pipeline's slot clock gates meet; the next run lifts the cap to six passes. `signoff/pending` lists each failing group of its `signoff` run with its figure and cause: routing and LVS (those unfinished routes), slack (scan inputs timed in func mode, hold at the fast corner and in shift mode), electrical (slew on the lane 1 reset and clock inputs), clocks (port skew 86 ps against 50 ps), gate-level simulation (design assertions judge a reset that has not yet acted), a planted fault that the failing clock report cannot show, and the missing `--record` row. Crossings pass with the entries written after the run (`--only crossings`). The scripted ECO (`make sublink_eco`) has not been run.
+- core_clk skew in the partition is 122.9 ps against 80 ps, and its tree takes 377 to 500 ps of the 600 ps insertion, more than the plan's 250 ps.
+- The partitions' switch inputs reach clock gates whose clock runs about 200 ps ahead of the registers (design review R33), which sets the top's worst slack at placement (-72.2 to -145.9 ps in T12 to T14). The fix is in the partition's RTL and comes with its next full pass.
+- The top misses its placement goal (-50 ps) and its cell bar (50,301 synthesized against 34,000), and its band has 1,740 gcells over capacity in the trial route of T12. rpl_psn_alloc (about 20,400 cells) is the largest unit, and cutting it needs a change of architecture. The top has no clock tree, route, GDS or `signoff` run on its present RTL, so flat timing has not been run.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Mutant scores are below the 85% bar at both levels (signoff/pending).
-- core_clk skew in the partition is 91 ps against 80 ps.
-- Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part: a second restart before any sublink has been UP for 512 cycles or taken a DATA flit is still not answered, because the partition does not report received IDLE flits. R25 has no directed test.
-- The partition's ECO stage (`make sublink_eco`) is written but has not been run.
-- CI takes about 38 minutes with mutants and coverage at both levels (a run from a fresh clone of 45da075 with an empty HOME passed all 8 steps in 37 min 52 s), over its 20-minute aim. In that run the partition-level bench noted 42 s for its twelve runs, under the load of the other steps, and the top-level bench gave no such note.
+- Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
+- A run from a fresh clone of d7ce934 with an empty HOME passed all 8 CI steps in 22 min 7 s, against the 20-minute aim.
 
 ## Use
 
@@ -83,6 +84,7 @@ database are estimates.
 | `make sublink_place`   | the partition from synthesis through detailed placement          |
 | `make sublink_final`   | the partition through its clock tree, routing and GDS            |
 | `make sublink_views`   | the partition's LEF and Liberty views, one corner a session      |
+| `make sublink_picture` | the layout picture of the routed partition                       |
 | `make sublink_eco`     | setup and hold repair on the routed partition, from sign-off's parasitics (not yet run) |
 | `make top_place`       | the top level from synthesis through placement                   |
 | `make top_gds`         | the top level through its clock tree, routing and GDS            |
