@@ -49,20 +49,8 @@ foreach {band low high} $bands {
 
 # One pixel per 0.25 um keeps a picture of the whole partition small
 gui::save_display_controls
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-# Units in the GUI's eight highlight colours: green, yellow, cyan, magenta,
-# red, dark green, purple and blue
-set group 0
-foreach unit {u_tx_pipe u_tx_stage u_rx_buffer u_rx_check u_tx_crc u_lane?_fifo u_lane?_buffer u_lane_tx} {
-  select -type Inst -name $unit/* -highlight $group
-  incr group
-}
-gui::clear_selections
+source [file dirname [info script]]/picture.tcl
+show_units
 
 set outline [list 0 0 [ord::dbu_to_microns [$die xMax]] $height]
 save_image -resolution 0.25 -area $outline $::env(REPORTS_DIR)/sublink_placement.png
