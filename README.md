@@ -14,9 +14,10 @@ port-wide logic.
 **Status: not signed off.** The partition has been taken to GDS at full
 size (run P1) and through a full `signoff` run. Its detailed route was
 capped at four passes and left 119 violations, which also show as six
-shorts in the layout check, and its timing, electrical, clock, crossing and
+shorts in the layout check, and its timing, electrical, clock and
 gate-level checks have misses that `signoff/pending` lists with their
-figures and causes. Its DRC (on 36 of the 168 windows that the
+figures and causes. Its crossings pass with the entries written after
+that run. Its DRC (on 36 of the 168 windows that the
 command draws), equivalence, RTL comparison, IR drop, power and
 constraint checks pass. The top level has been placed three
 times on its recent RTL (T12 to T14) and trial-routed once (T12). Its
