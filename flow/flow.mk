@@ -14,6 +14,7 @@ RPL_SUBLINK_RESULTS  = $(RPL_SUBLINK_WORK)/results/asap7/rpl_sublink/base
 RPL_SUBLINK_CORES   ?= 4
 
 include $(CURDIR)/flow/rpl_sublink/routability.mk
+include $(CURDIR)/flow/rpl_sublink/route.mk
 
 # The platform's list, plus DFFHQx4, which has no scan twin. Synthesis also
 # leaves out SLVT, which costs no area and so would be spent off the critical
@@ -50,6 +51,7 @@ SUBLINK_INPUTS_gp        = $(RPL_SUBLINK_HOOKS)/scan_stitch.tcl
 SUBLINK_INPUTS_place     = $(addprefix $(RPL_SUBLINK_HOOKS)/,place_repair.tcl routability.mk)
 SUBLINK_INPUTS_cts       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_cts.tcl post_cts.tcl flow_constraints.tcl routability.mk)
 SUBLINK_INPUTS_grt       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_global_route.tcl routability.mk)
+SUBLINK_INPUTS_route     = $(RPL_SUBLINK_HOOKS)/route.mk
 
 .PHONY: FORCE
 $(SUBLINK_STAMPS)/%.sha: FORCE
@@ -75,7 +77,7 @@ $(RPL_SUBLINK_RESULTS)/4_cts.odb: $(RPL_SUBLINK_RESULTS)/3_place.odb $(SUBLINK_S
 $(RPL_SUBLINK_RESULTS)/5_1_grt.odb: $(RPL_SUBLINK_RESULTS)/4_cts.odb $(SUBLINK_STAMPS)/grt.sha
 	$(RPL_SUBLINK_ORFS) $(RPL_SUBLINK_PAD_ARGS) $(RPL_SUBLINK_GRT_ARGS) do-5_1_grt
 
-$(RPL_SUBLINK_RESULTS)/5_route.odb: $(RPL_SUBLINK_RESULTS)/5_1_grt.odb
+$(RPL_SUBLINK_RESULTS)/5_route.odb: $(RPL_SUBLINK_RESULTS)/5_1_grt.odb $(SUBLINK_STAMPS)/route.sha
 	$(RPL_SUBLINK_ORFS) $(RPL_SUBLINK_DRT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RPL_SUBLINK_RESULTS)/6_final.gds: $(RPL_SUBLINK_RESULTS)/5_route.odb

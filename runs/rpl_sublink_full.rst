@@ -259,7 +259,8 @@ detailed pass.
 =======================================================
 
 P1 ran the flow from detail placement on, on 12 threads, with three changes
-that now stand in ``flow/rpl_sublink/routability.mk``. Global route reads
+that now stand in ``flow/rpl_sublink/routability.mk`` and, for the pass
+cap, ``flow/rpl_sublink/route.mk``. Global route reads
 the layer adjustments of E2 (0.50 on M2, 0.40 on M3, 0.15 on M4 to M6), set
 in ``pre_global_route.tcl`` so that the placer does not inflate cells by
 them. Detail placement, the tree's legalisation and global route's repair

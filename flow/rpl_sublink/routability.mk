@@ -4,7 +4,8 @@
 
 # These are given on make's command line of the stages that read them rather
 # than in config.mk, which is an input of synthesis: a change here reruns
-# detail placement and what follows it, not synthesis.
+# detail placement and what follows it, not synthesis. Detailed route's own
+# settings are in route.mk.
 
 # Every cell is padded by one site (0.054 um) on each side in detail
 # placement, in the tree's legalisation and in global route's repair. The
@@ -16,10 +17,3 @@ RPL_SUBLINK_PAD_ARGS = CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1
 # Global route's layer adjustments (pre_global_route.tcl), read by global
 # route only, since the placer would inflate cells by them
 RPL_SUBLINK_GRT_ARGS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rpl_sublink/pre_global_route.tcl
-
-# Detailed route stops after this many passes (0 is the first), so that a
-# route that converges slowly still ends in a database, a GDS and sign-off
-# with its markers counted. Each pass took 43 to 77 minutes on 8 threads in
-# run D4.
-RPL_SUBLINK_DRT_END_ITER ?= 3
-RPL_SUBLINK_DRT_ARGS = DETAILED_ROUTE_END_ITERATION=$(RPL_SUBLINK_DRT_END_ITER)
