@@ -47,3 +47,4 @@ P1,rpl_sublink,e8effea,gds,-6.5,-12.9,,0,119,9659.6,48169,"detailed route capped
 T14,marne_rpl,b5326c3,place,-145.9,-13508.8,-71.4,,,11410.2,70763,"T13's netlist on the routed partition views of P1: the view's 280 ps tree is taken off the capture at the partition pins, so sw_tx_valid -145.9 and sw_rx_ready -124.5 (R33); worst top-internal psn_alloc sram_wdata -66.9; ideal clocks"
 P1,rpl_sublink,4df0ad0,signoff,-410.6,,-74.9,,119,9595.2,48169,"first full signoff run, SIGNOFF FAIL: 19 groups pass; routing, lvs, crossings (passes alone with the new entries), electrical, slack, clocks, gatesim, faults and record fail; mutants open; worst setup from scan_in in func mode, functional paths within 11 ps"
 CI5,both,ebd9108,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME: 8 of 8 steps passed in 22 min 32 s (d7ce934: 22 min 7 s); top mutants on 8 jobs and the reset check beside them"
+CI6,both,fb2817e,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME: 8 of 8 steps passed in 22 min 52 s, after the pass cap moved to route.mk"

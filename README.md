@@ -74,7 +74,7 @@ database are estimates.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Mutant scores are below the 85% bar at both levels (signoff/pending).
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
-- A run from a fresh clone of ebd9108 with an empty HOME passed all 8 CI steps in 22 min 32 s (d7ce934: 22 min 7 s), against the 20-minute aim.
+- A run from a fresh clone of fb2817e with an empty HOME passed all 8 CI steps in 22 min 52 s (ebd9108: 22 min 32 s), against the 20-minute aim.
 
 ## Use
 
