@@ -126,13 +126,13 @@ R32    low       A lane that searches for lock could pair marker-valued      IDL
                  payload with a true marker if control flits carried         CRC, so a searching lane sees payload for less than one        searches and while lock is verified)
                  payload, since lock then rests on payload alone.            marker interval (spec 4.1). A false marker during the search
                                                                              only delays lock by one interval (spec 3.2).
-R33    high      A partition's sw_rx_ready reaches the clock-gate enables    Still open. Each input must reach a register or a short path   Top placements T11 to T13 on the placed views
-                 of its receive buffer's slot rows and output register, and  to one inside the partition (for example a receive output      (sw_rx_ready up to -185.6 ps) and T14 on P1's
-                 sw_tx_valid those of its transmit staging. Those gates      register that takes ready registered, with one slot of skid,   routed views (sw_tx_valid -145.9 ps,
-                 take their clock about 200 ps before the partition's        and a transmit input register), which changes the partition's  sw_rx_ready -124.5 ps); the partition's
-                 registers, so with the top's tree balanced to the           RTL and comes with its next full pass.                         global route G2 (sw_rx_ready into a slot-row
-                 registers the inputs must arrive 310 to 340 ps before the                                                                  gate enable at -9.7 ps).
-                 edge (the placed views asked 343 and 212 ps of setup; the
+R33    high      A partition's sw_rx_ready reaches the clock-gate enables    Fixed in the partition RTL. The staging ring writes the word   Top placements T11 to T13 on the placed views
+                 of its receive buffer's slot rows and output register, and  at its write index in every cycle that ready is offered, so    (sw_rx_ready up to -185.6 ps) and T14 on P1's
+                 sw_tx_valid those of its transmit staging. Those gates      its gates are enabled from registers alone, and the receive    routed views (sw_tx_valid -145.9 ps,
+                 take their clock about 200 ps before the partition's        stream leaves through a two-entry output queue that takes a    sw_rx_ready -124.5 ps); the partition's
+                 registers, so with the top's tree balanced to the           word when it had a free entry at the last edge, so             global route G2 (sw_rx_ready into a slot-row
+                 registers the inputs must arrive 310 to 340 ps before the   sw_rx_ready reaches only the queue's read side (spec 7.1 and   gate enable at -9.7 ps).
+                 edge (the placed views asked 343 and 212 ps of setup; the   7.2). Both inputs now reach flip-flop inputs only.
                  routed views ask 44.7 and 29.5 ps at the pin after 280 ps
                  of the partition's tree). The top's wire from the north
                  edge then leaves the south partitions' switch inputs

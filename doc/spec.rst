@@ -518,8 +518,8 @@ keep and the protocol models assume.
 * A partition writes the receive map at most once per flit, so a full write
   queue is served before the partition's next write (section 6.5).
 
-7. Transmit path
-================
+7. Switch streams and transmit path
+===================================
 
 7.1 Staging ring
 ----------------
@@ -532,6 +532,16 @@ A flit whose last does not match is still framed at word 7, and the mismatch
 is counted. ``sw_tx_ready`` is low in reset, in DOWN and INIT, while the
 sublink is a migration target, and while an older flit of its stream is held
 by another sublink.
+
+The ring word at the write index takes ``sw_tx_data`` in every cycle in
+which ``sw_tx_ready`` is high, whether or not the word is valid, and the
+write index moves on only with an accepted word. That slot is free whenever
+ready is offered, and a flit is read only after its last word was accepted,
+so a word that was written but not accepted is never read. The ring's clock
+gates are thus enabled from registers alone, and ``sw_tx_valid`` reaches
+flip-flop inputs only. A clock gate takes its clock ahead of the registers
+behind it, so an input at a gate enable would leave the top too little of
+the cycle.
 
 Word 7 of a flit is taken only when the flit holds its PSN and the window has
 a free slot, so a whole flit always has a slot. At full rate the grant
@@ -551,7 +561,19 @@ words are taken once the sublink is UP again. A port restart releases the
 PSN of a whole flit as well, and the flit is sent with a new PSN once the
 sublink is UP.
 
-7.2 Pipeline and pacing
+7.2 Switch receive stream
+-------------------------
+
+``rpl_rx_buffer`` delivers the words of the flit at its head through a
+two-entry output queue. A word moves into the queue when the queue had a
+free entry at the last edge, and ``sw_rx_ready`` only advances the queue's
+read side. One word can enter and one leave in each cycle, so a switch that
+is always ready receives a word in every cycle, and ``sw_rx_ready`` reaches
+flip-flop inputs only, never a clock gate. A flit's slot is freed when its
+last word enters the queue. ``link_rx_streams`` counts the flits in the
+queue as well as those in the slots.
+
+7.3 Pipeline and pacing
 -----------------------
 
 Source select, header stamp, CRC and the FIFO write form a pipeline that
@@ -562,7 +584,7 @@ nearly full, and lane_tx reads them without a gap. The replay read takes four
 core cycles from the request register in the partition to data at the
 partition input: SRAM access, read register and relay register at the top.
 
-7.3 Lane transmit
+7.4 Lane transmit
 -----------------
 
 ``rpl_lane_tx`` reads both FIFOs in lockstep on tx_clk. It starts after reset

@@ -67,7 +67,13 @@ module rpl_rx_buffer
   logic [2:0] deliver_word;
   logic       output_free;
 
-  assign output_free  = !sw_rx_valid | sw_rx_ready;
+  // The output queue has two entries, so a word can move into it whenever
+  // one is free as of the last edge. sw_rx_ready then reaches flip-flop
+  // inputs only, never a clock gate, whose clock runs ahead of the
+  // registers' (design review R33).
+  logic [1:0] out_valid;
+
+  assign output_free  = !(out_valid[0] & out_valid[1]);
   assign deliver_load = (slot_state[head] == SLOT_READY) & output_free;
   assign deliver_last = (deliver_word == LAST_WORD);
 
@@ -306,10 +312,18 @@ module rpl_rx_buffer
   // Switch receive stream
   // --------------------------------------------------------------------------
 
+  // Two entries in a ring: out_write names the entry that the next word
+  // moves into, out_read the entry on the port. One word can enter and one
+  // leave in the same cycle, so a switch that is always ready takes a word
+  // in every cycle.
   logic [255:0]                  head_word;
   logic [SLOTS * FLIT_WORDS-1:0] head_select;
-  logic [2:0]                    output_origin;
-  logic                          clk_output;
+  logic                          out_write;
+  logic                          out_read;
+  logic                          out_pop;
+  logic [255:0]                  out_data [2];
+  logic [1:0]                    out_last;
+  logic [2:0]                    out_origin [2];
 
   // An AND-OR row select maps to fewer cells than an indexed mux.
   assign head_select = (SLOTS * FLIT_WORDS)'(1) << {head, deliver_word};
@@ -321,28 +335,54 @@ module rpl_rx_buffer
     end
   end
 
-  rpl_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (deliver_load),
-    .scan_en   (scan_en),
-    .gated_clk (clk_output)
-  );
+  for (genvar entry = 0; entry < 2; entry++) begin : g_out
+    logic entry_load;
+    logic entry_clk;
 
-  always_ff @(posedge clk_output) begin
-    sw_rx_data    <= head_word;
-    output_origin <= slot_origin[head];
+    assign entry_load = deliver_load & (out_write == 1'(entry));
+
+    rpl_clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (entry_load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      out_data[entry]   <= head_word;
+      out_origin[entry] <= slot_origin[head];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid[entry] <= 1'b0;
+        out_last[entry]  <= 1'b0;
+      end else begin
+        out_valid[entry] <= entry_load | (out_valid[entry] & !(out_pop & (out_read == 1'(entry))));
+        if (entry_load) begin
+          out_last[entry] <= deliver_last;
+        end
+      end
+    end
   end
+
+  assign out_pop     = sw_rx_valid & sw_rx_ready;
+  assign sw_rx_valid = out_valid[out_read];
+  assign sw_rx_last  = out_last[out_read];
+  assign sw_rx_data  = out_read ? out_data[1] : out_data[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sw_rx_valid  <= 1'b0;
-      sw_rx_last   <= 1'b0;
+      out_write    <= 1'b0;
+      out_read     <= 1'b0;
       deliver_word <= '0;
     end else begin
-      sw_rx_valid <= deliver_load | (sw_rx_valid & !sw_rx_ready);
       if (deliver_load) begin
-        sw_rx_last   <= deliver_last;
+        out_write    <= !out_write;
         deliver_word <= deliver_word + 3'd1;
+      end
+      if (out_pop) begin
+        out_read <= !out_read;
       end
     end
   end
@@ -381,8 +421,10 @@ module rpl_rx_buffer
         streams[slot_origin[slot]] = 1'b1;
       end
     end
-    if (sw_rx_valid) begin
-      streams[output_origin] = 1'b1;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (out_valid[entry]) begin
+        streams[out_origin[entry]] = 1'b1;
+      end
     end
   end
 

@@ -66,13 +66,21 @@ module rpl_tx_stage
 
   logic [255:0] ring [FLIT_WORDS];
 
+  // The word at the write index takes sw_tx_data in every cycle in which
+  // ready is offered, whether or not the word is valid. That slot is free
+  // whenever ready is offered, write_index moves only on an accepted word,
+  // and a word is read no sooner than the cycle after the flit's last word
+  // was accepted, so a word written but not accepted is never read and is
+  // overwritten by the next one. The gate enables thus come from registers
+  // alone: sw_tx_valid reaches flip-flop inputs only, never a clock gate,
+  // whose clock runs ahead of the registers' (design review R33).
   for (genvar word = 0; word < FLIT_WORDS; word++) begin : g_ring
     logic         word_clk;
     logic [255:0] word_data;
 
     rpl_clock_gate u_word_gate (
       .clk       (clk),
-      .enable    (accept & (write_index == 3'(word))),
+      .enable    (ready_q & (write_index == 3'(word))),
       .scan_en   (scan_en),
       .gated_clk (word_clk)
     );
