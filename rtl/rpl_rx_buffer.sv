@@ -336,8 +336,10 @@ module rpl_rx_buffer
   end
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_out
-    logic entry_load;
-    logic entry_clk;
+    logic         entry_load;
+    logic         entry_clk;
+    logic [255:0] entry_data;
+    logic [2:0]   entry_origin;
 
     assign entry_load = deliver_load & (out_write == 1'(entry));
 
@@ -349,9 +351,12 @@ module rpl_rx_buffer
     );
 
     always_ff @(posedge entry_clk) begin
-      out_data[entry]   <= head_word;
-      out_origin[entry] <= slot_origin[head];
+      entry_data   <= head_word;
+      entry_origin <= slot_origin[head];
     end
+
+    assign out_data[entry]   = entry_data;
+    assign out_origin[entry] = entry_origin;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
