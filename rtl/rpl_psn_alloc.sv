@@ -95,8 +95,11 @@ module rpl_psn_alloc
   logic [ENTRY_BITS-1:0]           write_head;
   logic                            walk_go;
   logic                            write_go;
+  logic                            write_hold;
+  logic [7:0]                      write_ready;
   logic [7:0]                      write_upper;
   logic [7:0]                      write_pool;
+  logic [7:0]                      write_next;
   logic [7:0]                      write_grant;
   logic [7:0]                      write_after;
   logic                            write_below;
@@ -388,22 +391,38 @@ module rpl_psn_alloc
   assign walk_go         = walk_read & ~walk_conflict;
   assign walk_read_taken = walk_go;
 
-  // Round robin from the queue after the last one served. round_robin marks
-  // the queues above it, and the grant is the lowest marked queue that has
-  // an entry, or else the lowest queue that has one. The grant stays one-hot
-  // so that it selects the head without a chain of binary muxes.
+  // The queue to write is chosen one cycle ahead and held in write_grant, so
+  // that the head mux and the SRAM write data start from a register. A queue
+  // is ready if it will still hold an entry after this cycle's pop. A walk
+  // read keeps the choice, which is then written in the next free cycle.
   always_comb begin
-    write_upper  = queue_nonempty & round_robin;
-    write_pool   = (write_upper != 8'd0) ? write_upper : queue_nonempty;
-    write_below  = 1'b0;
-    write_choice = '0;
     for (int part = 0; part < 8; part++) begin
-      write_grant[part] = write_pool[part] & ~write_below;
+      write_ready[part] = enter_valid[part] | queue_count[part][1] | (queue_count[part][0] & ~write_grant[part]);
+    end
+  end
+
+  // Round robin from the queue after the last one chosen. round_robin marks
+  // the queues above it, and the choice is the lowest marked queue that is
+  // ready, or else the lowest ready queue.
+  always_comb begin
+    write_upper = write_ready & round_robin;
+    write_pool  = (write_upper != 8'd0) ? write_upper : write_ready;
+    write_below = 1'b0;
+    for (int part = 0; part < 8; part++) begin
+      write_next[part]  = write_pool[part] & ~write_below;
       write_after[part] = write_below;
       write_below       = write_below | write_pool[part];
-      write_choice      = write_choice | ({3{write_grant[part]}} & part[2:0]);
     end
-    write_go = (|queue_nonempty) & ~walk_go;
+  end
+
+  assign write_go   = (|write_grant) & ~walk_go;
+  assign write_hold = (|write_grant) & walk_go;
+
+  always_comb begin
+    write_choice = '0;
+    for (int part = 0; part < 8; part++) begin
+      write_choice = write_choice | ({3{write_grant[part]}} & part[2:0]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -412,14 +431,18 @@ module rpl_psn_alloc
       sram_write      <= 1'b0;
       read_stage      <= 1'b0;
       walk_data_valid <= 1'b0;
+      write_grant     <= '0;
       round_robin     <= '0;
     end else begin
       sram_enable     <= walk_go | write_go;
       sram_write      <= write_go;
       read_stage      <= walk_go;
       walk_data_valid <= read_stage;
-      if (write_go) begin
-        round_robin <= write_after;
+      if (!write_hold) begin
+        write_grant <= write_next;
+        if (write_ready != 8'd0) begin
+          round_robin <= write_after;
+        end
       end
     end
   end
