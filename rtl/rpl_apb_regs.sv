@@ -153,6 +153,7 @@ module rpl_apb_regs
   logic [COUNTERS-1:0]                high_load;
   logic [COUNTERS-1:0]                high_clk;
   logic [5:0]                         serve_index;
+  logic [5:0]                         serve_following;
   logic [5:0]                         select_index;
   logic                               serve;
   logic [HIGH_BITS-1:0]               high_selected;
@@ -540,8 +541,8 @@ module rpl_apb_regs
   // Carry service
   //
   // A read takes the selection for its own cycle, and the turn waits.
-  assign serve        = ~read_load;
-  assign select_index = read_load ? {core_word[2:0], core_word[5:3]} : serve_index;
+  assign serve           = ~read_load;
+  assign serve_following = (serve_index == 6'(COUNTERS - 1)) ? 6'd0 : serve_index + 6'd1;
 
   always_ff @(posedge core_clk) begin
     if (counter_clear) begin
@@ -549,7 +550,7 @@ module rpl_apb_regs
       carry       <= '0;
     end else begin
       if (serve) begin
-        serve_index <= (serve_index == 6'(COUNTERS - 1)) ? 6'd0 : serve_index + 6'd1;
+        serve_index <= serve_following;
       end
       for (int index = 0; index < COUNTERS; index++) begin
         if (low_wrap[index]) begin
@@ -566,6 +567,21 @@ module rpl_apb_regs
       for (int index = 0; index < COUNTERS; index++) begin
         assert (!(low_wrap[index] && carry[index] && !high_load[index]));
       end
+    end
+  end
+
+  // The counter mux is selected from a register, loaded with the read's
+  // word address in the capture cycle and with the next turn otherwise, so
+  // that the read load and its fan-out stay off the mux and incrementer.
+  always_ff @(posedge core_clk) begin
+    if (capture && core_reset_n) begin
+      select_index <= {request_word[2:0], request_word[5:3]};
+    end else if (counter_clear) begin
+      select_index <= '0;
+    end else if (serve) begin
+      select_index <= serve_following;
+    end else begin
+      select_index <= serve_index;
     end
   end
 
@@ -672,17 +688,19 @@ module rpl_apb_regs
 
   // The request is captured in the first cycle that its synchronized flag is
   // seen and selects the register in the next, so the APB registers reach
-  // core_clk only through register to register paths.
-  assign capture   = request_seen & ~request_taken;
-  assign read_load = request_taken & ~ack;
+  // core_clk only through register to register paths. read_load is the
+  // capture cycle delayed by one.
+  assign capture = request_seen & ~request_taken;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       request_taken <= 1'b0;
       ack           <= 1'b0;
+      read_load     <= 1'b0;
     end else begin
       request_taken <= request_seen;
       ack           <= request_seen & request_taken;
+      read_load     <= capture;
     end
   end
 
