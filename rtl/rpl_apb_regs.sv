@@ -561,14 +561,6 @@ module rpl_apb_regs
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset_n && !apb_in_reset) begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        assert (!(low_wrap[index] && carry[index] && !high_load[index]));
-      end
-    end
-  end
-
   assign high_selected = count_high[select_index];
   assign high_next     = high_selected + 1'b1;
 

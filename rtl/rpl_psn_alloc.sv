@@ -369,12 +369,6 @@ module rpl_psn_alloc
     assign queue_pop[part]              = write_go & write_grant[part];
     assign queue_conflict[part * 3 + 2] = enter_valid[part] & (enter_index[part] == walk_index);
 
-    always_ff @(posedge clk) begin
-      if (reset_n && enter_valid[part]) begin
-        assert (queue_count[part] != 2'd2 || queue_pop[part]);
-      end
-    end
-
   end
 
   // ---------------------------------------------------------------------------

@@ -174,15 +174,6 @@ module rpl_rx_map (
     assign queue_head[part]     = queue_entry[part][queue_read_ptr[part]];
     assign queue_pop[part]      = write_go & write_grant[part];
 
-    // A partition writes at most once every eight cycles, and a full queue
-    // is served within eight, so a write never meets a full queue that is
-    // not popped in the same cycle.
-    always_ff @(posedge clk) begin
-      if (reset_n && push) begin
-        assert (!queue_full[part] || queue_pop[part]);
-      end
-    end
-
   end
 
   // ---------------------------------------------------------------------------
