@@ -80,11 +80,10 @@ R20    high      INIT flits of the handshake that are still in flight reach  Onl
 R21    high      After a return in place, or with its window full of moved   The survivor asks for its SRAM port and sends what it holds    message model, ``second_failure``,
                  flits, a survivor sends nothing, so the walk waits for a    (spec 6.4).                                                    ``resets`` (tx_rst_n during a walk)
                  free slot forever.
-R22    high      A partition can issue a map write while its two-entry       Full queues are served first, one per cycle in round robin,    every bench run (assertion in
-                 queue is full, and the write is lost.                       so a queue that fills is served within eight cycles, before    ``rpl_rx_map``), map queue model
-                                                                             the partition's next write, since writes are a flit apart.     (FULL_STALL), ``resets`` (lookup
-                                                                             No stall is needed. An assertion fires in simulation if a      load only, no full queue shown)
-                                                                             write finds its queue full (spec 6.5).
+R22    high      A partition can issue a map write while its two-entry       Full queues are served first, one per cycle in round robin,    map queue model (FULL_STALL); every bench run
+                 queue is full, and the write is lost.                       so a queue that fills is served within eight cycles, before    at the ports (a receive map queue held
+                                                                             the partition's next write, since writes are a flit apart. No  unserved failed 7 of 12 runs, by a flit never
+                                                                             stall is needed (spec 6.5).                                    delivered)
 R23    medium    Two lookups of one PSN within two cycles both miss, and     Still open. Two copies of one PSN are separated by the drain   map queue model (LOOKUP_BYPASS)
                  the flit is delivered twice.                                time, so the case should not arise, but it is not stated.
 R24    low       After a tx_clk reset a stale sublink cannot return in       Reworded (spec 2.3).                                           message model

@@ -395,9 +395,10 @@ window, one write per entry, about 0.83 writes per cycle at full load. The
 migration walk reads it once per moved flit. Each partition has a write
 queue of two entries. The queues are served round robin, one access per
 cycle, and a walk read goes first. A partition enters at most one flit every
-eight cycles, and an enter must never find its queue full. An assertion in
-``rpl_psn_alloc`` checks this in simulation. Unlike the receive map queues
-(section 6.5), it is not proved, because walk reads may delay the queues.
+eight cycles, and an enter must never find its queue full. An enter lost
+this way is seen by the testbench only at the ports, as a flit delivered
+twice or out of order. Unlike the receive map queues (section 6.5), the
+rule is not proved, because walk reads may delay the queues.
 
 6.4 Failover walk
 -----------------
@@ -460,9 +461,9 @@ A partition writes the map at most once per received flit, so its writes
 are at least eight cycles apart. While any queue is full, lookups and the
 miss record wait, and the full queues are served one per cycle in
 round-robin order. A queue that has just become full is therefore served
-within eight cycles, no later than the partition's next write. An
-assertion in ``rpl_rx_map`` fires in simulation if a write finds its queue
-full and not served in the same cycle. Synthesis removes it.
+within eight cycles, no later than the partition's next write. The map
+queue model proves this (FULL_STALL), and a lost write is seen by the
+testbench at the ports as a flit that is never delivered.
 
 6.6 Return rule
 ---------------

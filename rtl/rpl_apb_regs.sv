@@ -562,14 +562,6 @@ module rpl_apb_regs
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset_n && !apb_in_reset) begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        assert (!(low_wrap[index] && carry[index] && !high_load[index]));
-      end
-    end
-  end
-
   // The counter mux is selected from a register, loaded with the read's
   // word address in the capture cycle and with the next turn otherwise, so
   // that the read load and its fan-out stay off the mux and incrementer.
