@@ -136,4 +136,9 @@ R33    high      A partition's sw_rx_ready reaches the clock-gate enables    Fix
                  of the partition's tree). The top's wire from the north
                  edge then leaves the south partitions' switch inputs
                  short.
+R34    high      The partition's SDC gives its switch ports the die's 550    Still open. The partition's switch budgets are to count the    Top placement T16 on P2's views (sw_tx_data
+                 ps budget, so the top's wire from the north edge (about     top's wire (550 plus 150 ps), so that its registers sit near   -115.6 ps, the die pin to partition pin wire
+                 150 ps at best, 328 ps in T16) and the partition's path     the pins, which needs a full pass of the partition. The top    328 ps)
+                 from its pin to the ring's registers (about 200 ps) must    is to place its port buffers at the die pins with repeaters
+                 share the 420 ps that the die's budget leaves.              along the switch nets.
 =====  ========  ==========================================================  =============================================================  =============================================

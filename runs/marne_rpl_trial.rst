@@ -646,3 +646,85 @@ core_clk read -145.9 ps (TNS -13,509 ps, 667 failing) and fast hold
 ``u_psn_alloc/sram_wdata`` (-66.9 ps). Design review R33 holds: the
 partition's switch inputs reach clock gates whose clock runs 200 ps ahead
 of its registers, and the fix is in the partition's RTL.
+
+13. Top-internal paths and the partition's switch inputs (T15, T16)
+==================================================================
+
+T15 placed the RTL of ce4c63a on P1's routed views. The transmit map's
+write grant is now a register, chosen a cycle ahead from the queues that
+will still hold an entry, so the head mux into ``sram_wdata`` starts from
+flip-flops. The counter read selects from a register loaded in the capture
+cycle, so ``ack`` and its fan-out leave the 48-way counter mux. Synthesis
+gave 50,387 cells. The two families moved as listed below (slow corner,
+ideal clocks).
+
+=========================  ============  ============
+Figure                     T14           T15
+=========================  ============  ============
+core_clk WNS               -145.9 ps     -140.6 ps
+core_clk TNS               -13,509 ps    -5,814 ps
+core_clk failing           667           406
+u_psn_alloc/sram_wdata     -66.9 ps      +290.6 ps
+u_apb_regs/core_rdata      -40.6 ps      -2.9 ps
+Worst top-internal         -66.9 ps      -5.0 ps
+Cells                      70,763        69,929
+=========================  ============  ============
+
+Every endpoint below -5.0 ps in T15 is a partition switch input of P1's
+RTL (design review R33).
+
+The partition's RTL for R33 (71124c2) lets ``sw_tx_valid`` and
+``sw_rx_ready`` reach flip-flop inputs only. T16 placed the top on views
+of that partition written from its clock tree stage (run P2, 4_cts), to
+see the ports before P2 is routed. ``sw_rx_ready`` now reads -19.8 ps,
+but the switch ports as a whole are no better, and the run shows why:
+
+.. code-block:: text
+
+                      550.0  550.0 ^ input external delay
+     1   31.0  243.0  163.0  713.0 ^ sw_tx0_data[217] (in)
+     1   19.0  159.9  136.3  849.3 ^ input2591/Y (BUFx2_ASAP7_75t_R)
+               177.4   29.1  878.3 ^ u_sublink0/sw_tx_data[217] (rpl_sublink)
+                             970.0 ^ u_sublink0/core_clk (rpl_sublink)
+                     -195.6  774.4   macro clock tree delay
+                      -11.6  762.7   library setup time
+                            -115.6   slack (VIOLATED)
+
+The die pin's net carries 31 fF at 243 ps of slew into one BUFx2 placed
+near the partition, so the top's wire takes 328 ps where about 150 ps is
+needed. Inside the partition, the path from the pin to the ring's
+registers takes about 200 ps. Of the 1,000 ps cycle, 550 ps lie outside
+the die and 30 ps are uncertainty, so the top's wire and the partition's
+internal path share 420 ps. The partition's own SDC gives the switch ports
+the die's 550 ps budget, which leaves the top's wire out of the account.
+
+The failing endpoints of T16 are listed below by kind.
+
+==============================  ==========  =========
+Kind                            Endpoints   Worst
+==============================  ==========  =========
+from partition sw_rx_data       1,550       -122.7 ps
+into partition sw_tx_data       810         -115.6 ps
+into partition sw_tx_valid      6           -118.9 ps
+from partition sw_rx_valid      6           -121.9 ps
+from partition psn_req          84          -72.4 ps
+top-internal                    36          -82.1 ps
+top SRAM relay                  62          -70.4 ps
+into partition sw_rx_ready      6           -19.8 ps
+==============================  ==========  =========
+
+The outputs read worse than they are. With ideal clocks the timer takes
+the view's clock tree path off the capture at a partition input, but the
+view's clock-to-output (340 ps at ``sw_rx_data``) still holds the
+partition's tree at the launch. A tree balanced to the partition's
+registers clocks the partition's pin about 200 to 300 ps early, and the
+outputs then gain that much. The top-internal paths of T16
+(``u_psn_alloc/entered_psn`` into ``tag_owner`` -82.1 ps, the migration
+bus into ``u_replay_port7/ram_rdata`` -70.4 ps) met in T15 on the same RTL.
+Repair spent its passes on 2,400 port endpoints first, so these are left
+for the run on P2's routed views.
+
+The top's placement target (-50 ps) is therefore still missed. The next
+steps are port buffers at the die pins with repeaters along the switch
+nets, and a partition budget for the switch ports that counts the top's
+wire.

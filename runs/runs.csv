@@ -48,3 +48,5 @@ T14,marne_rpl,b5326c3,place,-145.9,-13508.8,-71.4,,,11410.2,70763,"T13's netlist
 P1,rpl_sublink,4df0ad0,signoff,-410.6,,-74.9,,119,9595.2,48169,"first full signoff run, SIGNOFF FAIL: 19 groups pass; routing, lvs, crossings (passes alone with the new entries), electrical, slack, clocks, gatesim, faults and record fail; mutants open; worst setup from scan_in in func mode, functional paths within 11 ps"
 CI5,both,ebd9108,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME: 8 of 8 steps passed in 22 min 32 s (d7ce934: 22 min 7 s); top mutants on 8 jobs and the reset check beside them"
 CI6,both,fb2817e,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME: 8 of 8 steps passed in 22 min 52 s, after the pass cap moved to route.mk"
+T15,marne_rpl,ce4c63a,place,-140.6,-5813.9,-71.4,,,11231.6,69929,"P1's routed views: transmit map write grant chosen a cycle ahead and counter read select from registers; sram_wdata -66.9 to +290.6 ps, core_rdata -40.6 to -2.9 ps; worst top-internal -5.0 ps (core reset into count_high); every worse endpoint a partition switch input (R33, partition RTL of P1); ideal clocks"
+T16,marne_rpl,3f76c76,place,-122.7,-179074.4,-53.4,,,11375.9,71070,"views of P2 written from its clock tree stage (4_cts), RTL of T15: the view's clock-to-output at sw_rx_data includes the partition's tree (340 ps), so the switch outputs fail by up to -122.7 ps (1,550 endpoints) and sw_tx_data by -115.6; sw_rx_ready -19.8 ps after R33; repair spent on the ports left top-internal paths at -82.1 (psn_alloc tag_owner) and the migration bus relay at -70.4; ideal clocks"
