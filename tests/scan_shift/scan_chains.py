@@ -397,6 +397,23 @@ def trace_level(module, graph, blocks):
     for in_bit in reversed(module.bits("scan_in")):
         chain = {"scan_in": in_bit, "scan_out": None, "flops": 0, "parity": 0, "domains": [],
                  "first": None, "last": None, "problems": [], "buffers": 0}
+
+        # The functional SDCs cut every path from scan_in, which holds only
+        # while each bit reaches one SI pin (or one block's scan_in) and
+        # nothing else, through buffers and inverters.
+        loads = graph.fanout(graph.find(in_bit))
+        first_steps = [entry for entry in loads if entry[0] is not None and (
+            graph.cells[entry[0]][1] == "scan" and entry[1] == "SI"
+            or graph.cells[entry[0]][1] == "block" and entry[1].startswith("scan_in"))]
+        names = [f"{entry[0]}.{entry[1]} ({graph.cells[entry[0]][0]})" if entry[0] else f"port {entry[1]}"
+                 for entry in loads]
+        listed = ", ".join(names[:6]) + (f" and {len(names) - 6} more" if len(names) > 6 else "")
+        chain["extra_loads"] = len(loads) > 1 or bool(loads) and not first_steps
+        if len(loads) > 1:
+            chain["problems"].append(f"{in_bit} reaches more than its chain's first SI: {listed}")
+        elif loads and not first_steps:
+            chain["problems"].append(f"{in_bit} reaches {listed} instead of a chain's first SI")
+
         net, visited = graph.find(in_bit), set()
         while True:
             reached = graph.fanout(net)
@@ -741,6 +758,11 @@ def trace_command(arguments):
                   + ", ".join(f"{count} {cell}" for cell, count in sorted(level["registers"].items())))
         for problem in level["problems"]:
             print(f"{name}: FAIL {problem}")
+        extra = [chain["scan_in"] for chain in level["chains"] if chain["extra_loads"]]
+        if extra:
+            print(f"{name}: FAIL {len(extra)} scan_in bits reach other pins than their chain's first SI: {', '.join(extra)}")
+        else:
+            print(f"{name}: no scan_in bit reaches other pins than its chain's first SI")
     print(f"shift: {cycles} cycles of scan_clk, longest chain {longest}")
 
 
