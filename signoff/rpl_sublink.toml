@@ -226,6 +226,13 @@ says    = "bits wrong"
 needs   = ["build/rpl_sublink/results/asap7/rpl_sublink/base/6_final.v"]
 
 [[fault]]
+name    = "scan_in_to_d"
+build   = "python3 tests/faults/scan_in_to_d.py"
+command = "scripts/scan_shift.sh rpl_sublink"
+says    = "more than its chain's first SI"
+needs   = ["build/rpl_sublink/results/asap7/rpl_sublink/base/6_final.v"]
+
+[[fault]]
 name    = "slow_gray_bit"
 build   = "openroad -exit -no_init tests/faults/slow_gray_bit.tcl"
 command = "openroad -exit -no_init -threads 2 scripts/gray_bus.tcl"
