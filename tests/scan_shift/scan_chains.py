@@ -398,9 +398,9 @@ def trace_level(module, graph, blocks):
         chain = {"scan_in": in_bit, "scan_out": None, "flops": 0, "parity": 0, "domains": [],
                  "first": None, "last": None, "problems": [], "buffers": 0}
 
-        # The functional SDCs cut every path from scan_in, which holds only
-        # while each bit reaches one SI pin (or one block's scan_in) and
-        # nothing else, through buffers and inverters.
+        # The functional SDCs except every path from scan_in. That is safe
+        # only while each bit reaches one SI pin (or one block's scan_in)
+        # through buffers and inverters, and nothing else.
         loads = graph.fanout(graph.find(in_bit))
         first_steps = [entry for entry in loads if entry[0] is not None and (
             graph.cells[entry[0]][1] == "scan" and entry[1] == "SI"
