@@ -110,20 +110,17 @@ set_max_delay 700 -ignore_clock_latency -from $resets
 # No hold relation exists for an asynchronous reset
 set_false_path -hold -from $resets
 
-# Scan ports carry no functional data, so they take the switch ports' budget
-# on core_clk.
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$core -max 550 $scan_inputs
-set_input_delay  {*}$core -min 0   $scan_inputs
 set_output_delay {*}$core -max 550 $scan_outputs
 set_output_delay {*}$core -min 0   $scan_outputs
 
-# scan_in reaches only the SI pin of its chain's first flip-flop, which
-# scan_en, held at 0 here, leaves out of use. Chains of the lane and transmit
-# clocks would otherwise read as crossings from core_clk. scan_in is timed in
-# shift mode.
-set_false_path -from $scan_inputs
+# scan_in is bounded like an asynchronous input, because it reaches only the
+# first SI of a chain of any clock and scan_en holds SI out of use here
+set_max_delay 700 -ignore_clock_latency -from $scan_inputs
+
+# No hold relation exists for scan_in in functional mode
+set_false_path -hold -from $scan_inputs
 
 # Scan outputs are captured by the tester only in shift mode
 set_false_path -to $scan_outputs

@@ -42,8 +42,14 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
+modes     = ["shift"]
 input_ns  = [0.0, 0.550]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
 output_ns = [0.0, 0.550]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
