@@ -111,6 +111,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY   = 0.60
+export PRE_RESIZE_TCL  = $(MARNE_FLOW_DIR)/switch_wires.tcl
 export POST_RESIZE_TCL = $(MARNE_FLOW_DIR)/place_repair.tcl
 
 # After global placement the shared units are moved into their boxes
