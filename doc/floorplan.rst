@@ -98,8 +98,16 @@ M4 and 704 M6 horizontal tracks, 2,895 in all, against the 642 tracks of the
 The band lies above sublinks 0 to 5, from y = 210.87 um to the north edge,
 215.73 um tall. It holds the eight replay SRAMs (fakeram7_256x256,
 33.25 x 84.0 um), the two map SRAMs (fakeram7_256x34, 8.93 x 42.0 um), the
-replay ports, the APB registers and the switch port buffers along the north
-edge.
+replay ports, the APB registers and the switch port buffers.
+
+Each switch net runs straight from its die pin to the partition pin below
+it, about 216 um for sublinks 0 to 5 and 45 um for the ledge partitions,
+and is driven by BUFx12f cells placed before repair. An input's port buffer
+stands at its die pin, and one repeater drives it across the replay row.
+An output has one repeater in the gap under the row and its port buffer
+just above the row, which then drives the rest of the way to the die pin.
+At placement the wire takes at most 180 ps on an input and 140 ps on an
+output (run T16x).
 
 Every replay SRAM is unrotated (R0), so its pins face west to a 16 um zone
 that holds its read register and port multiplexer. The row stands 24 um above

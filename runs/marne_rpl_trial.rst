@@ -724,7 +724,35 @@ bus into ``u_replay_port7/ram_rdata`` -70.4 ps) met in T15 on the same RTL.
 Repair spent its passes on 2,400 port endpoints first, so these are left
 for the run on P2's routed views.
 
-The top's placement target (-50 ps) is therefore still missed. The next
-steps are port buffers at the die pins with repeaters along the switch
-nets, and a partition budget for the switch ports that counts the top's
-wire.
+T16x restarted T16 from its global placement with a hook that places the
+switch port buffers before repair (``flow/marne_rpl/switch_wires.tcl``).
+Every switch net gets BUFx12f cells: an input's port buffer at its die pin
+and one repeater above the replay row, an output's repeater under the row
+and its port buffer above it. A run from synthesis (T16y) repeated T16x to
+the cell. The figures are listed below.
+
+==================================  ==============  ==============
+Figure                              T16             T16x
+==================================  ==============  ==============
+Input wire, worst / median          354 / 248 ps    180 / 143 ps
+Output wire, worst / median         248 / 168 ps    140 / 129 ps
+Switch inputs failing               828             0
+Switch outputs failing (worst)      1,568 (-122.7)  1,548 (-81.7)
+core_clk WNS                        -122.7 ps       -81.7 ps
+core_clk TNS                        -179,074 ps     -82,236 ps
+Worst top-internal                  -82.1 ps        -36.7 ps
+Cells (area)                        71,070 (11,376  71,465 (12,338
+                                    um2)            um2)
+==================================  ==============  ==============
+
+The switch outputs are the partition's limit now. The view of P2's clock
+tree stage gives 559 ps from the partition's clock pin to ``sw_rx_data``
+with a clock tree path of 196 to 271 ps, against 537 ps with 280 to 412 ps
+in P1's routed view. From the registers to the pin, the receive output
+therefore takes about 160 ps more than in P1, because the two-entry output
+queue of R33 puts a 256-bit select behind its read pointer. The output
+register should be the queue's head again, with ``sw_rx_ready`` choosing
+its next value in the flip-flops' data path, and the partition's switch
+budget should count the top's wire (design review R34). Both need a full
+pass of the partition. The top's placement target (-50 ps) is still
+missed.

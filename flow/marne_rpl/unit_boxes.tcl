@@ -101,7 +101,7 @@ proc box_of {inst} {
 # ----------------------------------------------------------------------------
 
 # Boxes stop 2 um short of every macro, where the rows stop, and 8 um below
-# the north edge, which is left to the switch port buffers. A box sized by
+# the north edge, which is left to the switch input buffers. A box sized by
 # its cells is four times their area, which leaves room for the repair
 # buffers and keeps the fill under the placement density.
 set halo     2.0
