@@ -125,16 +125,16 @@ R32    low       A lane that searches for lock could pair marker-valued      IDL
                  payload with a true marker if control flits carried         CRC, so a searching lane sees payload for less than one        searches and while lock is verified)
                  payload, since lock then rests on payload alone.            marker interval (spec 4.1). A false marker during the search
                                                                              only delays lock by one interval (spec 3.2).
-R33    high      A partition's sw_rx_ready reaches the clock-gate enables    Fixed in the partition RTL. The staging ring writes the word   Top placements T11 to T13 on the placed views
-                 of its receive buffer's slot rows and output register, and  at its write index in every cycle that ready is offered, so    (sw_rx_ready up to -185.6 ps) and T14 on P1's
-                 sw_tx_valid those of its transmit staging. Those gates      its gates are enabled from registers alone, and the receive    routed views (sw_tx_valid -145.9 ps,
-                 take their clock about 200 ps before the partition's        stream leaves through a two-entry output queue that takes a    sw_rx_ready -124.5 ps); the partition's
-                 registers, so with the top's tree balanced to the           word when it had a free entry at the last edge, so             global route G2 (sw_rx_ready into a slot-row
-                 registers the inputs must arrive 310 to 340 ps before the   sw_rx_ready reaches only the queue's read side (spec 7.1 and   gate enable at -9.7 ps).
-                 edge (the placed views asked 343 and 212 ps of setup; the   7.2). Both inputs now reach flip-flop inputs only.
-                 routed views ask 44.7 and 29.5 ps at the pin after 280 ps
-                 of the partition's tree). The top's wire from the north
-                 edge then leaves the south partitions' switch inputs
+R33    high      A partition's sw_rx_ready reaches the clock-gate enables    Fixed in the partition RTL (71124c2). The staging ring writes  Top placements T11 to T14 before the fix
+                 of its receive buffer's slot rows and output register, and  the word at its write index in every cycle that ready is       (sw_tx_valid -145.9 ps, sw_rx_ready -124.5 ps
+                 sw_tx_valid those of its transmit staging. Those gates      offered, so its gates are enabled from registers alone, and    at T14); T16 and T16x on P2's clock tree
+                 take their clock about 200 ps before the partition's        the receive stream leaves through a two-entry output queue     views after it (sw_rx_ready -19.8 ps, every
+                 registers, so with the top's tree balanced to the           that takes a word when it had a free entry at the last edge    switch input met at T16x, sw_rx_data -81.7
+                 registers the inputs must arrive 310 to 340 ps before the   (spec 7.1 and 7.2). Both inputs now reach flip-flop inputs     ps)
+                 edge (the placed views asked 343 and 212 ps of setup; the   only. The queue's 256-bit select behind its read pointer
+                 routed views ask 44.7 and 29.5 ps at the pin after 280 ps   lengthens the path to sw_rx_data by about 160 ps, so its
+                 of the partition's tree). The top's wire from the north     output register is to become the queue's head, with
+                 edge then leaves the south partitions' switch inputs        sw_rx_ready in the data path of that register (open).
                  short.
 R34    high      The partition's SDC gives its switch ports the die's 550    Still open. The partition's switch budgets are to count the    Top placement T16 on P2's views (sw_tx_data
                  ps budget, so the top's wire from the north edge (about     top's wire (550 plus 150 ps), so that its registers sit near   -115.6 ps, the die pin to partition pin wire
