@@ -51,3 +51,4 @@ CI6,both,fb2817e,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME: 8 of 
 T15,marne_rpl,ce4c63a,place,-140.6,-5813.9,-71.4,,,11231.6,69929,"P1's routed views: transmit map write grant chosen a cycle ahead and counter read select from registers; sram_wdata -66.9 to +290.6 ps, core_rdata -40.6 to -2.9 ps; worst top-internal -5.0 ps (core reset into count_high); every worse endpoint a partition switch input (R33, partition RTL of P1); ideal clocks"
 T16,marne_rpl,3f76c76,place,-122.7,-179074.4,-53.4,,,11375.9,71070,"views of P2 written from its clock tree stage (4_cts), RTL of T15: the view's clock-to-output at sw_rx_data includes the partition's tree (340 ps), so the switch outputs fail by up to -122.7 ps (1,550 endpoints) and sw_tx_data by -115.6; sw_rx_ready -19.8 ps after R33; repair spent on the ports left top-internal paths at -82.1 (psn_alloc tag_owner) and the migration bus relay at -70.4; ideal clocks"
 T16x,marne_rpl,22703f8,place,-81.7,-82236.0,-53.4,,,12338.0,71465,"T16 restarted from its global placement with switch port buffers (BUFx12f) placed at the die pins and one repeater across the replay row (switch_wires.tcl): die pin to partition pin 354 to 180 ps on inputs and 248 to 140 ps on outputs; switch inputs 828 failing to none; outputs 1,548 failing at -81.7 ps; worst top-internal -36.7 ps; a run from synthesis (T16y) repeated it to the cell; ideal clocks"
+CI7,both,93f2405,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME, niced beside the partition's detailed route on 11 threads: 8 of 8 steps passed in 35 min 6 s; mutants 25 of 30 at both levels, open"
