@@ -388,12 +388,109 @@ Scan shift, every chain             every chain       32 of 32
 Utilization from the outline        58% at start      65.4% routed
 ==================================  ================  =============================
 
-10. Not checked
+10. Switch inputs to flip-flops (P2)
+====================================
+
+P2 ran the partition from synthesis with the RTL of 828f986, which takes
+the switch inputs off the clock gates (design review R33), on 11 threads.
+The staging ring writes the word at its write index whenever ready is
+offered, and the receive stream leaves through a two-entry output queue.
+Detailed route could take six passes. Synthesis gave 42,390 cells.
+
+Global route had no overflow, with M3 at 67.6% and M2 at 57.1%, and read
+-2.6 ps. Detailed route took 3 h 14 min. Its passes are listed below
+against P1.
+
+=====  ===========  ===========
+Pass   P1           P2
+=====  ===========  ===========
+0      20,010       18,649
+1      2,486        2,083
+2      1,678        1,248
+3      119          26
+4      (capped)     4
+5                   4
+=====  ===========  ===========
+
+The last two passes left four markers on M3, a spacing and an end-of-line
+keep-out at each of two nets beside a VSS rail, near (33.8, 8.6) um
+(net6931) and (71.5, 64.2) um (net7156). None is left near P1's cluster of slot clock gates at
+(64, 177) um.
+
+The flow's final report reads core_clk -6.06 ps (TNS -6.06 ps, one
+endpoint) and fast-corner hold -11.29 ps from ``cfg_sublink_id`` into the
+link monitor. The routed partition has 50,737 cells, 9,761.2 um2 at 66.1%
+of the core. The figures are listed below with P1's.
+
+=========================  ============  ============
+Figure                     P1            P2
+=========================  ============  ============
+core_clk WNS (flow)        -6.5 ps       -6.06 ps
+core_clk TNS (flow)        -12.9 ps      -6.06 ps
+Detailed route markers     119           4
+Cells                      48,169        50,737
+Cell area                  9,659.6 um2   9,761.2 um2
+Utilization                65.4%         66.1%
+=========================  ============  ============
+
+The partition's views were then written one corner a session (make
+sublink_views). Views of P2's clock tree stage, written earlier for the
+top, showed the cost of the output queue: its 256-bit select behind the
+read pointer puts about 160 ps more between the registers and
+``sw_rx_data`` than in P1 (runs/marne_rpl_trial.rst section 13).
+
+11. Sign-off of P2
+==================
+
+The full ``signoff`` run of P2 (``--record``, 12 jobs, 42 minutes) was made
+on the committed constraints of 93f2405, whose functional SDC bounds
+``scan_in`` like an asynchronous input. Its groups compare with P1's as
+listed below.
+
+===========  ===================================  ===================================
+Group        P1                                   P2
+===========  ===================================  ===================================
+routing      4 of 22, 119 markers                 5 of 7, 4 markers on M3
+lvs          6 of 7, six shorts                   passes (row of P1 left over)
+crossings    fails, no entries yet                7 of 9, one scan_out entry stale
+electrical   5 of 13, 14 slew pins, 1 load        11 of 13, 16 slew pins, no load
+slack        26 of 36, func setup -410.6 ps       28 of 36, func setup -7.3 ps
+clocks       14 of 19, port skew 86 ps            passes (row of P1 left over)
+gatesim      0 of 24                              24 of 24
+mutants      25 of 30                             25 of 30, same survivors
+===========  ===================================  ===================================
+
+Every other group passed, or was not applicable, in both runs: design,
+bench, coverage, size, structure, placement, grid, parasitics, corners,
+equiv, rtl, constrained, sdc, exceptions, power, ir, drc and goals. The
+slack misses left are small and hold-side. In func mode one endpoint
+misses setup by 7.3 ps (``mig_in_valid`` into a clock-gate enable of the
+transmit pipeline), and seven miss hold at the fast corner by up to
+8.3 ps from ``cfg_sublink_id``. In shift mode, hold misses by up to
+117.9 ps on a synchronizer's request to acknowledge hop, and the
+``phy_tx1_data`` outputs miss output hold by up to 15.2 ps. The slew
+misses are the lane 1 reset and clock inputs (0.420 ns against 0.32).
+
+The project's own reports on P2 are listed below.
+
+===========================  ===============  ===================================
+Report                       Limit            P2
+===========================  ===============  ===================================
+core_clk skew, slow / fast   80 ps            78.9 / 57.4 ps (P1 122.9 / 104.0)
+core_clk insertion, slow     600 ps           373.1 to 452.0 ps
+Lane and tx skew, slow       80 ps            16.7, 13.5 and 9.1 ps
+Gray pointer buses           700 / 120 ps     124.8 ps worst, 34.0 ps spread
+Buffer data buses            700 / 120 ps     205.2 ps worst, 61.4 ps spread
+SLVT share                   32%              1.5% (715 of 48,527)
+Scan shift                   every chain      32 of 32, longest 538 flip-flops
+Utilization, real outline    report           66.1%
+===========================  ===============  ===================================
+
+12. Not checked
 ===============
 
-No ECO was run on P1, so its setup, hold, slew and skew misses stand as
-routed. The crossing entries were run alone (``--only crossings``, 9 of 10
-items, the tenth being the pending row that it made obsolete) and not in a
-full run. The partition's views of P1 were used by the top's placement T14
-only. Flat timing across the hierarchy needs the top's routed database and
-was not run.
+No ECO was run on P1 or P2, so their setup, hold and slew misses stand as
+routed, and the four markers of P2 were not repaired. The partition's views
+of P2 were written but used by no top run, and those of its clock tree
+stage only by T16 and T16x. Flat timing across the hierarchy needs the
+top's routed database and was not run.

@@ -52,3 +52,6 @@ T15,marne_rpl,ce4c63a,place,-140.6,-5813.9,-71.4,,,11231.6,69929,"P1's routed vi
 T16,marne_rpl,3f76c76,place,-122.7,-179074.4,-53.4,,,11375.9,71070,"views of P2 written from its clock tree stage (4_cts), RTL of T15: the view's clock-to-output at sw_rx_data includes the partition's tree (340 ps), so the switch outputs fail by up to -122.7 ps (1,550 endpoints) and sw_tx_data by -115.6; sw_rx_ready -19.8 ps after R33; repair spent on the ports left top-internal paths at -82.1 (psn_alloc tag_owner) and the migration bus relay at -70.4; ideal clocks"
 T16x,marne_rpl,22703f8,place,-81.7,-82236.0,-53.4,,,12338.0,71465,"T16 restarted from its global placement with switch port buffers (BUFx12f) placed at the die pins and one repeater across the replay row (switch_wires.tcl): die pin to partition pin 354 to 180 ps on inputs and 248 to 140 ps on outputs; switch inputs 828 failing to none; outputs 1,548 failing at -81.7 ps; worst top-internal -36.7 ps; a run from synthesis (T16y) repeated it to the cell; ideal clocks"
 CI7,both,93f2405,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME, niced beside the partition's detailed route on 11 threads: 8 of 8 steps passed in 35 min 6 s; mutants 25 of 30 at both levels, open"
+P2,rpl_sublink,828f986,global_route,-2.6,-2.6,,0,,,,"R33 RTL (switch inputs off the clock gates) from synthesis on 11 threads: 42,390 cells synthesized; M3 at 67.6%, M2 at 57.1%, no overflow"
+P2,rpl_sublink,828f986,gds,-6.06,-6.06,-11.29,0,4,9761.2,50737,"detailed route in six passes (18,649, 2,083, 1,248, 26, 4, 4; 3 h 14 min): four markers on M3 beside VSS; WNS and TNS from the flow's final report, hold at the fast corner"
+P2,rpl_sublink,93f2405,signoff,-7.3,-7.3,-8.3,,4,,50737,"full signoff run with --record: routing (4 markers), crossings (one stale scan_out entry), electrical (16 slew pins on the lane 1 reset and clock inputs) and slack (func setup -7.3 ps at one endpoint, shift hold -117.9 ps) miss; lvs, clocks and gatesim now pass; mutants 25 of 30; own reports: core_clk skew 78.9 ps slow, 57.4 fast"

@@ -160,7 +160,7 @@ load_ff   = 4
 [[crossing]]
 scheme = "static"
 from   = ["u_lane0_buffer.g_entry[*].entry_word", "u_lane1_buffer.g_entry[*].entry_word",
-          "u_lane1_fifo.g_write_sync[1].u_write_pointer_sync.data_out"]
+          "u_lane1_fifo.g_write_sync[*].u_write_pointer_sync.data_out"]
 to     = ["scan_out"]
 reason = "scan_out is read only in shift mode, where scan_clk clocks every chain"
 

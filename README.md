@@ -11,20 +11,19 @@ port-wide logic.
 
 ![Routed rpl_sublink partition](runs/rpl_sublink_routed.png)
 
-**Status: not signed off.** The partition has been taken to GDS at full
-size (run P1) and through a full `signoff` run. Its detailed route was
-capped at four passes and left 119 violations, which also show as six
-shorts in the layout check, and its timing, electrical, clock and
-gate-level checks have misses that `signoff/pending` lists with their
-figures and causes. Its crossings pass with the entries written after
-that run. Its DRC (on 36 of the 168 windows that the
-command draws), equivalence, RTL comparison, IR drop, power and
-constraint checks pass. The top level has been placed three
-times on its recent RTL (T12 to T14) and trial-routed once (T12). Its
-worst paths are now the partitions' switch inputs (design review R33), its
-band still has 1,740 gcells over capacity, and no clock tree, route or
-`signoff` run of the top has been made on this RTL. RTL freeze has not been
-declared.
+**Status: not signed off.** The partition's second pass (P2) takes the
+switch inputs off its clock gates (design review R33) and was routed to GDS
+with four detailed-route markers left. Its core_clk skew now meets 80 ps,
+and its full `signoff` run (P2, with `--record`) is listed below with each
+miss in `signoff/pending`. The top has been placed on P2's clock tree
+views with its switch port buffers at the die pins (T16x): every switch
+input meets at placement, and the switch outputs miss by up to 81.7 ps,
+because the receive output queue of P2 adds about 160 ps to the
+partition's clock-to-output (R33, R34). The RTL after P2 replaces that
+queue by an output and a skid register and budgets the partition's switch
+ports at 730 ps (550 ps outside the die and 180 ps of top wire), for the
+next pass. The top has no clock tree, route or `signoff` run on this RTL,
+and RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -38,8 +37,8 @@ database are estimates.
 | Throughput, least sublink and direction  | at least 829 words / 1,000 cycles | 829.2                              | bench `workload`, commit 28e726d               |
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 249.4 ns                                   | bench `workload`, commit 97192bf               |
-| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 136 us simulated, 26.4 s of CPU time on a lightly loaded machine, 37 to 41 s under load | `signoff run --only bench`, commit 8963226 |
-| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), control passes           | CI and the full run P1, commit 4df0ad0 |
+| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 40 to 44 s of simulation under load, over the aim | `signoff run --only bench`, commits 9120d4a to 93f2405 |
+| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), control passes           | CI from a fresh clone, commit 93f2405          |
 | Mutants caught, top                      | 85% all, 70% control      | 80.0% (24 of 30), control 80% (16 of 20), on the draw of the present RTL | CI from a fresh clone, commit d7ce934 |
 | Line and branch coverage, top bench      | 90%                       | 99.04% lines, 98.32% branches              | `--only coverage` in CI, commit d7ce934        |
 | Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.44% branches              | `--only coverage` in CI, commit d7ce934        |
@@ -47,18 +46,18 @@ database are estimates.
 | Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh`, commit 9e42739           |
 | Partition core_clk WNS at placement      | -50 ps at this stage      | +20.6 ps                                   | R11                                            |
 | Partition lane and tx WNS at placement   | -60 ps at this stage      | +531 ps, +477 ps                           | R11                                            |
-| Partition core_clk WNS after the tree    | met at sign-off           | -7.1 ps (C2, placement parasitics); -6.5 ps in the flow's final report of P1 | C2, P1 |
-| Partition global route                   | no overflow               | 0 overflow, M3 at 68% with the layer adjustments | P1 |
-| Partition detailed route                 | no violations             | 119 after four capped passes (20,010, 2,486, 1,678, 119); routing 4 of 22 and lvs 6 of 7 items pass | P1; `signoff run`, commit 4df0ad0 |
-| Partition cells                          | 56,000 bar                | 42,718 placed, 48,169 routed               | R11, P1                                        |
-| Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 65.4% routed | R11, P1 (`scripts/clock_tree.tcl`) |
-| SLVT share                               | at most 32% of cells      | 1.5% (704 of 48,169, routed partition)     | P1, `scripts/slvt_share.tcl`                   |
-| Scan chains                              | at most 600 flip-flops    | 32 chains, 327 to 527 (partition); 32 of up to 307 (top, global placement) | R11; top scratch run |
-| Scan shift through every chain           | every chain               | 32 of 32 on the routed partition's netlist; 288 of 288 (top global placement with R11's partition) | P1, `scripts/scan_shift.sh` |
-| Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 213.2 ps worst delay, 74.2 ps worst spread, extracted | P1, `scripts/gray_bus.tcl` |
-| Skew in a partition domain               | 80 ps                     | core_clk 122.9 ps slow, 104.0 ps fast (fails); lanes 23.6 ps, tx 6.3 ps, extracted | P1, `scripts/clock_tree.tcl` |
-| Top core_clk WNS at placement            | -50 ps at this stage      | -72.2 ps (T12), -139.4 ps (T13), -145.9 ps (T14), worst at the partitions' switch inputs; top-internal -51.4 to -73.8 ps | T12 to T14, runs/marne_rpl_trial.rst section 12 |
-| Top cells                                | 34,000 bar                | 50,301 synthesized, 71,710 placed          | TS4, T13                                       |
+| Partition core_clk WNS after the tree    | met at sign-off           | -6.06 ps in the flow's final report of P2; -7.3 ps at sign-off (one endpoint) | P2 |
+| Partition global route                   | no overflow               | 0 overflow, M3 at 67.6% with the layer adjustments | P2 |
+| Partition detailed route                 | no violations             | 4 after six passes (18,649, 2,083, 1,248, 26, 4, 4), on M3 beside a VSS rail | P2 |
+| Partition cells                          | 56,000 bar                | 42,390 synthesized, 50,737 routed          | P2                                             |
+| Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 66.1% routed | R11, P2 (`scripts/clock_tree.tcl`) |
+| SLVT share                               | at most 32% of cells      | 1.5% (715 of 48,527, routed partition)     | P2, `scripts/slvt_share.tcl`                   |
+| Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
+| Scan shift through every chain           | every chain               | 32 of 32 on the routed partition's netlist, each scan_in reaching only its chain's first SI; 288 of 288 (top global placement with R11's partition) | P2, `scripts/scan_shift.sh` |
+| Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 205.2 ps worst delay, 61.4 ps worst spread, extracted | P2, `scripts/gray_bus.tcl` |
+| Skew in a partition domain               | 80 ps                     | core_clk 78.9 ps slow, 57.4 ps fast (insertion 373 to 452 ps); lanes 16.7 ps, tx 9.1 ps, extracted | P2, `scripts/clock_tree.tcl` |
+| Top core_clk WNS at placement            | -50 ps at this stage      | -81.7 ps (T16x), all switch inputs met, switch outputs failing on the partition's receive output path; top-internal -36.7 ps | T15, T16, T16x, runs/marne_rpl_trial.rst section 13 |
+| Top cells                                | 34,000 bar                | 50,387 synthesized, 71,465 placed          | T15, T16x                                      |
 | Top trial global route                   | no overflow               | 7,321 overflows, 1,740 band gcells over capacity, ledge region clear | T12 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 663 to 1,635 ps at top registers  | T7 (tree without repair)                       |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
