@@ -2208,18 +2208,29 @@ module marne_rpl_tb;
     finish_run();
   endtask
 
-  // sw_rx4 held when sublink 4 is cut: the moved flits of stream 4 must wait
+  // sw_rx4 held while a moved flit of stream 3 waits behind it, then sw_rx4
+  // held when sublink 4 is cut: the moved flits of stream 4 must wait
   task automatic run_origin_backpressure();
     real limit;
+    int  errors;
+    int  moved;
     watchdog_ns = 30000.0;
     release_resets();
     wait_up(8'hFF, 25000.0, "bring-up");
+
+    // The peer's sublink 3 returns while sw_rx4 holds its moved flit
+    errors = error_count;
+    answer_after_delivery(3, 8'hFF);
+    phase_verdict("answer_after_delivery", errors);
+
+    // Stream 4 cut while sw_rx4 is held
+    moved = peer.moved_flits;
     #500;
     sink_mode[4] = 1;
     #300;
     kill_sublink(4);
     #1000;
-    if (peer.moved_flits == 0) begin
+    if (peer.moved_flits == moved) begin
       report_error("the peer moved no flit of stream 4");
     end
     if (board.port_count[1][4][5] != 0) begin
@@ -2234,7 +2245,7 @@ module marne_rpl_tb;
       report_error("no moved flit of stream 4 was delivered on sw_rx5");
     end
     stop_traffic();
-    expect_downs(8'h10);
+    expect_downs(8'h18);
     drain_and_check(4000.0);
     finish_run();
   endtask
