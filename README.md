@@ -39,7 +39,7 @@ database are estimates.
 | ACK loop with 180 ns of channel          | 250 ns                    | 249.4 ns                                   | bench `workload`, commit 97192bf               |
 | Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 40 to 44 s of simulation under load, over the aim | `signoff run --only bench`, commits 9120d4a to 93f2405 |
 | Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), control passes           | CI from a fresh clone, commit 93f2405          |
-| Mutants caught, top                      | 85% all, 70% control      | 80.0% (24 of 30), control 80% (16 of 20), on the draw of the present RTL | CI from a fresh clone, commit d7ce934 |
+| Mutants caught, top                      | 85% all, 70% control      | 86.7% (26 of 30), control 80% (16 of 20), passes | `--only mutants` on the bench of 17d645a and the RTL of 9120d4a |
 | Line and branch coverage, top bench      | 90%                       | 99.04% lines, 98.32% branches              | `--only coverage` in CI, commit d7ce934        |
 | Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.44% branches              | `--only coverage` in CI, commit d7ce934        |
 | Partition size at synthesis              | 1.5 times the planned cells | 41,657 cells, passes                     | `--only size`, commit be46c31                  |
@@ -61,19 +61,19 @@ database are estimates.
 | Top trial global route                   | no overflow               | 7,321 overflows, 1,740 band gcells over capacity, ledge region clear | T12 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 663 to 1,635 ps at top registers  | T7 (tree without repair)                       |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
-| Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing, lvs, crossings, electrical, slack, clocks, gatesim, faults, record fail; mutants open; 19 groups pass; crossings pass alone with the new entries | P1, commit 4df0ad0 |
+| Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing (4 markers), slack (func setup -7.3 ps at one endpoint, shift-mode hold), electrical (lane 1 input slew) and mutants open; crossings failed on one stale entry, since mended; 20 groups pass, among them lvs, clocks, gatesim, drc, equiv and faults | P2, commit 93f2405, `--record` |
 | Top routing, `signoff` run, flat timing  | as specified              | not run                                    |                                                |
 
 ## Open items
 
-- The partition's detailed route ends at its cap of four passes with 119 violations (run P1), clustered where the root nets of the transmit pipeline's slot clock gates meet; the next run lifts the cap to six passes. `signoff/pending` lists each failing group of its `signoff` run with its figure and cause: routing and LVS (those unfinished routes), slack (scan inputs timed in func mode, hold at the fast corner and in shift mode), electrical (slew on the lane 1 reset and clock inputs), clocks (port skew 86 ps against 50 ps), gate-level simulation (design assertions judge a reset that has not yet acted), a planted fault that the failing clock report cannot show, and the missing `--record` row. Crossings pass with the entries written after the run (`--only crossings`). The scripted ECO (`make sublink_eco`) has not been run.
-- core_clk skew in the partition is 122.9 ps against 80 ps, and its tree takes 377 to 500 ps of the 600 ps insertion, more than the plan's 250 ps.
-- The partitions' switch inputs reach clock gates whose clock runs about 200 ps ahead of the registers (design review R33), which sets the top's worst slack at placement (-72.2 to -145.9 ps in T12 to T14). The fix is in the partition's RTL and comes with its next full pass.
-- The top misses its placement goal (-50 ps) and its cell bar (50,301 synthesized against 34,000), and its band has 1,740 gcells over capacity in the trial route of T12. rpl_psn_alloc (about 20,400 cells) is the largest unit, and cutting it needs a change of architecture. The top has no clock tree, route, GDS or `signoff` run on its present RTL, so flat timing has not been run.
+- The partition (P2) leaves four detailed-route markers on M3 beside a VSS rail, one func-mode setup miss of 7.3 ps, hold misses at the fast corner (8.3 ps) and in shift mode (117.9 ps on a synchronizer hop, 15.2 ps at phy_tx1_data outputs) and 16 slew misses on the lane 1 reset and clock inputs. `signoff/pending` lists each. The scripted ECO (`make sublink_eco`) has not been run.
+- The top misses its placement goal (-50 ps). At T16x every switch input meets, and the switch outputs read up to -81.7 ps, because P2's receive output queue puts a 256-bit select between its registers and `sw_rx_data` (design review R33), and because the partition's switch budget left out the top's wire (R34). The RTL and constraints after P2 mend both and wait for the next partition pass.
+- The top misses its cell bar (50,387 synthesized against 34,000), and its band had 1,740 gcells over capacity in the trial route of T12. rpl_psn_alloc is the largest unit, and cutting it needs a change of architecture. The top has no clock tree, route, GDS or `signoff` run on its present RTL, so flat timing has not been run.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
-- Mutant scores are below the 85% bar at both levels (signoff/pending).
+- Partition mutants are below the 85% bar (25 of 30; signoff/pending). Four survivors are judged equivalent by reading and one by argument, none by proof.
+- The bench's twelve runs take 40 to 44 s under load, over the 40 s aim.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
-- A run from a fresh clone of fb2817e with an empty HOME passed all 8 CI steps in 22 min 52 s (ebd9108: 22 min 32 s), against the 20-minute aim.
+- CI from a fresh clone of 93f2405 with an empty HOME passed all 8 steps in 35 min, run beside the partition's detailed route; alone it took 22 to 23 min, against the 20-minute aim.
 
 ## Use
 
@@ -107,3 +107,4 @@ needs and does not contain.
 | `doc/design_review.rst`  | review findings and the run that covers each       |
 | `doc/reports.rst`        | the project's own reports and their targets        |
 | `runs/`                  | run table and the record of each run that decided something |
+| `runs/signoff.csv`       | figures written by `signoff run --record`, from the partition's run P2 |
