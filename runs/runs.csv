@@ -55,3 +55,4 @@ CI7,both,93f2405,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME, niced
 P2,rpl_sublink,828f986,global_route,-2.6,-2.6,,0,,,,"R33 RTL (switch inputs off the clock gates) from synthesis on 11 threads: 42,390 cells synthesized; M3 at 67.6%, M2 at 57.1%, no overflow"
 P2,rpl_sublink,828f986,gds,-6.06,-6.06,-11.29,0,4,9761.2,50737,"detailed route in six passes (18,649, 2,083, 1,248, 26, 4, 4; 3 h 14 min): four markers on M3 beside VSS; WNS and TNS from the flow's final report, hold at the fast corner"
 P2,rpl_sublink,93f2405,signoff,-7.3,-7.3,-8.3,,4,,50737,"full signoff run with --record: routing (4 markers), crossings (one stale scan_out entry), electrical (16 slew pins on the lane 1 reset and clock inputs) and slack (func setup -7.3 ps at one endpoint, shift hold -117.9 ps) miss; lvs, clocks and gatesim now pass; mutants 25 of 30; own reports: core_clk skew 78.9 ps slow, 57.4 fast"
+CI8,both,,ci,,,,,,,,".ci/run from a fresh clone of a branch with the receive output register and the 730 ps partition switch budget, not landed: floorplan_check failed on utilization 60.1% at global placement against 58% within 2 points; reset_x, top_synth, sublink_place, top_early, sublink_early and sublink_bench passed; stopped before top_bench ended"

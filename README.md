@@ -19,11 +19,9 @@ miss in `signoff/pending`. The top has been placed on P2's clock tree
 views with its switch port buffers at the die pins (T16x): every switch
 input meets at placement, and the switch outputs miss by up to 81.7 ps,
 because the receive output queue of P2 adds about 160 ps to the
-partition's clock-to-output (R33, R34). The RTL after P2 replaces that
-queue by an output and a skid register and budgets the partition's switch
-ports at 730 ps (550 ps outside the die and 180 ps of top wire), for the
-next pass. The top has no clock tree, route or `signoff` run on this RTL,
-and RTL freeze has not been declared.
+partition's clock-to-output, and the partition's switch budget leaves out
+the top's wire (design review R33, R34). The top has no clock tree, route
+or `signoff` run on this RTL, and RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -67,7 +65,7 @@ database are estimates.
 ## Open items
 
 - The partition (P2) leaves four detailed-route markers on M3 beside a VSS rail, one func-mode setup miss of 7.3 ps, hold misses at the fast corner (8.3 ps) and in shift mode (117.9 ps on a synchronizer hop, 15.2 ps at phy_tx1_data outputs) and 16 slew misses on the lane 1 reset and clock inputs. `signoff/pending` lists each. The scripted ECO (`make sublink_eco`) has not been run.
-- The top misses its placement goal (-50 ps). At T16x every switch input meets, and the switch outputs read up to -81.7 ps, because P2's receive output queue puts a 256-bit select between its registers and `sw_rx_data` (design review R33), and because the partition's switch budget left out the top's wire (R34). The RTL and constraints after P2 mend both and wait for the next partition pass.
+- The top misses its placement goal (-50 ps). At T16x every switch input meets, and the switch outputs read up to -81.7 ps, because P2's receive output queue puts a 256-bit select between its registers and `sw_rx_data` (design review R33), and because the partition's switch budget left out the top's wire (R34). An output register with a skid register behind it and a 730 ps partition budget passed both benches, but took the partition to 60.1% at global placement against the outline's 58% (within 2 points), so they wait for a larger outline and the next partition pass.
 - The top misses its cell bar (50,387 synthesized against 34,000), and its band had 1,740 gcells over capacity in the trial route of T12. rpl_psn_alloc is the largest unit, and cutting it needs a change of architecture. The top has no clock tree, route, GDS or `signoff` run on its present RTL, so flat timing has not been run.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Partition mutants are below the 85% bar (25 of 30; signoff/pending). Four survivors are judged equivalent by reading and one by argument, none by proof.
