@@ -442,7 +442,7 @@ read pointer puts about 160 ps more between the registers and
 11. Sign-off of P2
 ==================
 
-The full ``signoff`` run of P2 (``--record``, 12 jobs, 42 minutes) was made
+The full ``signoff`` run of P2 (``--record``, 12 jobs, 51 minutes) was made
 on the committed constraints of 93f2405, whose functional SDC bounds
 ``scan_in`` like an asynchronous input. Its groups compare with P1's as
 listed below.
