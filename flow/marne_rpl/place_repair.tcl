@@ -11,3 +11,14 @@ repair_timing_helper -setup
 
 # Port and repair buffers are added after the grid, and need their supplies
 global_connect
+
+# test_mode, and scan_en in the functional mode, are held constant by case
+# analysis, so the timer gives their nets no slew and the resizer left them
+# unbuffered across the die (15 to 28 ns at the partition pins in T16x).
+# Their case analysis is lifted while the design is repaired for slew,
+# capacitance and fanout, and then set again as the functional SDC has it.
+set held_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $held_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $held_ports
