@@ -73,14 +73,35 @@ $(TOP_RESULTS)/3_trial_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/trial.s
 	$(TOP_ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/marne_rpl/trial_route.tcl \
 	    RUN_LOG_NAME_STEM=3_trial_grt
 
+# The tree builder counts the delay below each sink that has one: the
+# partitions' clock tree paths, the clock multiplexer's tree and each clock
+# gate's. Without that (-no_insertion_delay, run T17a) it balanced the clock
+# multiplexer and the gates as plain sinks, and the top's registers were
+# clocked 642 to 1,441 ps, up to 827 ps from the partitions' registers;
+# with it (T17c) 1,049 to 1,361 ps, 368 ps across levels.
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+
+# Repair after the tree and after global route is left out. On this tree it
+# did not converge: the worst slack stayed at -264.4 ps (T17) and -385.4 ps
+# (T17d) through 1,000 to 1,600 iterations, on paths whose clocks differ by
+# the tree's skew, which repair cannot mend. The tree itself is the open
+# item (runs/marne_rpl_trial.rst, section 14).
+TOP_REPAIR_ARGS = MARNE_CTS_REPAIR=0 SKIP_INCREMENTAL_REPAIR=1
+
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) CTS_ARGS='$(TOP_CTS_ARGS)' $(TOP_REPAIR_ARGS) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) $(TOP_REPAIR_ARGS) do-5_1_grt
+
+# Detailed route stops after TOP_DRT_END_ITER passes (0 is the first), as
+# the partition's does (route.mk), so that a slow route still ends in a
+# database, a GDS and sign-off with its markers counted
+TOP_DRT_END_ITER ?= 5
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITER) \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(TOP_ORFS) do-finish

@@ -93,6 +93,8 @@ if {$::env(MARNE_CTS_REPAIR)} {
 global_connect
 
 # Tree and repair buffers on nets down the channels land in the keep-outs,
-# up to 100 um from the nearest row, so the placement's limit holds here too
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+# up to 100 um from the nearest row, so the placement's limit holds here too.
+# The tree stage is not given the placement's settings, so the reach is
+# stated here as config.mk states it for placement.
+detailed_placement -max_displacement {110 110}
 check_placement -verbose

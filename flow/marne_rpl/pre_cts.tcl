@@ -32,3 +32,52 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock_pin disconnect
 }
 utl::info FLW 942 "[llength $::marne_sram_clocks] SRAM clock pins taken off the clock net for the tree."
+
+# ----------------------------------------------------------------------------
+# Clock gates beside their registers
+# ----------------------------------------------------------------------------
+
+# The placer puts a clock gate where its enable logic pulls it, and in run
+# T17 the gated nets then ran as long buffered wires, so that gated
+# registers were clocked up to 800 ps after ungated ones (top registers at
+# 642 to 1,441 ps). Each gate is moved to the median of its registers' clock
+# pins before the tree, and legalized within the placement's reach.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set moved_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]] || [$inst isFixed]} {
+    continue
+  }
+  set gated_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set gated_net [$iterm getNet]
+    }
+  }
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set box [$inst getBBox]
+  $inst setLocation [expr {[median $xs] - ([$box xMax] - [$box xMin]) / 2}] \
+                    [expr {[median $ys] - ([$box yMax] - [$box yMin]) / 2}]
+  incr moved_gates
+}
+utl::info FLW 945 "$moved_gates clock gates moved to the median of their registers."
+detailed_placement -max_displacement {110 110}
+check_placement
