@@ -17,25 +17,31 @@ partition flow derives from its own synthesis, and is recomputed by
 those of the outline 76.464 x 200.880 um.
 
 Two rules bound the die. The south row, three quarters of W, holds six
-partitions at a pitch of 84.510 um (the outline and an 8 um channel, rounded
-up to whole sites) and a west margin of at least 4 um, so 0.75 W >= 511.06 um
-and H >= 425.88 um. The column above the notch holds the lane channel
-(9.99 um), a partition (200.88 um) and at least 40 um for the failover logic,
-so 0.6 H >= 250.87 um and H >= 418.13 um. The row binds. H is rounded up to a
-whole number of 2.7 um steps, so that W, the notch and the partition rows all
-fall on the 0.054 um site and 0.27 um row grids.
+partitions at a pitch of 84.672 um (the outline and an 8 um channel, rounded
+up to 0.432 um) and a west margin of at least 4 um, so 0.75 W >= 512.03 um
+and H >= 426.69 um. The column above the notch holds the lane channel
+(10 um), a partition (200.88 um) and at least 40 um for the failover logic,
+so 0.6 H >= 250.88 um and H >= 418.13 um. The row binds. H is rounded up to a
+whole number of 5.4 um steps, so that W, the notch and the partition origins
+fall on the 0.054 um site and 0.27 um row grids and on the partitions' pin
+tracks. Those are 0.432 um across, the least common multiple of the site
+and of the M3 and M5 pitches (0.036 and 0.048 um), and 2.16 um up, that of
+the row and of the M4 pitch (0.048 um). On the earlier outline, whose
+origins lay on the site grid only, the top's pin access found no access
+point for ``cfg_enable``, an M5 pin, on seven of the eight partitions (run
+T17).
 
 The resulting outline is listed below.
 
 =======================  ===============  =====================================
 Item                     Size (um)        Derivation
 =======================  ===============  =====================================
-Die height H             426.600          158 x 2.7, at least 425.88
-Die width W              682.560          1.6 H
-Notch                    170.640 square   W/4 by 0.4 H, south-east corner
-Notch west edge          x = 511.920      0.75 W
-Notch upper edge         y = 170.640      0.4 H
-Die area                 262,062 um2      W x H less the notch
+Die height H             432.000          80 x 5.4, at least 426.69
+Die width W              691.200          1.6 H
+Notch                    172.800 square   W/4 by 0.4 H, south-east corner
+Notch west edge          x = 518.400      0.75 W
+Notch upper edge         y = 172.800      0.4 H
+Die area                 268,739 um2      W x H less the notch
 Core inset               1.080            four rows, on every edge of the L
 =======================  ===============  =====================================
 
@@ -53,14 +59,14 @@ The partition origins are listed below.
 ==========  ==========  ==========  ==========================================
 Partition   x (um)      y (um)      Place
 ==========  ==========  ==========  ==========================================
-u_sublink0    4.860       9.990     south row, west end
-u_sublink1   89.370       9.990     south row
-u_sublink2  173.880       9.990     south row
-u_sublink3  258.390       9.990     south row
-u_sublink4  342.900       9.990     south row
-u_sublink5  427.410       9.990     south row, one channel west of the notch
-u_sublink6  511.920     180.630     ledge, on the line of the notch's west edge
-u_sublink7  596.430     180.630     ledge
+u_sublink0   10.368      10.800     south row, west end
+u_sublink1   95.040      10.800     south row
+u_sublink2  179.712      10.800     south row
+u_sublink3  264.384      10.800     south row
+u_sublink4  349.056      10.800     south row
+u_sublink5  433.728      10.800     south row, one channel west of the notch
+u_sublink6  518.400     183.600     ledge, on the line of the notch's west edge
+u_sublink7  603.072     183.600     ledge
 ==========  ==========  ==========  ==========================================
 
 The channels are listed below. The lane channel is kept under 12 um, because
@@ -70,13 +76,13 @@ trunk.
 =========================  ==========  ==================================================
 Channel                    Width (um)  Use
 =========================  ==========  ==================================================
-Under sublinks 0 to 5      9.990       lane nets to the south edge, ``tx_clk`` trunk
-Under sublinks 6 and 7     9.990       lane nets to the notch's upper edge, trunk
-Between partitions         8.046       test nets, wires only
-Sublink 5 to notch edge    8.046       ``tx_clk`` trunk north to the ledge, wires only
-West margin                4.860       test pins of sublink 0, wires only
-East margin                9.666       none
-Above the ledge            45.090      failover logic, SRAM and control nets of the ledge
+Under sublinks 0 to 5      10.800      lane nets to the south edge, ``tx_clk`` trunk
+Under sublinks 6 and 7     10.800      lane nets to the notch's upper edge, trunk
+Between partitions         8.208       test nets, wires only
+Sublink 5 to notch edge    8.208       ``tx_clk`` trunk north to the ledge, wires only
+West margin                10.368      test pins of sublink 0, wires only
+East margin                11.664      none
+Above the ledge            47.520      failover logic, SRAM and control nets of the ledge
 =========================  ==========  ==================================================
 
 Over a partition the top routes on M7 alone, which runs north and south, so a
@@ -88,20 +94,20 @@ removed with their end caps, and a repair buffer that lands in a channel is
 legalized up to 110 um away, in the band or the lane channel.
 
 The region above the ledge carries the SRAM and control nets of sublinks 6
-and 7, about 1,264 in all, west to the band. Its 45.09 um hold 1,252 M2, 939
-M4 and 704 M6 horizontal tracks, 2,895 in all, against the 642 tracks of the
+and 7, about 1,264 in all, west to the band. Its 47.52 um hold 1,320 M2, 990
+M4 and 742 M6 horizontal tracks, 3,052 in all, against the 642 tracks of the
 10 um strip that the first plan left there.
 
 3. SRAM band
 ============
 
-The band lies above sublinks 0 to 5, from y = 210.87 um to the north edge,
-215.73 um tall. It holds the eight replay SRAMs (fakeram7_256x256,
+The band lies above sublinks 0 to 5, from y = 211.68 um to the north edge,
+220.32 um tall. It holds the eight replay SRAMs (fakeram7_256x256,
 33.25 x 84.0 um), the two map SRAMs (fakeram7_256x34, 8.93 x 42.0 um), the
 replay ports, the APB registers and the switch port buffers.
 
 Each switch net runs straight from its die pin to the partition pin below
-it, about 216 um for sublinks 0 to 5 and 45 um for the ledge partitions,
+it, about 221 um for sublinks 0 to 5 and 48 um for the ledge partitions,
 and is driven by BUFx12f cells placed before repair. An input's port buffer
 stands at its die pin, and one repeater drives it across the replay row.
 An output has one repeater in the gap under the row and its port buffer
@@ -119,23 +125,23 @@ lie in the west 34 um of the partition's north edge, so that its port logic
 lies straight above them. Eight SRAMs do not fit above six partitions at that
 place, so the row is packed from the east end at a pitch of 49.302 um (SRAM
 and zone, rounded up to sites). SRAMs 6 and 7 take the two places nearest the
-ledge, and SRAMs 3 to 5 move west by 21, 56 and 91 um.
+ledge, and SRAMs 3 to 5 move west by 20, 55 and 91 um.
 
 The SRAM places are listed below.
 
 ===============  ==========  ==========  ======  ===============================
 SRAM             x (um)      y (um)      Orient  Place
 ===============  ==========  ==========  ======  ===============================
-u_replay_ram0     40.284     234.900     R0      over sublink 0's SRAM pins
-u_replay_ram1    124.794     234.900     R0      over sublink 1's SRAM pins
-u_replay_ram2    209.304     234.900     R0      over sublink 2's SRAM pins
-u_replay_ram3    273.402     234.900     R0      packed, over sublink 3
-u_replay_ram4    322.704     234.900     R0      packed, sublinks 3 and 4
-u_replay_ram5    372.006     234.900     R0      packed, over sublink 4
-u_replay_ram6    421.308     234.900     R0      packed, over sublink 5
-u_replay_ram7    470.610     234.900     R0      east end, 8 um from sublink 6
-u_map_tx         379.890     375.570     R0      top of the band, above SRAM 5
-u_map_rx         390.690     375.570     MY      one strap pitch east of u_map_tx
+u_replay_ram0     45.792     235.710     R0      over sublink 0's SRAM pins
+u_replay_ram1    130.464     235.710     R0      over sublink 1's SRAM pins
+u_replay_ram2    215.136     235.710     R0      over sublink 2's SRAM pins
+u_replay_ram3    279.882     235.710     R0      packed, over sublink 3
+u_replay_ram4    329.184     235.710     R0      packed, sublinks 3 and 4
+u_replay_ram5    378.486     235.710     R0      packed, over sublink 4
+u_replay_ram6    427.788     235.710     R0      packed, over sublink 5
+u_replay_ram7    477.090     235.710     R0      east end, 8 um from sublink 6
+u_map_tx         390.690     380.970     R0      top of the band, above SRAM 5
+u_map_rx         401.490     380.970     MY      one strap pitch east of u_map_tx
 ===============  ==========  ==========  ======  ===============================
 
 The SRAM nets of sublinks 6 and 7 enter the band at its north-east corner

@@ -158,8 +158,8 @@ only in that row.
 
 A further session measures the outline of each level from its database. Die
 and core areas are those of the outline polygons, so the top's area excludes
-the notch (262,062 um2 of die for the 76.464 x 200.88 um partition, where the
-bounding box gives 291,180 um2). Cell area counts standard cells with taps
+the notch (268,739 um2 of die for the 76.464 x 200.88 um partition, where the
+bounding box gives 298,598 um2). Cell area counts standard cells with taps
 and without fill or decap cells. The table gives cell area over the core less
 macros (``cells/free``) and cells and macros over the core (``all/core``).
 These figures are reported and not judged.

@@ -26,6 +26,14 @@ namespace eval outline {
 
   set site        0.054
   set row         0.27
+
+  # The partition's signal pins lie on M3 and M5 tracks (0.036 and 0.048 um,
+  # vertical) and M4 tracks (0.048 um, horizontal). Its origin keeps them on
+  # the top's tracks only on multiples of 0.432 um across (with the site) and
+  # 2.16 um up (with the row). Off them, detailed route's pin access found
+  # no access point for cfg_enable on seven partitions in run T17.
+  set track_x     0.432
+  set track_y     2.16
   set core_margin 1.08
 
   set lane_channel  10.0
@@ -51,16 +59,17 @@ namespace eval outline {
 
   # The south row, three quarters of W, holds six partitions, five channels,
   # the trunk channel at the notch's west edge and a west margin.
-  set part_pitch [snap_up [expr {$part_width + $part_channel}] $site]
+  set part_pitch [snap_up [expr {$part_width + $part_channel}] $track_x]
   set width_row  [expr {($west_minimum + 6 * $part_pitch) / 0.75}]
 
   # The ledge, a quarter of W, holds two partitions and their channel.
   set width_ledge [expr {4.0 * ($part_pitch + $part_width + $east_minimum)}]
 
-  # W = 1.6 H. H is a whole number of 2.7 um steps, so W, the notch and the
-  # ledge all fall on the site and row grids.
+  # W = 1.6 H. H is a whole number of 5.4 um steps, so W, the notch and the
+  # ledge all fall on the site, row and partition track grids (0.75 W is
+  # then a multiple of 0.432 um and 0.4 H of 2.16 um).
   set height_needed [expr {max($height_ledge, $width_row / 1.6, $width_ledge / 1.6)}]
-  set die_height [snap_up $height_needed 2.7]
+  set die_height [snap_up $height_needed 5.4]
   set die_width  [expr {1.6 * $die_height}]
   set notch_x    [expr {0.75 * $die_width}]
   set notch_y    [expr {0.4 * $die_height}]
@@ -81,7 +90,7 @@ namespace eval outline {
 
   # Sublinks 0 to 5 stand on the south channel, with sublink 5 one channel
   # west of the notch. Sublinks 6 and 7 stand on the ledge's channel.
-  set south_y [expr {floor($lane_channel / $row) * $row}]
+  set south_y [snap $lane_channel $track_y]
   set ledge_y [expr {$notch_y + $south_y}]
   set last_x  [expr {$notch_x - $part_pitch}]
 
