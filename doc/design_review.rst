@@ -130,15 +130,18 @@ R33    high      A partition's sw_rx_ready reaches the clock-gate enables    Fix
                  sw_tx_valid those of its transmit staging. Those gates      offered, so its gates are enabled from registers alone, and    at T14); T16 and T16x on P2's clock tree
                  take their clock about 200 ps before the partition's        the receive stream leaves through a two-entry output queue     views after it (sw_rx_ready -19.8 ps, every
                  registers, so with the top's tree balanced to the           that takes a word when it had a free entry at the last edge    switch input met at T16x, sw_rx_data -81.7
-                 registers the inputs must arrive 310 to 340 ps before the   (spec 7.1 and 7.2). Both inputs now reach flip-flop inputs     ps)
-                 edge (the placed views asked 343 and 212 ps of setup; the   only. The queue's 256-bit select behind its read pointer
-                 routed views ask 44.7 and 29.5 ps at the pin after 280 ps   lengthens the path to sw_rx_data by about 160 ps, so its
-                 of the partition's tree). The top's wire from the north     output register is to become the queue's head, with
-                 edge then leaves the south partitions' switch inputs        sw_rx_ready in the data path of that register (open).
-                 short.
+                 registers the inputs must arrive 310 to 340 ps before the   (spec 7.1 and 7.2). Both inputs now reach flip-flop inputs     ps); T17 and T18 on P2's routed views
+                 edge (the placed views asked 343 and 212 ps of setup; the   only. The queue's 256-bit select behind its read pointer       (sw_rx_data -106.6 ps); partition run P3
+                 routed views ask 44.7 and 29.5 ps at the pin after 280 ps   lengthens the path to sw_rx_data by about 160 ps (open). An
+                 of the partition's tree). The top's wire from the north     output register with sw_rx_ready choosing its next value (run
+                 edge then leaves the south partitions' switch inputs        P3, not landed) moved the 256-way choice to the input side,
+                 short.                                                      where it missed by 54.5 ps under the 730 ps budget; the next
+                                                                             try gives the queue's read select one register for each group
+                                                                             of bits.
 R34    high      The partition's SDC gives its switch ports the die's 550    Still open. The partition's switch budgets are to count the    Top placement T16 on P2's views (sw_tx_data
-                 ps budget, so the top's wire from the north edge (about     top's wire (550 plus 150 ps), so that its registers sit near   -115.6 ps, the die pin to partition pin wire
-                 150 ps at best, 328 ps in T16) and the partition's path     the pins, which needs a full pass of the partition. The top    328 ps)
-                 from its pin to the ring's registers (about 200 ps) must    is to place its port buffers at the die pins with repeaters
-                 share the 420 ps that the die's budget leaves.              along the switch nets.
+                 ps budget, so the top's wire from the north edge (about     top's wire (550 plus 180 ps), so that its registers sit near   -115.6 ps, the die pin to partition pin wire
+                 150 ps at best, 328 ps in T16) and the partition's path     the pins, which needs a full pass of the partition; P3 tried   328 ps)
+                 from its pin to the ring's registers (about 200 ps) must    730 ps and missed inside the partition (R33). The top places
+                 share the 420 ps that the die's budget leaves.              its port buffers at the die pins with repeaters along the
+                                                                             switch nets (T16x).
 =====  ========  ==========================================================  =============================================================  =============================================

@@ -91,8 +91,15 @@ TOP_REPAIR_ARGS = MARNE_CTS_REPAIR=0 SKIP_INCREMENTAL_REPAIR=1
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 	$(TOP_ORFS) CTS_ARGS='$(TOP_CTS_ARGS)' $(TOP_REPAIR_ARGS) do-cts
 
+# Global route keeps its overflow rather than stopping on it, after ten
+# rounds of rip-up. In T18 its report of the fifth round listed 16,804
+# overflows, at about three minutes a round, over the band east of
+# x = 300 um and the region above the ledge, so this first pass routes the
+# top with its congestion and counts what detailed route leaves.
+TOP_GRT_ARGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion'
+
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) $(TOP_REPAIR_ARGS) do-5_1_grt
+	$(TOP_ORFS) $(TOP_REPAIR_ARGS) $(TOP_GRT_ARGS) do-5_1_grt
 
 # Detailed route stops after TOP_DRT_END_ITER passes (0 is the first), as
 # the partition's does (route.mk), so that a slow route still ends in a
