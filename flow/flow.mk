@@ -145,8 +145,9 @@ sublink_clean:
 	rm -rf $(RPL_SUBLINK_WORK)
 
 
-# Timing repair on the routed partition, from sign-off's parasitics. The ECO
-# is the fill stage of its own variant, so that the flow's final report,
+# Timing repair on the routed partition, from sign-off's parasitics: the
+# functional mode first, then hold in shift mode on its result. The ECO is
+# the fill stage of its own variant, so that the flow's final report,
 # extraction and GDS run on it.
 SUBLINK_ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/rpl_sublink/parasitics
 RPL_SUBLINK_ECO       = $(RPL_SUBLINK_WORK)/results/asap7/rpl_sublink/eco
@@ -154,5 +155,7 @@ RPL_SUBLINK_ECO       = $(RPL_SUBLINK_WORK)/results/asap7/rpl_sublink/eco
 .PHONY: sublink_eco
 sublink_eco: $(RPL_SUBLINK_RESULTS)/6_final.gds
 	$(RPL_SUBLINK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(RPL_SUBLINK_HOOKS)/eco.tcl \
-	    RUN_LOG_NAME_STEM=eco SUBLINK_ECO_SPEF_DIR=$(SUBLINK_ECO_SPEF_DIR)
+	    RUN_LOG_NAME_STEM=eco SUBLINK_ECO_SPEF_DIR=$(SUBLINK_ECO_SPEF_DIR) SUBLINK_ECO_MODE=func
+	$(RPL_SUBLINK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(RPL_SUBLINK_HOOKS)/eco.tcl \
+	    RUN_LOG_NAME_STEM=eco_shift SUBLINK_ECO_MODE=shift
 	$(RPL_SUBLINK_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -27,6 +27,8 @@ G2    5e7b382  global route  no overflow, two enable paths short by 12 ps
 D2    5e7b382  detail route  stopped after three passes, 2,136 violations
 D4    cdd76f5  detail route  the same route again, passes stay as slow, stopped
 P1    e8effea  GDS           layer adjustments and padding, four passes, 119 left
+P2    828f986  GDS           switch inputs to flip-flops, six passes, 4 left
+P3    branch   global route  receive output register, 730 ps budgets, stopped
 ====  =======  ============  ===================================================
 
 2. mig_hold at the partition's edge (R10)
@@ -486,7 +488,85 @@ Scan shift                   every chain      32 of 32, longest 538 flip-flops
 Utilization, real outline    report           66.1%
 ===========================  ===============  ===================================
 
-12. Not checked
+12. Receive output register (P3, stopped at global route)
+=========================================================
+
+P3 tried the fix that section 13 of the top's trial record proposed, on a
+branch that was not landed: the receive stream leaves from an output
+register with a skid register behind it (design review R33), and the
+switch ports are budgeted at 730 ps, the 550 ps outside the die and 180 ps
+of top wire (R34). Its floorplan held 8,885 um2 of cells and taps, 60.2% of
+the 76.464 um outline, so the outline was widened to 78.624 um (58.5%).
+Placement met with ideal clocks (+1.6 ps). After the tree the output
+register's data inputs failed, 351 endpoints down to -54.5 ps, and global
+route's repair swung between -52.5 and -63.0 ps and was stopped. The path
+at placement is listed below.
+
+.. code-block:: text
+
+                      730.0  730.0 v input external delay
+     1    0.9   12.2    3.2  733.2 v sw_rx_ready (in)
+     2    4.2   21.8   25.4  758.6 v input601/Y (BUFx2_ASAP7_75t_SL)
+     5    6.8   19.9   31.9  790.4 v u_rx_buffer/_16638_/Y (OR2x6_ASAP7_75t_SL)
+    10   12.2   22.4   25.6  816.1 v u_rx_buffer/place6571/Y (BUFx6f_ASAP7_75t_SL)
+     2    3.8   70.4   31.2  847.3 ^ u_rx_buffer/_16651_/Y (NAND2x2_ASAP7_75t_R)
+     7    8.3   21.4   28.0  875.3 ^ u_rx_buffer/place6045/Y (BUFx6f_ASAP7_75t_SL)
+    16   12.2   30.0   30.7  906.0 ^ u_rx_buffer/place6042/Y (BUFx6f_ASAP7_75t_L)
+     1    0.6   15.7   29.0  935.0 ^ u_rx_buffer/_16936_/Y (OA21x2_ASAP7_75t_L)
+                15.7    0.0  935.0 ^ u_rx_buffer/sw_rx_data[177]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                               6.4   slack (MET)
+
+Under the 730 ps budget ``sw_rx_ready`` has 270 ps inside the partition,
+and in this design it chooses between holding and loading for all 260
+output flip-flops, so its fan-out tree takes the whole of it. P2's
+two-entry queue put the same 256-way choice on the other side of the
+register, in the clock-to-output. Neither places the choice where a port
+budget can pay for it. The next try keeps P2's queue and gives its read
+select one register for each group of about 16 bits, kept apart through
+synthesis, so that no 256-way fan-out lies on either side of the port.
+That needs no wider outline, and P3's outline was not kept.
+
+13. Scripted ECO on P2 (E1 to E7)
+=================================
+
+``make sublink_eco`` (``flow/rpl_sublink/eco.tcl``) was run for the first
+time, on P2's routed database with sign-off's parasitics, in a functional
+session followed by a shift-mode session for the scan hold misses. The
+runs that decided something are listed below.
+
+====  ==========================================================================
+Run   Result
+====  ==========================================================================
+E1    slew repair buffered ``test_mode``, one setup endpoint mended by a
+      threshold swap, 78 hold buffers; legalization placed none of the 83
+      new cells
+E3    hold buffers also at the input ports whose setup allows (three of
+      ``link_origin_busy``); legalization again placed none
+E5    without padding, still none: the fill had been locked before
+      ``remove_fillers``, which leaves locked cells in place
+E6    fill removed first and the new cells padded: 87 cells legalized, 88
+      nets and the two marker nets unrouted; detailed route stopped at 40%
+      of its first pass, with no access point for the SE pin of
+      ``u_lane0_buffer/g_entry[7].entry_word[103]``
+E7    the same with two sites of padding, stopped at the same pin
+====  ==========================================================================
+
+Three input ports keep their hold misses at the fast corner, because their
+setup slack at the slow corner (5.9 to 18.8 ps) is smaller than what a hold
+buffer would add there: ``cfg_sublink_id[1]`` (-9.3 ps against 12.7 ps),
+``cfg_sublink_id[2]`` (-5.9 ps against 5.9 ps) and ``cfg_enable`` (-7.0 ps
+against 18.8 ps). These ports hold their value while the sublink runs, and
+the miss is the spread between the registers' clock arrivals behind them:
+``u_link_monitor/link_state[1]`` is clocked 63 ps after the port's reference
+register. A register at each port, placed at the mean arrival, would take
+the spread off these paths.
+
+The repair itself uses the resizer's wire-load estimate on the nets it
+changes (EST-0027), not the parasitics read from sign-off, so its figures
+are to be read again by sign-off. No ECO result is kept, and P2 stands as
+routed.
+
+14. Not checked
 ===============
 
 No ECO was run on P1 or P2, so their setup, hold and slew misses stand as

@@ -56,3 +56,16 @@ P2,rpl_sublink,828f986,global_route,-2.6,-2.6,,0,,,,"R33 RTL (switch inputs off 
 P2,rpl_sublink,828f986,gds,-6.06,-6.06,-11.29,0,4,9761.2,50737,"detailed route in six passes (18,649, 2,083, 1,248, 26, 4, 4; 3 h 14 min): four markers on M3 beside VSS; WNS and TNS from the flow's final report, hold at the fast corner"
 P2,rpl_sublink,93f2405,signoff,-7.3,-7.3,-8.3,,4,,50737,"full signoff run with --record: routing (4 markers), crossings (one stale scan_out entry), electrical (16 slew pins on the lane 1 reset and clock inputs) and slack (func setup -7.3 ps at one endpoint, shift hold -117.9 ps) miss; lvs, clocks and gatesim now pass; mutants 25 of 30; own reports: core_clk skew 78.9 ps slow, 57.4 fast"
 CI8,both,,ci,,,,,,,,".ci/run from a fresh clone of a branch with the receive output register and the 730 ps partition switch budget, not landed: floorplan_check failed on utilization 60.1% at global placement against 58% within 2 points; reset_x, top_synth, sublink_place, top_early, sublink_early and sublink_bench passed; stopped before top_bench ended"
+T17,marne_rpl,eb9ac64,place,-106.9,-110590.1,-72.9,,,12444.7,71812,"P2's routed views, RTL of 0fd09a1; test_mode and scan_en repaired for slew after placement (227 nets): only the switch outputs fail (sw_rx_data, up to -106.9 ps), as in T16x; ideal clocks"
+T17,marne_rpl,eb9ac64,cts,,,,,,,,"tree with -no_insertion_delay and repair after it: repair's worst slack stayed at -264.4 ps (u_sublink2/sw_tx_last) through about 1,000 iterations, stopped"
+T17a,marne_rpl,0363e3b,cts,-383.6,-704233.4,-358.0,,,,,"T17's tree without repair: top registers 642.0 to 1,440.7 ps, partition registers 613.3 to 878.3 ps, 827.4 ps across levels; tx_clk -279.9 ps at phy_tx outputs (partition registers 426.7 to 723.1 ps); placement parasitics"
+T17b,marne_rpl,0363e3b,cts,-500.6,-816406.0,-377.1,,,,,"T17a with the 196 clock gates moved to the median of their registers before the tree: top registers 648.8 to 1,454.6 ps, no better; a leaf net of 325 ps into a gate and the clock multiplexer at 335 ps behind four buffers found"
+T17c,marne_rpl,0363e3b,cts,-617.2,-841767.7,-317.7,,,,,"T17b with insertion delays counted: 194 delay buffers, top registers 1,048.7 to 1,361.0 ps, partition registers 1,018.4 to 1,386.7 ps, 368.3 ps across levels; worst at clock gate enables (u_replay_port4/u_relay_gate -617.2 ps)"
+T17d,marne_rpl,0363e3b,cts,,,,,,,,"T17c with repair after the tree: worst slack flat at -385.4 ps (sw_rx3_data) through 1,600 iterations, stopped; T17c's tree taken on without repair"
+T17c,marne_rpl,0363e3b,global_route,,,,,,,,"failed at pin access: no access point for cfg_enable (M5) on seven partitions and scan_clk on u_sublink6, whose origins lay off the top's M5 track grid"
+P3,rpl_sublink,,cts,-54.5,-14008.3,,,,,,"branch only, not landed: receive stream from an output register with a skid register, switch budgets 730 ps, outline 78.624 um wide (58.5% at floorplan); placement met (+1.6 ps, ideal clocks), after the tree -54.5 ps at 351 output register inputs, from sw_rx_ready's 260-way fan-out after its 730 ps budget; global route's repair swung between -52.5 and -63.0 ps and was stopped"
+CI9,both,268b7d6,ci,,,,,,,,".ci/run from a fresh clone with an empty HOME, beside the top's global route and the partition's ECO: 8 of 8 steps passed in 17 min 54 s; mutants 25 of 30 (partition, open) and the top's passing"
+E1,rpl_sublink,,eco,,,,,,,,"first run of the scripted ECO on P2 from sign-off's parasitics: slew repair buffered test_mode, one setup endpoint fixed by a threshold swap, 78 hold buffers; legalization placed none of the 83 new cells"
+E3,rpl_sublink,,eco,,,,,,,,"E1 with hold buffers at input ports whose setup allows (link_origin_busy 4, 6, 7; cfg_sublink_id and cfg_enable have too little setup, 5.9 to 18.8 ps against 5.9 to 9.3 ps of hold) and the new cells padded; legalization again placed none (86 cells)"
+E5,rpl_sublink,,eco,,,,,,,,"no padding: legalization still placed none; the fill had been locked before remove_fillers, which leaves locked cells, so no site was free"
+E7,rpl_sublink,,eco,,,,,,,,"fill removed first, new cells padded by two sites: 87 new or resized cells legalized, 88 nets and the two marker nets unrouted; detailed route stopped at 40% of its first pass: no access point for the SE pin of u_lane0_buffer/g_entry[7].entry_word[103] (E6 the same with one-site padding)"

@@ -3,25 +3,56 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
 
+# The timer holds one SDC, so each mode is repaired in a session of its own.
+# The functional session repairs slew, setup and hold on the routed database
+# from sign-off's parasitics. The shift session then repairs hold with
+# scan_clk on every register, on the functional session's result and with
+# parasitics extracted here, since sign-off's belong to the database before.
+set mode [expr {[info exists ::env(SUBLINK_ECO_MODE)] ? $::env(SUBLINK_ECO_MODE) : "func"}]
+set eco_results [file dirname $::env(RESULTS_DIR)]/eco
 set ::clock_tree_built 1
-read_sdc $::env(SUBLINK_SDC)
-source [file dirname [info script]]/flow_constraints.tcl
-set_propagated_clock [all_clocks]
 
-# Parasitics of sign-off, whose corners are named SS and FF
-foreach {corner signoff_corner} {slow SS fast FF} {
-  set spef $::env(SUBLINK_ECO_SPEF_DIR)/$signoff_corner.spef
-  if {![file exists $spef]} {
-    error "eco.tcl: no parasitics for $corner at $spef"
+if {$mode eq "func"} {
+  load_design 6_final.odb 6_final.sdc
+  read_sdc $::env(SUBLINK_SDC)
+  source [file dirname [info script]]/flow_constraints.tcl
+  set_propagated_clock [all_clocks]
+
+  # Parasitics of sign-off, whose corners are named SS and FF
+  foreach {corner signoff_corner} {slow SS fast FF} {
+    set spef $::env(SUBLINK_ECO_SPEF_DIR)/$signoff_corner.spef
+    if {![file exists $spef]} {
+      error "eco.tcl: no parasitics for $corner at $spef"
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
+} elseif {$mode eq "shift"} {
+  if {![file exists $eco_results/6_1_fill.odb]} {
+    error "eco.tcl: the shift session needs the functional session's $eco_results/6_1_fill.odb"
+  }
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $eco_results/6_1_fill.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_sdc [file dirname $::env(SUBLINK_SDC)]/rpl_sublink_shift.sdc
+  set_propagated_clock [all_clocks]
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_results/shift_before.spef
+  read_spef $eco_results/shift_before.spef
+} else {
+  error "eco.tcl: SUBLINK_ECO_MODE is func or shift, not $mode"
 }
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Fill comes out first: remove_fillers leaves locked cells in place, and
+# with the fill locked no new cell found a site (runs E1 to E5)
+remove_fillers
 
 # Placement and connections before the repair
 set block [ord::get_db_block]
@@ -47,14 +78,80 @@ foreach net [$block getNets] {
 # Repair
 source $::env(FASTROUTE_TCL)
 source [file dirname [info script]]/pre_global_route.tcl
-remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -setup -setup_margin 2 -skip_pin_swap
+if {$mode eq "func"} {
+  # test_mode is constant in both modes, so the timer gives its net no slew
+  # unless its case analysis is lifted for the slew repair (0.420 ns at the
+  # lane 1 clock multiplexer and reset synchronizer in run P2)
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin 2 -skip_pin_swap
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# Only new and resized cells move
-detailed_placement
+# The resizer delays a path only at its endpoint. A hold miss from an input
+# port whose endpoint has no setup room to give (run P2: cfg_sublink_id into
+# u_link_monitor, -8.3 ps at FF with 18.8 ps of setup slack at SS on the
+# endpoint's other paths) is delayed at the port instead, where only the
+# port's own paths pass, one hold buffer at a time. A hold buffer adds about
+# twice at SS what it adds at FF, so a port is delayed only while its setup
+# slack is at least four times its hold miss.
+set hold_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
+proc worst_from {port side} {
+  set paths [find_timing_paths -path_delay $side -from $port -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set port_holds 0
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  for {set added 0} {$added < 4} {incr added} {
+    set hold [worst_from $port min]
+    if {$hold eq "" || $hold >= 0} {
+      break
+    }
+    set setup [worst_from $port max]
+    if {$setup eq "" || $setup < 4 * -$hold} {
+      puts "eco.tcl: $name hold [format %.1f $hold] ps left, setup [format %.1f $setup] ps too little to delay it"
+      break
+    }
+    # The buffer goes beside the port's first load, inside the core
+    set net [[sta::sta_to_db_port $port] getNet]
+    set load_box [[[lindex [$net getITerms] 0] getInst] getBBox]
+    incr port_holds
+    insert_buffer -buffer_cell $hold_cell -net [get_nets [$net getName]] \
+      -buffer_name eco_port_hold_$port_holds -net_name eco_port_hold_net_$port_holds \
+      -location [list [ord::dbu_to_microns [$load_box xMin]] [ord::dbu_to_microns [$load_box yMin]]]
+    puts "eco.tcl: $name hold [format %.1f $hold] ps, setup [format %.1f $setup] ps: hold buffer [expr {$added + 1}] at the port"
+  }
+}
+
+# Only new and resized cells move. In placement every cell is padded by one
+# site (routability.mk), so neighbours stand at least two sites apart. The
+# locked cells keep their places, and the new cells are padded by two sites
+# to keep that gap. Run E6, with one site, stopped in detailed route at a
+# flip-flop's SE pin that had no access point.
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_master [$inst getName]]} {
+    lappend new_insts [$inst getName]
+  }
+}
+set_placement_padding -global -left 0 -right 0
+if {[llength $new_insts]} {
+  set_placement_padding -instances [get_cells $new_insts] -left 2 -right 2
+}
+if {[catch {detailed_placement} message]} {
+  puts "eco.tcl: legalization with the new cells padded failed ($message), done again without padding"
+  if {[llength $new_insts]} {
+    set_placement_padding -instances [get_cells $new_insts] -left 0 -right 0
+  }
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -70,13 +167,33 @@ foreach inst [$block getInsts] {
     dict set changed_insts $name 1
   }
 }
+# Signal nets named in the last detailed route's markers are routed again
+# too (run P2 left four markers on M3 between two nets and a VSS rail)
+set marker_nets [dict create]
+set marker_report [expr {$mode eq "func" ? "$::env(REPORTS_DIR)/5_route_drc.rpt" : "$::env(REPORTS_DIR)/eco_route_drc.rpt"}]
+if {![file exists $marker_report]} {
+  error "eco.tcl: no detailed route report at $marker_report"
+}
+set report [open $marker_report]
+foreach line [split [read $report] "\n"] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set marker_nets $name 1
+    }
+  }
+}
+close $report
+puts "eco.tcl: [dict size $marker_nets] signal nets named in [file tail $marker_report]"
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+  set touched [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]
+                     || [dict exists $marker_nets $name]}]
   if {!$touched} {
     foreach iterm [$net getITerms] {
       if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
@@ -93,6 +210,8 @@ foreach net [$block getNets] {
 puts "eco.tcl: [dict size $changed_insts] new or resized cells, $rerouted nets rerouted"
 
 global_route -end_incremental
+# Runs E6 and E7 stopped in this detailed route, at a flip-flop's SE pin for
+# which it found no access point (runs/rpl_sublink_full.rst, section 13)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
@@ -104,7 +223,9 @@ report_worst_slack -min -digits 1
 
 # Written as the fill stage of the ECO variant, so that the flow's own final
 # report, extraction and GDS run on it
-set eco_results [file dirname $::env(RESULTS_DIR)]/eco
 file mkdir $eco_results
 orfs_write_db $eco_results/6_1_fill.odb
-write_sdc $eco_results/6_1_fill.sdc
+# The final report and sign-off read the functional constraints
+if {$mode eq "func"} {
+  write_sdc $eco_results/6_1_fill.sdc
+}
