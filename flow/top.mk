@@ -78,8 +78,12 @@ $(TOP_RESULTS)/3_trial_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/trial.s
 # gate's. Without that (-no_insertion_delay, run T17a) it balanced the clock
 # multiplexer and the gates as plain sinks, and the top's registers were
 # clocked 642 to 1,441 ps, up to 827 ps from the partitions' registers;
-# with it (T17c) 1,049 to 1,361 ps, 368 ps across levels.
-TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+# with it (T17c) 1,049 to 1,361 ps, 368 ps across levels. Clock nets get
+# no wider rule: with the builder's default half rule on every clock net,
+# global route of T18 gave up the rule one net at a time and began its
+# rounds of rip-up again after each (GRT-0273), at about three minutes a
+# round.
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # Repair after the tree and after global route is left out. On this tree it
 # did not converge: the worst slack stayed at -264.4 ps (T17) and -385.4 ps
@@ -91,15 +95,14 @@ TOP_REPAIR_ARGS = MARNE_CTS_REPAIR=0 SKIP_INCREMENTAL_REPAIR=1
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 	$(TOP_ORFS) CTS_ARGS='$(TOP_CTS_ARGS)' $(TOP_REPAIR_ARGS) do-cts
 
-# Global route keeps its overflow rather than stopping on it, after ten
-# rounds of rip-up. In T18 its report of the fifth round listed 16,804
-# overflows, at about three minutes a round, over the band east of
-# x = 300 um and the region above the ledge, so this first pass routes the
-# top with its congestion and counts what detailed route leaves.
-TOP_GRT_ARGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion'
-
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) $(TOP_REPAIR_ARGS) $(TOP_GRT_ARGS) do-5_1_grt
+# Global route keeps its overflow rather than stopping on it, after five
+# rounds of rip-up (flow/marne_rpl/global_route.tcl). In T18 the report of
+# its fifth round listed 16,804 overflows, at about three minutes a round,
+# over the band east of x = 300 um and the region above the ledge, so this
+# first pass routes the top with its congestion and counts what detailed
+# route leaves.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/marne_rpl/global_route.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/marne_rpl/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Detailed route stops after TOP_DRT_END_ITER passes (0 is the first), as
 # the partition's does (route.mk), so that a slow route still ends in a

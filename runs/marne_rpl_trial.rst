@@ -756,3 +756,115 @@ its next value in the flip-flops' data path, and the partition's switch
 budget should count the top's wire (design review R34). Both need a full
 pass of the partition. The top's placement target (-50 ps) is still
 missed.
+
+14. Clock tree and route on P2's routed views (T17, T18)
+=========================================================
+
+T17 placed the RTL of 0fd09a1 on P2's routed views. test_mode and scan_en
+are now repaired for slew after placement with their case analysis lifted,
+since the timer gives a constant net no slew, and 237 nets were buffered in
+T18. Placement ended at -106.9 ps, every failing endpoint a switch output
+(``sw_rx_data``, design review R33), as in T16x.
+
+The partitions take ``core_clk`` straight from the die pin, and the top's
+registers take it through the top's clock multiplexer, so the tree stage
+builds two trees: ``core_clk`` to the eight partitions and the
+multiplexer, and ``core_clock`` from the multiplexer to 9,761 registers,
+196 clock gates and the SRAMs. Three trees were built without repair and
+read at the slow corner with placement parasitics (``stage_report.tcl``).
+
+==============================  ==============  ==============  ==============
+Figure                          T17a            T17b            T17c
+==============================  ==============  ==============  ==============
+Insertion delays counted        no              no              yes
+Clock gates                     as placed       at the median   at the median
+                                                of their        of their
+                                                registers       registers
+Top registers                   642 to 1,441    649 to 1,455    1,049 to 1,361
+                                ps              ps              ps
+Partition registers             613 to 878 ps   613 to 878 ps   1,018 to 1,387
+                                                                ps
+Skew across levels              827.4 ps        841.4 ps        368.3 ps
+core_clk setup WNS              -383.6 ps       -500.6 ps       -617.2 ps
+core_clk hold WNS               -358.0 ps       -377.1 ps       -317.7 ps
+tx_clk setup WNS                -279.9 ps       -279.9 ps       -279.9 ps
+==============================  ==============  ==============  ==============
+
+Without insertion delays the builder balanced the multiplexer's input
+against the partition pins as if it were a register, and the top's
+registers came a whole subtree later. A path of T17b shows the multiplexer
+at 335 ps behind four buffers on the pin's net, a leaf net of 325 ps into a
+clock gate, and the gated register at 1,177 ps. Counting insertion delays
+(T17c) brought the two levels within 368 ps, with 194 delay buffers and an
+insertion of 1.39 ns against the 600 ps of the plan, and the clock gates
+are then clocked ahead of their enable registers (-617.2 ps at
+``u_replay_port4/u_relay_gate``). Moving the gates beside their registers
+did not change the arrivals in T17b.
+
+Repair after the tree did not converge on either tree. Its worst slack
+stayed at -264.4 ps (T17) and at -385.4 ps (T17d, on T17c's tree) through
+1,000 and 1,600 iterations, because the misses come from skew between
+subtrees, and both runs were stopped. The flow now builds T17c's tree and
+leaves repair out after the tree and after global route (``flow/top.mk``).
+
+The top has no ``tx_clk`` register, so its lane outputs count from the
+ideal clock and carry the whole tree. The tree reaches the partitions'
+transmit registers at 427 to 723 ps, sublink 7 latest, against the 725 ps
+that the 480 ps output budget leaves in the 1,204.7 ps period, and
+``phy_tx14_data`` and ``phy_tx15_data`` miss by up to 279.9 ps.
+
+The core_clk tree needs one root for both levels: if the partitions took
+``core_clock`` from the top's multiplexer, the builder would balance the
+partition pins and the top's registers in one tree, against the
+partitions' 321 ps clock tree path, and no delay buffers would have to
+match a second tree. That is a change of the top's RTL and is not made
+here. The transmit tree needs a shorter trunk to the ledge, or a budget
+that counts from the partitions' registers.
+
+T17c's global route stopped at pin access. The partitions stood on the
+0.054 um site grid only, so their M5 pins fell off the top's 0.048 um M5
+tracks, and no access point was found for ``cfg_enable`` on seven
+partitions and for ``scan_clk`` on ``u_sublink6``. The partition origins
+now lie on multiples of 0.432 um across and 2.16 um up, and the die grew to
+691.2 x 432.0 um (``doc/floorplan.rst``, section 1).
+
+T18 repeated T17 on that outline. Placement ended at -106.6 ps (1,829
+failing, all switch outputs). The tree of T17c gave the figures below.
+
+.. code-block:: text
+
+   [INFO FLW-0952] core_clk       setup WNS   -444.8 ps  TNS  -634643.5 ps   4493 failing | hold WNS -220.0 ps  6771 failing
+   [INFO FLW-0952] tx_clk         setup WNS   -286.8 ps  TNS  -143404.3 ps   1026 failing | hold WNS    0.0 ps     0 failing
+   [INFO FLW-0953] core_clk slow: top registers 1014.3 to 1381.6 ps (9761), partition registers 1047.3 to 1370.2 ps (view 321.1 ps), insertion 1381.6 ps, skew across levels  367.4 ps
+   [INFO FLW-0953] tx_clk   slow: top registers   none           ps (0), partition registers  427.7 to  727.9 ps (view 117.0 ps), insertion  727.9 ps, skew across levels  300.2 ps
+
+Global route of T18 listed 16,804 overflows in its report of the fifth
+round of rip-up, each round taking about three minutes, nearly all over
+the band east of
+x = 300 um and in the region above the ledge, where the ledge partitions'
+SRAM and control nets, the map SRAMs and the receive map logic meet.
+The first global route of T18 built the tree with the builder's default
+half-width rule on every clock net. When rip-up could not clear an edge,
+global route gave the rule up on one clock net (GRT-0273) and began its
+rounds again, about three minutes a round, so the run was stopped. The
+tree is now built without the wider rule (``-apply_ndr none``), and global
+route keeps its overflow after five rounds
+(``flow/marne_rpl/global_route.tcl``), since the flow's own stage stopped
+on the overflow in an incremental route that follows power recovery. The
+final congestion of T18 is listed below.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3441870        903326           26.25%             2 /  0 / 4305
+   M3             4353230       1874810           43.07%             0 /  5 / 1209
+   M4             3312043        918389           27.73%             5 /  0 / 2730
+   M5             3470345       1403873           40.45%             0 /  4 / 2873
+   M6             2534323        738402           29.14%             4 /  0 / 2477
+   M7             2386137        591185           24.78%             0 /  3 / 1419
+   Total         19497948       6429985           32.98%            11 / 12 / 15013
+
+With global route parasitics core_clk read -912.9 ps for setup and
+-310.7 ps for hold. Detailed route was then started with one pass
+(``TOP_DRT_END_ITER=0``), so that the top reaches GDS and sign-off in this
+session with its markers counted.

@@ -54,10 +54,10 @@ database are estimates.
 | Scan shift through every chain           | every chain               | 32 of 32 on the routed partition's netlist, each scan_in reaching only its chain's first SI; 288 of 288 (top global placement with R11's partition) | P2, `scripts/scan_shift.sh` |
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 205.2 ps worst delay, 61.4 ps worst spread, extracted | P2, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 78.9 ps slow, 57.4 ps fast (insertion 373 to 452 ps); lanes 16.7 ps, tx 9.1 ps, extracted | P2, `scripts/clock_tree.tcl` |
-| Top core_clk WNS at placement            | -50 ps at this stage      | -81.7 ps (T16x), all switch inputs met, switch outputs failing on the partition's receive output path; top-internal -36.7 ps | T15, T16, T16x, runs/marne_rpl_trial.rst section 13 |
-| Top cells                                | 34,000 bar                | 50,387 synthesized, 71,465 placed          | T15, T16x                                      |
+| Top core_clk WNS at placement            | -50 ps at this stage      | -106.6 ps on P2's routed views (T18): switch outputs 1,682 endpoints to -110.2 ps, top-internal 40 to -59.4 ps, SRAM relay 53 to -59.3 ps, psn_req 40 to -53.4 ps (by kind, LVT/RVT views, own script); -81.7 ps on P2's clock tree views (T16x) | T16x, T18, runs/marne_rpl_trial.rst sections 13 and 14 |
+| Top cells                                | 34,000 bar                | 50,387 synthesized, 71,812 placed          | T15, T17                                       |
 | Top trial global route                   | no overflow               | 7,321 overflows, 1,740 band gcells over capacity, ledge region clear | T12 |
-| Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 663 to 1,635 ps at top registers  | T7 (tree without repair)                       |
+| Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,381.6 ps, 367.4 ps across levels; tx_clk 727.9 ps, 300.2 ps across partitions (placement parasitics, tree without repair) | T18, `stage_report.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing (4 markers), slack (func setup -7.3 ps at one endpoint, shift-mode hold), electrical (lane 1 input slew) and mutants open; crossings failed on one stale entry, since mended; 20 groups pass, among them lvs, clocks, gatesim, drc, equiv and faults | P2, commit 93f2405, `--record` |
 | Top routing, `signoff` run, flat timing  | as specified              | not run                                    |                                                |
