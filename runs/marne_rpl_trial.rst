@@ -829,7 +829,11 @@ now lie on multiples of 0.432 um across and 2.16 um up, and the die grew to
 691.2 x 432.0 um (``doc/floorplan.rst``, section 1).
 
 T18 repeated T17 on that outline. Placement ended at -106.6 ps (1,829
-failing, all switch outputs). The tree of T17c gave the figures below.
+failing; by kind, switch outputs 1,682 to -110.2 ps, top-internal 40 to
+-59.4 ps, SRAM relay 53 to -59.3 ps and psn_req 40 to -53.4 ps). The tree
+of T17c gave the figures below. They were read on T18's first tree, whose
+clock nets still had the wider rule; the tree that was routed differs from
+it in that rule.
 
 .. code-block:: text
 

@@ -69,3 +69,6 @@ E1,rpl_sublink,,eco,,,,,,,,"first run of the scripted ECO on P2 from sign-off's 
 E3,rpl_sublink,,eco,,,,,,,,"E1 with hold buffers at input ports whose setup allows (link_origin_busy 4, 6, 7; cfg_sublink_id and cfg_enable have too little setup, 5.9 to 18.8 ps against 5.9 to 9.3 ps of hold) and the new cells padded; legalization again placed none (86 cells)"
 E5,rpl_sublink,,eco,,,,,,,,"no padding: legalization still placed none; the fill had been locked before remove_fillers, which leaves locked cells, so no site was free"
 E7,rpl_sublink,,eco,,,,,,,,"fill removed first, new cells padded by two sites: 87 new or resized cells legalized, 88 nets and the two marker nets unrouted; detailed route stopped at 40% of its first pass: no access point for the SE pin of u_lane0_buffer/g_entry[7].entry_word[103] (E6 the same with one-site padding)"
+T18,marne_rpl,282e2fe,place,-106.6,-114468.3,,,,,,"outline 691.2 x 432.0 um with the partition origins on the pin tracks; 1,829 failing, by kind (own script) switch outputs 1,682 to -110.2 ps, top-internal 40 to -59.4 ps, SRAM relay 53 to -59.3 ps, psn_req 40 to -53.4 ps; ideal clocks"
+T18,marne_rpl,282e2fe,cts,-444.8,-634643.5,-220.0,,,,,"T17c's tree, read before the clock nets lost their wider rule (the tree that was routed was not read at this stage): top registers 1,014.3 to 1,381.6 ps, partition registers 1,047.3 to 1,370.2 ps, 367.4 ps across levels; tx_clk -286.8 ps; placement parasitics, no repair"
+T18,marne_rpl,dcfd0bf,global_route,-912.9,,-310.7,15013,,,,"clock nets without the wider rule, five rounds, overflow kept: M2 4,305, M3 1,209, M4 2,730, M5 2,873, M6 2,477, M7 1,419; a first run with the rule restarted its rounds per clock net and was stopped"
