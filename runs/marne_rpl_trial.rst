@@ -872,3 +872,19 @@ With global route parasitics core_clk read -912.9 ps for setup and
 -310.7 ps for hold. Detailed route was then started with one pass
 (``TOP_DRT_END_ITER=0``), so that the top reaches GDS and sign-off in this
 session with its markers counted.
+
+T18's detailed route stopped about ten minutes into its first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net replay_rdata\[282\] in worker of routeBox ( 127680 239400 ) ( 131670 243390 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net ram_wdata\[507\] in worker of routeBox ( 127680 311220 ) ( 131670 315210 ).
+
+All twelve such nets lay in 4 um boxes along the west edge of
+``u_replay_ram1`` (x = 130.464 um), over the SRAM's height. The SRAM's pins
+are M4 rectangles 0.144 um apart, and its origin (y = 235.71 um) put them
+off the top's M4 tracks (0.048 um from 0.012 um), the fault that stopped
+the partitions' pin access in T17c. The SRAM origins now lie on the same
+0.432 by 2.16 um grid as the partitions', and the map SRAMs' rows on the
+2.16 um grid (``flow/marne_rpl/macros.tcl``). T19 repeats T18 from the
+floorplan with them.

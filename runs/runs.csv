@@ -72,3 +72,4 @@ E7,rpl_sublink,,eco,,,,,,,,"fill removed first, new cells padded by two sites: 8
 T18,marne_rpl,282e2fe,place,-106.6,-114468.3,,,,,,"outline 691.2 x 432.0 um with the partition origins on the pin tracks; 1,829 failing, by kind (own script) switch outputs 1,682 to -110.2 ps, top-internal 40 to -59.4 ps, SRAM relay 53 to -59.3 ps, psn_req 40 to -53.4 ps; ideal clocks"
 T18,marne_rpl,282e2fe,cts,-444.8,-634643.5,-220.0,,,,,"T17c's tree, read before the clock nets lost their wider rule (the tree that was routed was not read at this stage): top registers 1,014.3 to 1,381.6 ps, partition registers 1,047.3 to 1,370.2 ps, 367.4 ps across levels; tx_clk -286.8 ps; placement parasitics, no repair"
 T18,marne_rpl,dcfd0bf,global_route,-912.9,,-310.7,15013,,,,"clock nets without the wider rule, five rounds, overflow kept: M2 4,305, M3 1,209, M4 2,730, M5 2,873, M6 2,477, M7 1,419; a first run with the rule restarted its rounds per clock net and was stopped"
+T18,marne_rpl,dcfd0bf,detail_route,,,,,,,,"one pass asked (TOP_DRT_END_ITER=0); stopped about 10 minutes in: maze route found no path for 12 nets (replay_rdata, ram_wdata, a clock leaf) in 4 um boxes along u_replay_ram1's west edge (DRT-0255); the SRAMs' M4 pins lay off the top's M4 tracks (origin y 235.71 um against a 0.048 um pitch)"

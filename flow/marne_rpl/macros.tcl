@@ -80,8 +80,12 @@ if {[dict size $replay] != 8} {
 
 set sram_width  [ord::dbu_to_microns [[[dict get $replay 0] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[dict get $replay 0] getMaster] getHeight]]
-set sram_pitch  [outline::snap_up [expr {$sram_width + $outline::sram_zone}] $outline::site]
-set sram_y      [outline::snap_up [expr {$outline::band_bottom + $outline::sram_gap}] $outline::row]
+# The SRAMs' pins lie on M4, 0.144 um apart. Their origins stand on the
+# top's track grids as the partitions' do (outline.tcl), since off the M4
+# tracks detailed route of T18 found no path to 12 pins at u_replay_ram1's
+# west edge (DRT-0255) and stopped in its first pass.
+set sram_pitch  [outline::snap_up [expr {$sram_width + $outline::sram_zone}] $outline::track_x]
+set sram_y      [outline::snap_up [expr {$outline::band_bottom + $outline::sram_gap}] $outline::track_y]
 
 if {$sram_y + $sram_height > $outline::die_height - $outline::north_gap} {
   utl::error FLW 914 "The band is too low for the replay SRAM row."
@@ -110,7 +114,7 @@ for {set index 7} {$index >= 0} {incr index -1} {
   } else {
     set wanted [expr {$outline::part_x($index) + $ram_pins_east + 1.0}]
   }
-  set sram_x($index) [outline::snap [expr {min($wanted, $packed)}] $outline::site]
+  set sram_x($index) [expr {floor(min($wanted, $packed) / $outline::track_x + 1e-9) * $outline::track_x}]
   set next_x $sram_x($index)
 }
 
@@ -135,8 +139,8 @@ set map_rx [dict get $maps rx]
 
 set map_width  [ord::dbu_to_microns [[$map_rx getMaster] getWidth]]
 set map_height [ord::dbu_to_microns [[$map_rx getMaster] getHeight]]
-set map_y [outline::snap \
-  [expr {$outline::die_height - $outline::core_margin - $outline::north_gap - $map_height}] $outline::row]
+set map_y [expr {floor(($outline::die_height - $outline::core_margin - $outline::north_gap \
+  - $map_height) / $outline::track_y + 1e-9) * $outline::track_y}]
 
 # A map SRAM is 8.93 um wide, and its own M5 straps (5.4 um apart from
 # 1.0 um in) carry M6 straps only from 1.0 to 6.5 um across it. Each map
