@@ -11,17 +11,18 @@ port-wide logic.
 
 ![Routed rpl_sublink partition](runs/rpl_sublink_routed.png)
 
-**Status: not signed off.** The partition's second pass (P2) takes the
-switch inputs off its clock gates (design review R33) and was routed to GDS
-with four detailed-route markers left. Its core_clk skew now meets 80 ps,
-and its full `signoff` run (P2, with `--record`) is listed below with each
-miss in `signoff/pending`. The top has been placed on P2's clock tree
-views with its switch port buffers at the die pins (T16x): every switch
-input meets at placement, and the switch outputs miss by up to 81.7 ps,
-because the receive output queue of P2 adds about 160 ps to the
-partition's clock-to-output, and the partition's switch budget leaves out
-the top's wire (design review R33, R34). The top has no clock tree, route
-or `signoff` run on this RTL, and RTL freeze has not been declared.
+**Status: not signed off.** The partition's second pass (P2) is routed to
+GDS with four detailed-route markers left, and its full `signoff` run is
+listed below with each miss in `signoff/pending`. The top has been placed,
+given a clock tree and globally routed on P2's routed views (T18), but its
+detailed route has not finished: T18 stopped in its first pass at SRAM
+pins that lay off the top's routing tracks, and T19, with the SRAMs on the
+track grid, was still running at this landing. The top therefore has no
+GDS, `signoff` run or flat timing yet. Its clock tree reaches the top's
+registers 1.0 to 1.4 ns after the pin, 367 ps apart from the partitions'
+registers, against the plan's 600 ps and 100 ps, and its global route
+keeps 15,013 overflows. The partition's scripted ECO was run for the first
+time and stops in its detailed route. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -36,7 +37,7 @@ database are estimates.
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 249.4 ns                                   | bench `workload`, commit 97192bf               |
 | Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 40 to 44 s of simulation under load, over the aim | `signoff run --only bench`, commits 9120d4a to 93f2405 |
-| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), control passes           | CI from a fresh clone, commit 93f2405          |
+| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), control passes           | CI from a fresh clone, commit 268b7d6          |
 | Mutants caught, top                      | 85% all, 70% control      | 86.7% (26 of 30), control 80% (16 of 20), passes | `--only mutants` on the bench of 17d645a and the RTL of 9120d4a |
 | Line and branch coverage, top bench      | 90%                       | 99.04% lines, 98.32% branches              | `--only coverage` in CI, commit d7ce934        |
 | Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.44% branches              | `--only coverage` in CI, commit d7ce934        |
@@ -56,22 +57,25 @@ database are estimates.
 | Skew in a partition domain               | 80 ps                     | core_clk 78.9 ps slow, 57.4 ps fast (insertion 373 to 452 ps); lanes 16.7 ps, tx 9.1 ps, extracted | P2, `scripts/clock_tree.tcl` |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -106.6 ps on P2's routed views (T18): switch outputs 1,682 endpoints to -110.2 ps, top-internal 40 to -59.4 ps, SRAM relay 53 to -59.3 ps, psn_req 40 to -53.4 ps (by kind, LVT/RVT views, own script); -81.7 ps on P2's clock tree views (T16x) | T16x, T18, runs/marne_rpl_trial.rst sections 13 and 14 |
 | Top cells                                | 34,000 bar                | 50,387 synthesized, 71,812 placed          | T15, T17                                       |
-| Top trial global route                   | no overflow               | 7,321 overflows, 1,740 band gcells over capacity, ledge region clear | T12 |
+| Top global route                         | no overflow               | 15,013 overflows kept after five rounds (M2 4,305, M5 2,873, M4 2,730), over the band east of x = 300 um and above the ledge | T18 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,381.6 ps, 367.4 ps across levels; tx_clk 727.9 ps, 300.2 ps across partitions (placement parasitics, tree without repair) | T18, `stage_report.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing (4 markers), slack (func setup -7.3 ps at one endpoint, shift-mode hold), electrical (lane 1 input slew) and mutants open; crossings failed on one stale entry, since mended; 20 groups pass, among them lvs, clocks, gatesim, drc, equiv and faults | P2, commit 93f2405, `--record` |
-| Top routing, `signoff` run, flat timing  | as specified              | not run                                    |                                                |
+| Top detailed route, GDS                  | no violations             | T18 stopped in its first pass (no path to 12 nets at u_replay_ram1's off-track M4 pins); T19 not finished at this landing | T18, T19 |
+| Top `signoff` run, flat timing           | as specified              | not run: no routed top                     |                                                |
 
 ## Open items
 
-- The partition (P2) leaves four detailed-route markers on M3 beside a VSS rail, one func-mode setup miss of 7.3 ps, hold misses at the fast corner (8.3 ps) and in shift mode (117.9 ps on a synchronizer hop, 15.2 ps at phy_tx1_data outputs) and 16 slew misses on the lane 1 reset and clock inputs. `signoff/pending` lists each. The scripted ECO (`make sublink_eco`) has not been run.
-- The top misses its placement goal (-50 ps). At T16x every switch input meets, and the switch outputs read up to -81.7 ps, because P2's receive output queue puts a 256-bit select between its registers and `sw_rx_data` (design review R33), and because the partition's switch budget left out the top's wire (R34). An output register with a skid register behind it and a 730 ps partition budget passed both benches, but took the partition to 60.1% at global placement against the outline's 58% (within 2 points), so they wait for a larger outline and the next partition pass.
-- The top misses its cell bar (50,387 synthesized against 34,000), and its band had 1,740 gcells over capacity in the trial route of T12. rpl_psn_alloc is the largest unit, and cutting it needs a change of architecture. The top has no clock tree, route, GDS or `signoff` run on its present RTL, so flat timing has not been run.
+- The partition (P2) leaves four detailed-route markers on M3 beside a VSS rail, one func-mode setup miss of 7.3 ps, hold misses at the fast corner (8.3 ps) and in shift mode (117.9 ps on a synchronizer hop, 15.2 ps at phy_tx1_data outputs) and 16 slew misses on the test_mode net at the lane 1 clock multiplexer and reset synchronizer. `signoff/pending` lists each. The scripted ECO (`make sublink_eco`) legalizes its 87 new and resized cells and stops in its detailed route at a flip-flop pin without an access point (runs E6, E7, runs/rpl_sublink_full.rst section 13), so P2 stands as routed. Three configuration inputs keep a hold miss that no buffer can mend without breaking setup; a register at each port would.
+- The top misses its placement goal (-50 ps): -106.6 ps in T18, where the switch outputs fail because P2's receive output queue puts a 256-bit select between its registers and `sw_rx_data` (design review R33) and the partition's switch budget leaves out the top's wire (R34). The output register tried in P3 (branch, not landed) moved the same 256-way choice behind `sw_rx_ready` and missed by 54.5 ps inside the partition, so the next try gives the queue's read select a register for each group of bits.
+- The top's clock tree misses the plan (600 ps insertion, 100 ps across levels): 1.38 ns and 367 ps in T18. The partitions take `core_clk` from the die pin and the top's registers take it through the top's clock multiplexer, so two trees are balanced with delay buffers. Feeding the partitions from the multiplexer's output, one tree for both levels, is the proposed change to the top's RTL. The lane outputs carry the whole `tx_clk` tree (up to 728 ps), against the 725 ps that their budget leaves, and miss by up to 286.8 ps. Repair after the tree did not converge and is left out.
+- The top's global route keeps 15,013 overflows (T18), east of x = 300 um in the band and above the ledge. The top misses its cell bar (50,387 synthesized against 34,000); rpl_psn_alloc is the largest unit, and cutting it needs a change of architecture.
+- The top has no detailed route, GDS or `signoff` run yet, so flat timing (`scripts/flat_timing.tcl`) has not been run.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Partition mutants are below the 85% bar (25 of 30; signoff/pending). Four survivors are judged equivalent by reading and one by argument, none by proof.
 - The bench's twelve runs take 40 to 44 s under load, over the 40 s aim.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
-- CI from a fresh clone of 93f2405 with an empty HOME passed all 8 steps in 35 min, run beside the partition's detailed route; alone it took 22 to 23 min, against the 20-minute aim.
+- CI from a fresh clone of 268b7d6 with an empty HOME passed all 8 steps in 17 min 54 s, run beside the top's global route and the partition's ECO.
 
 ## Use
 
@@ -83,7 +87,7 @@ database are estimates.
 | `make sublink_final`   | the partition through its clock tree, routing and GDS            |
 | `make sublink_views`   | the partition's LEF and Liberty views, one corner a session      |
 | `make sublink_picture` | the layout picture of the routed partition                       |
-| `make sublink_eco`     | setup and hold repair on the routed partition, from sign-off's parasitics (not yet run) |
+| `make sublink_eco`     | setup, hold and slew repair on the routed partition, from sign-off's parasitics, then hold in shift mode (stops in its detailed route, runs E6 and E7) |
 | `make top_place`       | the top level from synthesis through placement                   |
 | `make top_gds`         | the top level through its clock tree, routing and GDS            |
 | `make reports`         | the project's own reports on both levels' final databases        |
