@@ -116,32 +116,35 @@ At placement the wire takes at most 180 ps on an input and 140 ps on an
 output (run T16x).
 
 Every replay SRAM is unrotated (R0), so its pins face west to a 16 um zone
-that holds its read register and port multiplexer. The row stands 24 um above
-the partitions. That gap holds the relay registers beside each partition's
+that holds its read register and port multiplexer. The row stands 25.92 um
+above the partitions (24 um rounded up to the 2.16 um grid). That gap holds the relay registers beside each partition's
 north pins and the westward run of the SRAM nets of a partition whose SRAM is
 pushed west, about 525 nets at the busiest cut, against about 1,100 tracks of
 M2, M4 and M6. Each SRAM stands just east of its partition's SRAM pins, which
 lie in the west 34 um of the partition's north edge, so that its port logic
 lies straight above them. Eight SRAMs do not fit above six partitions at that
-place, so the row is packed from the east end at a pitch of 49.302 um (SRAM
-and zone, rounded up to sites). SRAMs 6 and 7 take the two places nearest the
-ledge, and SRAMs 3 to 5 move west by 20, 55 and 91 um.
+place, so the row is packed from the east end at a pitch of 49.680 um (SRAM
+and zone, rounded up to 0.432 um). SRAMs 6 and 7 take the two places nearest the
+ledge, and SRAMs 3 to 5 move west by 22, 57 and 92 um. Every SRAM origin,
+like every partition origin, lies on the 0.432 by 2.16 um grid, so that its
+M4 pins, 0.144 um apart, stand on the top's M4 tracks; off them, detailed
+route found no path to 12 of ``u_replay_ram1``'s pins (run T18).
 
 The SRAM places are listed below.
 
 ===============  ==========  ==========  ======  ===============================
 SRAM             x (um)      y (um)      Orient  Place
 ===============  ==========  ==========  ======  ===============================
-u_replay_ram0     45.792     235.710     R0      over sublink 0's SRAM pins
-u_replay_ram1    130.464     235.710     R0      over sublink 1's SRAM pins
-u_replay_ram2    215.136     235.710     R0      over sublink 2's SRAM pins
-u_replay_ram3    279.882     235.710     R0      packed, over sublink 3
-u_replay_ram4    329.184     235.710     R0      packed, sublinks 3 and 4
-u_replay_ram5    378.486     235.710     R0      packed, over sublink 4
-u_replay_ram6    427.788     235.710     R0      packed, over sublink 5
-u_replay_ram7    477.090     235.710     R0      east end, 8 um from sublink 6
-u_map_tx         390.690     380.970     R0      top of the band, above SRAM 5
-u_map_rx         401.490     380.970     MY      one strap pitch east of u_map_tx
+u_replay_ram0     45.360     237.600     R0      over sublink 0's SRAM pins
+u_replay_ram1    130.032     237.600     R0      over sublink 1's SRAM pins
+u_replay_ram2    214.704     237.600     R0      over sublink 2's SRAM pins
+u_replay_ram3    277.776     237.600     R0      packed, over sublink 3
+u_replay_ram4    327.456     237.600     R0      packed, sublinks 3 and 4
+u_replay_ram5    377.136     237.600     R0      packed, over sublink 4
+u_replay_ram6    426.816     237.600     R0      packed, over sublink 5
+u_replay_ram7    476.496     237.600     R0      east end, 8 um from sublink 6
+u_map_tx         390.690     380.160     R0      top of the band, above SRAM 5
+u_map_rx         401.490     380.160     MY      one strap pitch east of u_map_tx
 ===============  ==========  ==========  ======  ===============================
 
 The SRAM nets of sublinks 6 and 7 enter the band at its north-east corner
