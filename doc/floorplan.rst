@@ -125,10 +125,11 @@ lie in the west 34 um of the partition's north edge, so that its port logic
 lies straight above them. Eight SRAMs do not fit above six partitions at that
 place, so the row is packed from the east end at a pitch of 49.680 um (SRAM
 and zone, rounded up to 0.432 um). SRAMs 6 and 7 take the two places nearest the
-ledge, and SRAMs 3 to 5 move west by 22, 57 and 92 um. Every SRAM origin,
-like every partition origin, lies on the 0.432 by 2.16 um grid, so that its
-M4 pins, 0.144 um apart, stand on the top's M4 tracks; off them, detailed
-route found no path to 12 of ``u_replay_ram1``'s pins (run T18).
+ledge, and SRAMs 3 to 5 move west by 22, 57 and 92 um. Every replay SRAM
+origin, like every partition origin, lies on the 0.432 by 2.16 um grid, and
+the map SRAMs stand on a 2.16 um row, so that the SRAMs' M4 pins, 0.144 um
+apart, stand on the top's M4 tracks; off them, detailed route found no path
+to 12 of ``u_replay_ram1``'s pins (run T18).
 
 The SRAM places are listed below.
 
