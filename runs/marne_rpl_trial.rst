@@ -888,3 +888,14 @@ the partitions' pin access in T17c. The SRAM origins now lie on the same
 0.432 by 2.16 um grid as the partitions', and the map SRAMs' rows on the
 2.16 um grid (``flow/marne_rpl/macros.tcl``). T19 repeats T18 from the
 floorplan with them.
+
+T19's placed layout is drawn below (``runs/marne_rpl_T19_placement.png``,
+``flow/marne_rpl/picture.tcl`` on T19's 3_place.odb): the replay ports red
+beside their SRAMs, the PSN allocator green, the failover controller
+yellow, the receive map cyan, the APB registers magenta and the map SRAMs
+dark green and purple. The allocator's box, over x = 350 to 520 um at the
+band's north edge, lies where global route of T18 left most of its
+overflow. Placement ended at -107.0 ps, 1,727 endpoints failing, worst
+``sw_rx0_data[234]``.
+
+.. image:: marne_rpl_T19_placement.png
