@@ -893,9 +893,12 @@ T19's placed layout is drawn below (``runs/marne_rpl_T19_placement.png``,
 ``flow/marne_rpl/picture.tcl`` on T19's 3_place.odb): the replay ports red
 beside their SRAMs, the PSN allocator green, the failover controller
 yellow, the receive map cyan, the APB registers magenta and the map SRAMs
-dark green and purple. The allocator's box, over x = 350 to 520 um at the
-band's north edge, lies where global route of T18 left most of its
-overflow. Placement ended at -107.0 ps, 1,727 endpoints failing, worst
+dark green and purple. Most of T18's overflow, in 50 um bins of its
+congestion report, lay in two areas: over the replay SRAM row east of
+x = 300 um, south of the allocator (about x = 260 to 390 um, y = 330 to
+425 um), and over x = 500 to 600 um between y = 200 and 350 um, across
+sublink 6 and the channel west of it, where the top has only M7 over the
+partition. Placement ended at -107.0 ps, 1,727 endpoints failing, worst
 ``sw_rx0_data[234]``.
 
 .. image:: marne_rpl_T19_placement.png
