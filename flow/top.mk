@@ -98,7 +98,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 # Global route keeps its overflow rather than stopping on it, after five
 # rounds of rip-up (flow/marne_rpl/global_route.tcl). In T18 the report of
 # its fifth round listed 16,804 overflows, at about three minutes a round,
-# over the band east of x = 300 um and the region above the ledge, so this
+# over the band east of x = 300 um and across sublink 6, so this
 # first pass routes the top with its congestion and counts what detailed
 # route leaves.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/marne_rpl/global_route.tcl

@@ -57,7 +57,7 @@ database are estimates.
 | Skew in a partition domain               | 80 ps                     | core_clk 78.9 ps slow, 57.4 ps fast (insertion 373 to 452 ps); lanes 16.7 ps, tx 9.1 ps, extracted | P2, `scripts/clock_tree.tcl` |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -106.6 ps on P2's routed views (T18): switch outputs 1,682 endpoints to -110.2 ps, top-internal 40 to -59.4 ps, SRAM relay 53 to -59.3 ps, psn_req 40 to -53.4 ps (by kind, LVT/RVT views, own script); -81.7 ps on P2's clock tree views (T16x) | T16x, T18, runs/marne_rpl_trial.rst sections 13 and 14 |
 | Top cells                                | 34,000 bar                | 50,387 synthesized, 71,812 placed          | T15, T17                                       |
-| Top global route                         | no overflow               | 15,013 overflows kept after five rounds (M2 4,305, M5 2,873, M4 2,730), over the band east of x = 300 um and above the ledge | T18 |
+| Top global route                         | no overflow               | 15,013 overflows kept after five rounds (M2 4,305, M5 2,873, M4 2,730), over the band east of x = 300 um and across sublink 6 | T18 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,381.6 ps, 367.4 ps across levels; tx_clk 727.9 ps, 300.2 ps across partitions (placement parasitics, tree without repair) | T18, `stage_report.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing (4 markers), slack (func setup -7.3 ps at one endpoint, shift-mode hold), electrical (lane 1 input slew) and mutants open; crossings failed on one stale entry, since mended; 20 groups pass, among them lvs, clocks, gatesim, drc, equiv and faults | P2, commit 93f2405, `--record` |
@@ -69,7 +69,7 @@ database are estimates.
 - The partition (P2) leaves four detailed-route markers on M3 beside a VSS rail, one func-mode setup miss of 7.3 ps, hold misses at the fast corner (8.3 ps) and in shift mode (117.9 ps on a synchronizer hop, 15.2 ps at phy_tx1_data outputs) and 16 slew misses on the test_mode net at the lane 1 clock multiplexer and reset synchronizer. `signoff/pending` lists each. The scripted ECO (`make sublink_eco`) legalizes its 87 new and resized cells and stops in its detailed route at a flip-flop pin without an access point (runs E6, E7, runs/rpl_sublink_full.rst section 13), so P2 stands as routed. Three configuration inputs keep a hold miss that no buffer can mend without breaking setup; a register at each port would.
 - The top misses its placement goal (-50 ps): -106.6 ps in T18, where the switch outputs fail because P2's receive output queue puts a 256-bit select between its registers and `sw_rx_data` (design review R33) and the partition's switch budget leaves out the top's wire (R34). The output register tried in P3 (branch, not landed) moved the same 256-way choice behind `sw_rx_ready` and missed by 54.5 ps inside the partition, so the next try gives the queue's read select a register for each group of bits.
 - The top's clock tree misses the plan (600 ps insertion, 100 ps across levels): 1.38 ns and 367 ps in T18. The partitions take `core_clk` from the die pin and the top's registers take it through the top's clock multiplexer, so two trees are balanced with delay buffers. Feeding the partitions from the multiplexer's output, one tree for both levels, is the proposed change to the top's RTL. The lane outputs carry the whole `tx_clk` tree (up to 728 ps), against the 725 ps that their budget leaves, and miss by up to 286.8 ps. Repair after the tree did not converge and is left out.
-- The top's global route keeps 15,013 overflows (T18), east of x = 300 um in the band and above the ledge. The top misses its cell bar (50,387 synthesized against 34,000); rpl_psn_alloc is the largest unit, and cutting it needs a change of architecture.
+- The top's global route keeps 15,013 overflows (T18), east of x = 300 um in the band and across sublink 6. The top misses its cell bar (50,387 synthesized against 34,000); rpl_psn_alloc is the largest unit, and cutting it needs a change of architecture.
 - The top has no detailed route, GDS or `signoff` run yet, so flat timing (`scripts/flat_timing.tcl`) has not been run.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Partition mutants are below the 85% bar (25 of 30; signoff/pending). Four survivors are judged equivalent by reading and one by argument, none by proof.
