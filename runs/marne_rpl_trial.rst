@@ -847,6 +847,7 @@ round of rip-up, each round taking about three minutes, nearly all over
 the band east of
 x = 300 um and across sublink 6, where the ledge partitions' SRAM and
 control nets, the map SRAMs and the receive map logic meet.
+
 The first global route of T18 built the tree with the builder's default
 half-width rule on every clock net. When rip-up could not clear an edge,
 global route gave the rule up on one clock net (GRT-0273) and began its
