@@ -74,4 +74,4 @@ T18,marne_rpl,282e2fe,cts,-444.8,-634643.5,-220.0,,,,,"T17c's tree, read before 
 T18,marne_rpl,dcfd0bf,global_route,-912.9,,-310.7,15013,,,,"clock nets without the wider rule, five rounds, overflow kept: M2 4,305, M3 1,209, M4 2,730, M5 2,873, M6 2,477, M7 1,419; a first run with the rule restarted its rounds per clock net and was stopped"
 T18,marne_rpl,dcfd0bf,detail_route,,,,,,,,"one pass asked (TOP_DRT_END_ITER=0); stopped about 10 minutes in: maze route found no path for 12 nets (replay_rdata, ram_wdata, a clock leaf) in 4 um boxes along u_replay_ram1's west edge (DRT-0255); the SRAMs' M4 pins lay off the top's M4 tracks (origin y 235.71 um against a 0.048 um pitch)"
 T19,marne_rpl,7513494,global_route,-611.4,,-389.1,11241,,,,"replay SRAM origins on the track grid (0.432 by 2.16 um); placement -107.0 ps (1,727 failing); five rounds, overflow kept: M2 4,319, M3 476, M4 2,375, M5 1,845, M6 1,436, M7 790"
-T19,marne_rpl,7513494,detail_route,,,,,54203,,,"one pass (TOP_DRT_END_ITER=0) in 27 min 46 s on 14 threads, no path failure: 54,203 violations, most of them shorts (15,994, M2 4,842) and end-of-line keep-outs (17,891, M2 10,773); 3,500,664 um of wire, 1,178,905 vias; no antenna violation"
+T19,marne_rpl,7513494,detail_route,,,,,54203,,,"one pass (TOP_DRT_END_ITER=0) in 27 min 46 s on 14 threads, no path failure: 54,203 violations, most of them shorts (16,012, M2 4,842) and end-of-line keep-outs (17,891, M2 10,773); 3,500,664 um of wire, 1,178,905 vias; no antenna violation"
