@@ -14,15 +14,15 @@ port-wide logic.
 **Status: not signed off.** The partition's second pass (P2) is routed to
 GDS with four detailed-route markers left, and its full `signoff` run is
 listed below with each miss in `signoff/pending`. The top has been placed,
-given a clock tree and globally routed on P2's routed views (T18), but its
-detailed route has not finished: T18 stopped in its first pass at SRAM
-pins that lay off the top's routing tracks, and T19, with the SRAMs on the
-track grid, was still running at this landing. The top therefore has no
-GDS, `signoff` run or flat timing yet. Its clock tree reaches the top's
-registers 1.0 to 1.4 ns after the pin, 367 ps apart from the partitions'
-registers, against the plan's 600 ps and 100 ps, and its global route
-keeps 15,013 overflows. The partition's scripted ECO was run for the first
-time and stops in its detailed route. RTL freeze has not been declared.
+given a clock tree and routed on P2's routed views (T19): global route
+keeps 11,241 overflows, and one detailed-route pass, all that this first
+pass allowed, leaves 54,203 violations. Routing found two floorplan faults,
+partition and SRAM origins off the top's tracks, now mended. The top's
+clock tree reaches its registers 1.0 to 1.4 ns after the pin, 367 ps apart
+from the partitions' registers, against the plan's 600 ps and 100 ps. The
+top's GDS, `signoff` run and flat timing had not finished at this landing.
+The partition's scripted ECO was run for the first time and stops in its
+detailed route. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -57,11 +57,11 @@ database are estimates.
 | Skew in a partition domain               | 80 ps                     | core_clk 78.9 ps slow, 57.4 ps fast (insertion 373 to 452 ps); lanes 16.7 ps, tx 9.1 ps, extracted | P2, `scripts/clock_tree.tcl` |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -106.6 ps on P2's routed views (T18): switch outputs 1,682 endpoints to -110.2 ps, top-internal 40 to -59.4 ps, SRAM relay 53 to -59.3 ps, psn_req 40 to -53.4 ps (by kind, LVT/RVT views, own script); -81.7 ps on P2's clock tree views (T16x) | T16x, T18, runs/marne_rpl_trial.rst sections 13 and 14 |
 | Top cells                                | 34,000 bar                | 50,387 synthesized, 71,812 placed          | T15, T17                                       |
-| Top global route                         | no overflow               | 15,013 overflows kept after five rounds (M2 4,305, M5 2,873, M4 2,730), over the band east of x = 300 um and across sublink 6 | T18 |
+| Top global route                         | no overflow               | 11,241 overflows kept after five rounds (M2 4,319, M4 2,375, M5 1,845); T18 15,013, over the band east of x = 300 um and across sublink 6 | T19, T18 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,381.6 ps, 367.4 ps across levels; tx_clk 727.9 ps, 300.2 ps across partitions (placement parasitics, tree without repair) | T18, `stage_report.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing (4 markers), slack (func setup -7.3 ps at one endpoint, shift-mode hold), electrical (lane 1 input slew) and mutants open; crossings failed on one stale entry, since mended; 20 groups pass, among them lvs, clocks, gatesim, drc, equiv and faults | P2, commit 93f2405, `--record` |
-| Top detailed route, GDS                  | no violations             | T18 stopped in its first pass (no path to 12 nets at u_replay_ram1's off-track M4 pins); T19 not finished at this landing | T18, T19 |
+| Top detailed route, GDS                  | no violations             | 54,203 violations after one pass (16,012 shorts, 17,891 end-of-line keep-outs); T18 stopped in its first pass at u_replay_ram1's off-track M4 pins | T19, T18 |
 | Top `signoff` run, flat timing           | as specified              | not run: no routed top                     |                                                |
 
 ## Open items
