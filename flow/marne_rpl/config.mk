@@ -152,12 +152,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MARNE_SDC              = $(SDC_FILE)
 export MARNE_CTS_REPAIR      ?= 1
 
-# With insertion delays on, the tree builder took the 143 clock gates as
-# macros, gave them a tree of their own and clocked them ahead of the
-# registers that drive their enables (-733 ps at the enables). The views of
-# the placed partition carry no tree to balance against, so the gates and
-# registers share one tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+# The tree builder's arguments are given by flow/top.mk (TOP_CTS_ARGS) on
+# the tree stage's command line, so that a change to them reruns the tree
+# alone. Runs T4 to T17b built the tree without insertion delays.
 
 # fakeram inputs need about 50 ps of hold at every corner, and flat timing
 # reads hold inside a partition about 5 ps worse than its view
