@@ -82,6 +82,23 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Every writable field of the registers lies in bits 15:0 (Marne-RPL
+# interface, section 5), so no register reads the upper half of the APB3
+# write data.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+  "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+  "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "the registers' writable fields lie in bits 15:0 of the 32-bit APB3 write data"
+
+# ----------------------------------------------------------------------------
 # Faults planted to show the project's own checks fail
 # ----------------------------------------------------------------------------
 
