@@ -104,10 +104,12 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/marne_rpl/global_route.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/marne_rpl/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-# Detailed route stops after TOP_DRT_END_ITER passes (0 is the first), as
-# the partition's does (route.mk), so that a slow route still ends in a
-# database, a GDS and sign-off with its markers counted
-TOP_DRT_END_ITER ?= 5
+# Detailed route stops after pass TOP_DRT_END_ITER (0 is the first), as the
+# partition's does (route.mk), so that a slow route still ends in a
+# database, a GDS and sign-off with its markers counted. This first pass of
+# the top allows one pass, which took 28 minutes on 14 threads in T19 and
+# left 54,203 violations over the global route's overflow.
+TOP_DRT_END_ITER ?= 0
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITER) \

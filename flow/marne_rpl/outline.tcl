@@ -31,7 +31,7 @@ namespace eval outline {
   # vertical) and M4 tracks (0.048 um, horizontal). Its origin keeps them on
   # the top's tracks only on multiples of 0.432 um across (with the site) and
   # 2.16 um up (with the row). Off them, detailed route's pin access found
-  # no access point for cfg_enable on seven partitions in run T17.
+  # no access point for cfg_enable on seven partitions in run T17c.
   set track_x     0.432
   set track_y     2.16
   set core_margin 1.08

@@ -37,11 +37,13 @@ utl::info FLW 942 "[llength $::marne_sram_clocks] SRAM clock pins taken off the 
 # Clock gates beside their registers
 # ----------------------------------------------------------------------------
 
-# The placer puts a clock gate where its enable logic pulls it, and in run
-# T17 the gated nets then ran as long buffered wires, so that gated
-# registers were clocked up to 800 ps after ungated ones (top registers at
-# 642 to 1,441 ps). Each gate is moved to the median of its registers' clock
-# pins before the tree, and legalized within the placement's reach.
+# The placer puts a clock gate where its enable logic pulls it, away from
+# the registers that its gated net reaches. Each gate is moved to the median
+# of its registers' clock pins before the tree, and legalized within the
+# placement's reach, so that the gated net stays short. On its own (T17b,
+# against T17a) this did not change the range of the top's register
+# arrivals, which the tree's two roots set (runs/marne_rpl_trial.rst,
+# section 14).
 proc median {values} {
   set sorted [lsort -integer $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
