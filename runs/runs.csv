@@ -75,3 +75,5 @@ T18,marne_rpl,dcfd0bf,global_route,-912.9,,-310.7,15013,,,,"clock nets without t
 T18,marne_rpl,dcfd0bf,detail_route,,,,,,,,"one pass asked (TOP_DRT_END_ITER=0); stopped about 10 minutes in: maze route found no path for 12 nets (replay_rdata, ram_wdata, a clock leaf) in 4 um boxes along u_replay_ram1's west edge (DRT-0255); the SRAMs' M4 pins lay off the top's M4 tracks (origin y 235.71 um against a 0.048 um pitch)"
 T19,marne_rpl,7513494,global_route,-611.4,,-389.1,11241,,,,"replay SRAM origins on the track grid (0.432 by 2.16 um); placement -107.0 ps (1,727 failing); five rounds, overflow kept: M2 4,319, M3 476, M4 2,375, M5 1,845, M6 1,436, M7 790"
 T19,marne_rpl,7513494,detail_route,,,,,54203,,,"one pass (TOP_DRT_END_ITER=0) in 27 min 46 s on 14 threads, no path failure: 54,203 violations, most of them shorts (16,012, M2 4,842) and end-of-line keep-outs (17,891, M2 10,773); 3,500,664 um of wire, 1,178,905 vias; no antenna violation"
+T19,marne_rpl,4addf25,signoff,-705.9,,-326.9,,54203,,,"full signoff run started on the GDS, unfinished at the landing: 13 groups pass (lock, size, design, placement, equiv, rtl, bench, coverage, mutants, power, parasitics, corners, macros); structure (apb_pwdata[31:16], since listed), crossings (457 unlisted), gatesim (0 of 24, random starts), grid and ir (no supply pins or sources), electrical (6,599 slew pins, scan outputs), slack and lvs (2,265 shorts) fail"
+T19,marne_rpl,4addf25,flat_timing,-601.4,-2131715.3,-317.1,,,,,"scripts/flat_timing.tcl, func mode at the slow corner only, with the routed P2 in every copy: core_clk setup 17,001 endpoints and hold 9,435 fail, the other clocks meet"

@@ -20,7 +20,8 @@ first pass allowed, leaves 54,203 violations. Routing found two floorplan faults
 partition and SRAM origins off the top's tracks, now mended. The top's
 clock tree reaches its registers 1.0 to 1.4 ns after the pin, 367 ps apart
 from the partitions' registers, against the plan's 600 ps and 100 ps. The
-top's `signoff` run and flat timing had not finished at this landing.
+top's `signoff` run had not finished at this landing, and its finished
+groups and flat timing (func mode, slow corner) fail.
 The partition's scripted ECO was run for the first time and stops in its
 detailed route. RTL freeze has not been declared.
 
@@ -62,7 +63,7 @@ database are estimates.
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing (4 markers), slack (func setup -7.3 ps at one endpoint, shift-mode hold), electrical (lane 1 input slew) and mutants open; crossings failed on one stale entry, since mended; 20 groups pass, among them lvs, clocks, gatesim, drc, equiv and faults | P2, commit 93f2405, `--record` |
 | Top detailed route, GDS                  | no violations             | 54,203 violations after one pass (16,012 shorts, 17,891 end-of-line keep-outs), GDS written; T18 stopped in its first pass at u_replay_ram1's off-track M4 pins | T19, T18 |
-| Top `signoff` run, flat timing           | as specified              | run on T19 started, unfinished at this landing: lock, size, design, placement, equiv, bench and coverage pass; structure failed on apb_pwdata[31:16] (now listed, passes alone); crossings (457 unlisted in func mode) and gatesim (two random starts) fail; flat timing started, unfinished | T19, `signoff run`, `scripts/flat_timing.tcl` |
+| Top `signoff` run, flat timing           | as specified              | run on T19, unfinished at this landing: lock, size, design, placement, equiv, rtl, bench, coverage, mutants, power, parasitics, corners and macros pass; structure failed on apb_pwdata[31:16] (now listed, passes alone); crossings, gatesim, grid, ir, electrical, slack (setup -705.9 ps, hold -326.9 ps at SS) and lvs (2,265 shorts) fail; flat timing func/slow: setup -601.4 ps, hold -317.1 ps | T19, `signoff run`, `scripts/flat_timing.tcl` |
 
 ## Open items
 
@@ -70,7 +71,7 @@ database are estimates.
 - The top misses its placement goal (-50 ps): -106.6 ps in T18, where the switch outputs fail because P2's receive output queue puts a 256-bit select between its registers and `sw_rx_data` (design review R33) and the partition's switch budget leaves out the top's wire (R34). The output register tried in P3 (branch, not landed) moved the same 256-way choice behind `sw_rx_ready` and missed by 54.5 ps inside the partition, so the next try gives the queue's read select a register for each group of bits.
 - The top's clock tree misses the plan (600 ps insertion, 100 ps across levels): 1.38 ns and 367 ps in T18. The partitions take `core_clk` from the die pin and the top's registers take it through the top's clock multiplexer, so two trees are balanced with delay buffers. Feeding the partitions from the multiplexer's output, one tree for both levels, is the proposed change to the top's RTL. The lane outputs carry the whole `tx_clk` tree (up to 728 ps), against the 725 ps that their budget leaves, and miss by up to 286.8 ps. Repair after the tree did not converge and is left out.
 - The top's global route keeps 15,013 overflows (T18), east of x = 300 um in the band and across sublink 6. The top misses its cell bar (50,387 synthesized against 34,000); rpl_psn_alloc is the largest unit, and cutting it needs a change of architecture.
-- The top's GDS (T19) comes from one detailed-route pass with 54,203 violations. Its `signoff` run and flat timing (`scripts/flat_timing.tcl`) were started on it and had not finished at this landing. The groups finished so far found 457 unlisted crossings and a gate-level failure from random starts (`sw_rx1` and `sw_rx3` valid while the core reset is asserted), both in `signoff/pending`. The flow's final report reads a static drop of 7.03% (VDD) and 7.16% (VSS) against the plan's 1.5%, with its default power and bumps; the project's own drop analysis (`make top_ir`) was not run on T19.
+- The top's GDS (T19) comes from one detailed-route pass with 54,203 violations. Its `signoff` run and flat timing (`scripts/flat_timing.tcl`) were started on it and had not finished at this landing. The groups finished so far fail crossings (457 unlisted), gatesim (`sw_rx1` and `sw_rx3` valid while the core reset is asserted, from two random starts), grid and ir (no supply pins or sources named), electrical (unbuffered scan outputs at the top), slack and lvs (2,265 shorts from the one-pass route); each is in `signoff/pending`. Flat timing ran for func mode at the slow corner only. The flow's final report reads a static drop of 7.03% (VDD) and 7.16% (VSS) against the plan's 1.5%, with its default power and bumps; the project's own drop analysis (`make top_ir`) was not run on T19.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Partition mutants are below the 85% bar (25 of 30; signoff/pending). Four survivors are judged equivalent by reading and one by argument, none by proof.
 - The bench's twelve runs take 40 to 44 s under load, over the 40 s aim.
