@@ -77,3 +77,4 @@ T19,marne_rpl,7513494,global_route,-611.4,,-389.1,11241,,,,"replay SRAM origins 
 T19,marne_rpl,7513494,detail_route,,,,,54203,,,"one pass (TOP_DRT_END_ITER=0) in 27 min 46 s on 14 threads, no path failure: 54,203 violations, most of them shorts (16,012, M2 4,842) and end-of-line keep-outs (17,891, M2 10,773); 3,500,664 um of wire, 1,178,905 vias; no antenna violation"
 T19,marne_rpl,4addf25,signoff,-705.9,,-326.9,,54203,,,"full signoff run started on the GDS, unfinished at the landing: 13 groups pass (lock, size, design, placement, equiv, rtl, bench, coverage, mutants, power, parasitics, corners, macros); structure (apb_pwdata[31:16], since listed), crossings (457 unlisted), gatesim (0 of 24, random starts), grid and ir (no supply pins or sources), electrical (6,599 slew pins, scan outputs), slack and lvs (2,265 shorts) fail"
 T19,marne_rpl,4addf25,flat_timing,-601.4,-2131715.3,-317.1,,,,,"scripts/flat_timing.tcl, func mode at the slow corner only, with the routed P2 in every copy: core_clk setup 17,001 endpoints and hold 9,435 fail, the other clocks meet"
+T19,marne_rpl,c6cca8a,signoff,,,,,,,,"sdc, exceptions, clocks and constrained: ERROR, their audit session did not finish within the command's 60 minutes; drc and routing still running at 09:15"
