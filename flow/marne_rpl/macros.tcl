@@ -114,7 +114,7 @@ for {set index 7} {$index >= 0} {incr index -1} {
   } else {
     set wanted [expr {$outline::part_x($index) + $ram_pins_east + 1.0}]
   }
-  set sram_x($index) [expr {floor(min($wanted, $packed) / $outline::track_x + 1e-9) * $outline::track_x}]
+  set sram_x($index) [outline::snap_down [expr {min($wanted, $packed)}] $outline::track_x]
   set next_x $sram_x($index)
 }
 
@@ -139,8 +139,8 @@ set map_rx [dict get $maps rx]
 
 set map_width  [ord::dbu_to_microns [[$map_rx getMaster] getWidth]]
 set map_height [ord::dbu_to_microns [[$map_rx getMaster] getHeight]]
-set map_y [expr {floor(($outline::die_height - $outline::core_margin - $outline::north_gap \
-  - $map_height) / $outline::track_y + 1e-9) * $outline::track_y}]
+set map_y [outline::snap_down \
+  [expr {$outline::die_height - $outline::core_margin - $outline::north_gap - $map_height}] $outline::track_y]
 
 # A map SRAM is 8.93 um wide, and its own M5 straps (5.4 um apart from
 # 1.0 um in) carry M6 straps only from 1.0 to 6.5 um across it. Each map

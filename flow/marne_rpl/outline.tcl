@@ -48,6 +48,9 @@ namespace eval outline {
   proc snap_up {value grid} {
     return [expr {ceil($value / $grid - 1e-9) * $grid}]
   }
+  proc snap_down {value grid} {
+    return [expr {floor($value / $grid + 1e-9) * $grid}]
+  }
 
   # --------------------------------------------------------------------------
   # Die
