@@ -566,11 +566,48 @@ changes (EST-0027), not the parasitics read from sign-off, so its figures
 are to be read again by sign-off. No ECO result is kept, and P2 stands as
 routed.
 
-14. Not checked
+14. Rebuild from a clean checkout (P4)
+=====================================
+
+P4 rebuilt the partition from synthesis on a new machine, from commit
+1363dbc, with the placement-stage slew repair of test_mode that came
+after P2. Global route ended with no overflow and a setup WNS of -3.03 ps.
+Detailed route ran its six passes on 11 threads, and the markers fell as
+the table shows.
+
+====  ==========
+Pass  Violations
+====  ==========
+0     18,668
+1     2,193
+2     1,302
+3     32
+4     2
+5     2
+====  ==========
+
+The flow's final report of P4 reads the following figures.
+
+=============================  ==========  ==========
+Figure                         P2          P4
+=============================  ==========  ==========
+Setup WNS at SS (ps)           -6.06       +9.02
+Hold WNS (ps)                  -11.29      -5.86
+Detailed-route markers         4           2
+Standard cells                 50,737      50,982
+Standard-cell area (um2)       9,761.2     9,789.7
+=============================  ==========  ==========
+
+The sign-off command was not run on P4 before this landing, so the P2
+rows of signoff/pending still stand for the partition. The views that
+the top run T20 read were written from P4's global route stage
+(5_1_grt), one corner a session, and not from its routed database.
+
+15. Not checked
 ===============
 
-No ECO was run on P1 or P2, so their setup, hold and slew misses stand as
-routed, and the four markers of P2 were not repaired. The partition's views
-of P2 were written but used by no top run, and those of its clock tree
-stage only by T16 and T16x. Flat timing across the hierarchy needs the
-top's routed database and was not run.
+No ECO result is kept, so P2's setup, hold and slew misses stand as
+routed, and P4's two markers were not repaired. The ECO's pin-access stop
+(E6, E7) was not tried again with the wires of the stopped nets removed.
+Flat timing across the hierarchy was run on T19 with P2 only, in func
+mode at the slow corner (runs/marne_rpl_trial.rst, section 15).

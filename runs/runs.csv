@@ -78,3 +78,5 @@ T19,marne_rpl,7513494,detail_route,,,,,54203,,,"one pass (TOP_DRT_END_ITER=0) in
 T19,marne_rpl,4addf25,signoff,-705.9,,-326.9,,54203,,,"full signoff run started on the GDS, unfinished at the landing: 13 groups pass (lock, size, design, placement, equiv, rtl, bench, coverage, mutants, power, parasitics, corners, macros); structure (apb_pwdata[31:16], since listed), crossings (457 unlisted), gatesim (0 of 24, random starts), grid and ir (no supply pins or sources), electrical (6,599 slew pins, scan outputs), slack and lvs (2,265 shorts) fail"
 T19,marne_rpl,4addf25,flat_timing,-601.4,-2131715.3,-317.1,,,,,"scripts/flat_timing.tcl, func mode at the slow corner only, with the routed P2 in every copy: core_clk setup 17,001 endpoints and hold 9,435 fail, the other clocks meet"
 T19,marne_rpl,c6cca8a,signoff,,,,,,,,"sdc, exceptions, clocks and constrained: ERROR, their audit session did not finish within the command's 60 minutes; drc and routing still running at 09:15"
+P4,rpl_sublink,1363dbc,gds,9.02,0.0,-5.86,0,2,9789.7,50982,"rebuild from synthesis on a new machine with the placement-stage test_mode slew repair: global route -3.03 ps, no overflow; six detailed-route passes (18,668 to 2 markers); figures from the flow's final report; sign-off not run"
+T20,marne_rpl,1363dbc,gds,,,,11227,53802,,,"rebuild from synthesis on a new machine, T19 settings, P4 views from its global route stage: five global-route rounds kept 11,227 overflows, one detailed-route pass (37 min, 4 threads) left 53,802 violations; GDS merged with P4; sign-off and flat timing not run"

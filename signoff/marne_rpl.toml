@@ -5,6 +5,10 @@
 include = "signoff/marne_rpl.limits.toml"
 design  = "designs/marne_rpl.json"
 
+# The audit behind sdc, exceptions, clocks and constrained ran past its
+# 60-minute limit on the routed top of T19
+patience = 3
+
 [files]
 synth = "build/marne_rpl/results/asap7/marne_rpl/base/1_2_yosys.v"
 odb   = "build/marne_rpl/results/asap7/marne_rpl/base/6_final.odb"

@@ -24,6 +24,12 @@ top's `signoff` run had not finished at this landing, and its finished
 groups and flat timing (func mode, slow corner) fail.
 The partition's scripted ECO was run for the first time and stops in its
 detailed route. RTL freeze has not been declared.
+Both levels were rebuilt from synthesis on a clean checkout of commit
+1363dbc. The partition's run P4 meets setup in the flow's final report
+(+9.0 ps at SS), with hold at -5.9 ps and two detailed-route markers. The
+top's run T20 on P4's global-route views repeats T19 (11,227 overflows,
+53,802 violations). Neither run has been through `signoff` yet, so the
+sign-off figures below are still those of P2 and T19.
 
 ## Targets and results
 
