@@ -567,7 +567,7 @@ are to be read again by sign-off. No ECO result is kept, and P2 stands as
 routed.
 
 14. Rebuild from a clean checkout (P4)
-=====================================
+======================================
 
 P4 rebuilt the partition from synthesis on a new machine, from commit
 1363dbc, with the placement-stage slew repair of test_mode that came
@@ -586,7 +586,17 @@ Pass  Violations
 5     2
 ====  ==========
 
-The flow's final report of P4 reads the following figures.
+The flow's final report of P4 (6_report.json) reads as follows.
+
+.. code-block:: text
+
+   finish__timing__setup__ws                  9.02078
+   finish__timing__setup__tns                 0
+   finish__timing__hold__ws                   -5.86159
+   finish__design__instance__count__stdcell   50982
+   finish__design__instance__area__stdcell    9789.7
+
+The table sets these beside P2's.
 
 =============================  ==========  ==========
 Figure                         P2          P4
@@ -607,7 +617,8 @@ the top run T20 read were written from P4's global route stage
 ===============
 
 No ECO result is kept, so P2's setup, hold and slew misses stand as
-routed, and P4's two markers were not repaired. The ECO's pin-access stop
+routed, and P4's two markers were not repaired. No layout picture of P4 was made, so
+the committed picture is still that of P2. The ECO's pin-access stop
 (E6, E7) was not tried again with the wires of the stopped nets removed.
 Flat timing across the hierarchy was run on T19 with P2 only, in func
 mode at the slow corner (runs/marne_rpl_trial.rst, section 15).

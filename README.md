@@ -20,7 +20,7 @@ first pass allowed, leaves 54,203 violations. Routing found two floorplan faults
 partition and SRAM origins off the top's tracks, now mended. The top's
 clock tree reaches its registers 1.0 to 1.4 ns after the pin, 367 ps apart
 from the partitions' registers, against the plan's 600 ps and 100 ps. The
-top's `signoff` run had not finished at this landing, and its finished
+top's `signoff` run had not finished when T19 was recorded, and its finished
 groups and flat timing (func mode, slow corner) fail.
 The partition's scripted ECO was run for the first time and stops in its
 detailed route. RTL freeze has not been declared.
