@@ -278,6 +278,8 @@ module marne_rpl (
   // Clocks and resets of the top
   // ---------------------------------------------------------------------------
 
+  // core_clock clocks the top's registers and the partitions' core_clk pins,
+  // so that one clock tree from one root serves both levels
   rpl_clock_mux u_core_clock_mux (
     .func_clk  (core_clk),
     .scan_clk  (scan_clk),
@@ -314,7 +316,7 @@ module marne_rpl (
   // ---------------------------------------------------------------------------
 
   rpl_sublink u_sublink0 (
-    .core_clk               (core_clk),
+    .core_clk               (core_clock),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane0_rx_clk),
@@ -397,7 +399,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink1 (
-    .core_clk               (core_clk),
+    .core_clk               (core_clock),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane2_rx_clk),
@@ -480,7 +482,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink2 (
-    .core_clk               (core_clk),
+    .core_clk               (core_clock),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane4_rx_clk),
@@ -563,7 +565,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink3 (
-    .core_clk               (core_clk),
+    .core_clk               (core_clock),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane6_rx_clk),
@@ -646,7 +648,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink4 (
-    .core_clk               (core_clk),
+    .core_clk               (core_clock),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane8_rx_clk),
@@ -729,7 +731,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink5 (
-    .core_clk               (core_clk),
+    .core_clk               (core_clock),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane10_rx_clk),
@@ -812,7 +814,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink6 (
-    .core_clk               (core_clk),
+    .core_clk               (core_clock),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane12_rx_clk),
@@ -895,7 +897,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink7 (
-    .core_clk               (core_clk),
+    .core_clk               (core_clock),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane14_rx_clk),
