@@ -13,16 +13,28 @@ if {[llength $corner] != 1} {
 # Functional constraints without driving cells
 # write_timing_model counts an input's driving cell into every arc, which
 # would make the top read the partition's hold about 25 ps too good.
+# The false path to scan_out is left out as well, so that the view keeps the
+# chains' last flip-flops as the outputs' drivers. Without those arcs the
+# top's resizer saw no slew on the scan outputs and left them unbuffered
+# (2.76 ns at the top's scan_out[137] in T19).
 set source_sdc [open $::env(SUBLINK_SDC) r]
 set view_sdc   [open $::env(RESULTS_DIR)/views.sdc w]
+set scan_false_paths 0
 while {[gets $source_sdc line] >= 0} {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
+    continue
+  }
+  if {[regexp {^\s*set_false_path\s+-to\s+\$scan_outputs\s*$} $line]} {
+    incr scan_false_paths
     continue
   }
   puts $view_sdc $line
 }
 close $source_sdc
 close $view_sdc
+if {$scan_false_paths != 1} {
+  error "write_views.tcl: expected one false path to \$scan_outputs in $::env(SUBLINK_SDC), found $scan_false_paths"
+}
 
 load_design $stem.odb views.sdc
 
