@@ -186,33 +186,98 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "eco.tcl: [dict size $marker_nets] signal nets named in [file tail $marker_report]"
 
+# Neighbours of new and resized cells
+# Runs E6 and E7 stopped in detailed route at an untouched flip-flop's SE pin
+# beside the new cells, which kept its wires and had no access point left
+# (DRT-1231). Every cell within a margin of a new or resized cell has its
+# signal nets routed again too.
+set margin [ord::microns_to_dbu 1.0]
+set bin    [ord::microns_to_dbu 5.0]
+set bins   [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set neighbour_insts [dict create]
+foreach name [dict keys $changed_insts] {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bx,$by"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 &&
+            [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+          dict set neighbour_insts [$other getName] 1
+        }
+      }
+    }
+  }
+}
+puts "eco.tcl: [dict size $neighbour_insts] cells within 1.0 um of a new or resized cell"
+
+proc destroy_wire {net} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
   set name [$net getName]
   set touched [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]
                      || [dict exists $marker_nets $name]}]
   if {!$touched} {
     foreach iterm [$net getITerms] {
-      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+      set inst_name [[$iterm getInst] getName]
+      if {[dict exists $changed_insts $inst_name] || [dict exists $neighbour_insts $inst_name]} {
         set touched 1
         break
       }
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {$touched} {
+    incr rerouted [destroy_wire $net]
   }
 }
 puts "eco.tcl: [dict size $changed_insts] new or resized cells, $rerouted nets rerouted"
 
 global_route -end_incremental
-# Runs E6 and E7 stopped in this detailed route, at a flip-flop's SE pin for
-# which it found no access point (runs/rpl_sublink_full.rst, section 13)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# A pin that still has no access point stops the route. The nets of every
+# cell that its message names lose their wires, and the route runs once more.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+  puts "eco.tcl: detailed route stopped: $message"
+  set named 0
+  foreach token [regexp -all -inline {[^\s,()']+} $message] {
+    set inst [$block findInst $token]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $token]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    incr named
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        destroy_wire [$iterm getNet]
+      }
+    }
+  }
+  if {!$named} {
+    error "eco.tcl: detailed route stopped and its message names no cell"
+  }
+  puts "eco.tcl: the nets of $named named cells lose their wires, detailed route again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
