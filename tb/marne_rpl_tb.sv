@@ -313,6 +313,9 @@ module marne_rpl_tb;
   bit     group_high      [GROUPS];
   bit     group_used      [GROUPS];
   int     lane_group      [LANES];
+  bit     clocks_started;
+  longint clock_last_ps;
+  longint clock_next_ps;
 
   function automatic longint group_rise_at(int group, longint cycle);
     return group_phase_ps[group] + longint'(real'(cycle) * group_period_ps[group]);
@@ -359,6 +362,26 @@ module marne_rpl_tb;
     return (candidate <= high) ? candidate : rise + longint'(group_period_ps[group] * 0.5);
   endfunction
 
+  // Moves to the next picosecond at which no clock changes. A reset driven
+  // in the time step of a clock edge is seen at that edge or at the next one,
+  // depending on process order, both by the flip-flops of that clock and by
+  // the stream checks on core_clk. A nonblocking drive does not help, since
+  // the simulator may apply it before the flip-flops of the same step. The
+  // time passes through a real variable, because Verilator 5.046 cuts
+  // $realtime to whole nanoseconds inside the cast.
+  task automatic step_off_edges();
+    real    now;
+    longint now_ps;
+    forever begin
+      now    = $realtime;
+      now_ps = longint'(now * 1000.0);
+      if (now_ps != clock_last_ps && now_ps != clock_next_ps) begin
+        return;
+      end
+      #0.001;
+    end
+  endtask
+
   function automatic logic [15:0] group_lanes(int group);
     logic [15:0] lanes;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -390,6 +413,7 @@ module marne_rpl_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       group_used[lane_group[lane]] = 1'b1;
     end
+    clocks_started = 1'b1;
     forever begin
       next_ps = core_clk ? core_next_fall : core_next_rise;
       for (int group = 0; group < GROUPS; group++) begin
@@ -402,8 +426,10 @@ module marne_rpl_tb;
           end
         end
       end
+      clock_next_ps = next_ps;
       #(real'(next_ps - now_ps) / 1000.0);
-      now_ps = next_ps;
+      now_ps        = next_ps;
+      clock_last_ps = next_ps;
 
       if (!core_clk && next_ps == core_next_rise) begin
         core_clk       = 1'b1;
@@ -831,10 +857,10 @@ module marne_rpl_tb;
     marker_flit_period = 29;
     marker_flits_in    = 0;
     apb_busy    = 1'b0;
-    core_rst_n  = 1'b0;
-    tx_rst_n    = 1'b0;
-    apb_rst_n   = 1'b0;
-    lane_rst_n  = '0;
+    core_rst_n  = 1'b1;
+    tx_rst_n    = 1'b1;
+    apb_rst_n   = 1'b1;
+    lane_rst_n  = '1;
     test_mode   = 1'b0;
     scan_en     = 1'b0;
     scan_clk    = 1'b0;
@@ -848,6 +874,20 @@ module marne_rpl_tb;
       phy_rx_data[lane] = '0;
     end
     phy_rx_valid = '0;
+
+    // The resets fall at 0.2 ns, before any clock edge, so that a reset
+    // synchronizer that starts in a random state clears at once and not at
+    // its first clock edge. The fall is forked so that the tests start at
+    // time 0 and the lane groups are set before the clocks start.
+    fork
+      begin
+        #0.2;
+        core_rst_n = 1'b0;
+        tx_rst_n   = 1'b0;
+        apb_rst_n  = 1'b0;
+        lane_rst_n = '0;
+      end
+    join_none
   endtask
 
   // The resets are released before the peer's first marker reaches the DUT
@@ -855,6 +895,7 @@ module marne_rpl_tb;
     bench_ready = 1'b1;
     #40;
     @(negedge core_clk);
+    step_off_edges();
     core_rst_n = 1'b1;
     tx_rst_n   = 1'b1;
     apb_rst_n  = 1'b1;
@@ -875,6 +916,10 @@ module marne_rpl_tb;
   // their own phases
   task automatic set_offset(int sublink, real ppm);
     int group;
+    if (clocks_started) begin
+      report_error($sformatf("offset of sublink %0d set at %0.3f ns, after the lane clocks started", sublink,
+                             $realtime));
+    end
     group                     = (ppm > 0.0) ? 1 : 3;
     lane_group[2*sublink]     = group;
     lane_group[2*sublink + 1] = group + 1;
@@ -1206,6 +1251,7 @@ module marne_rpl_tb;
     drops = peer.map_drops;
     peer.drop_from_dut[failed] = 12;
     @(negedge core_clk);
+    step_off_edges();
     lane_rst_n[2*failed] = 1'b0;
     #20;
     taken     = board.sent[0][failed];
@@ -1217,6 +1263,7 @@ module marne_rpl_tb;
              $realtime, 2*failed, in_flight, failed);
     #230;
     @(negedge core_clk);
+    step_off_edges();
     lane_rst_n[2*failed] = 1'b1;
     released_at = $realtime;
 
@@ -1980,10 +2027,12 @@ module marne_rpl_tb;
       locks_seen[lane] = peer.lane_locks[lane];
     end
     @(negedge core_clk);
+    step_off_edges();
     core_rst_n = 1'b0;
     expect_slave_error(1'b0, REG_STATUS, "STATUS read in core reset", 1'b0);
     #20;
     @(negedge core_clk);
+    step_off_edges();
     core_rst_n = 1'b1;
     for (int stream = 0; stream < SUBLINKS; stream++) begin
       board.note_lossy(0, stream, board.next_seq[0][stream], board.sent[0][stream] - 1);
@@ -2023,10 +2072,12 @@ module marne_rpl_tb;
       peer.ack_hold[sublink]  = 1'b1;
     end
     @(negedge core_clk);
+    step_off_edges();
     reset_at      = $realtime;
     lane_rst_n[4] = 1'b0;
     #60;
     @(negedge apb_clk);
+    step_off_edges();
     lane_rst_n[4] = 1'b1;
     apb_access(1'b0, REG_STATUS, '0, value, error, 1'b1);
     if (error) begin
@@ -2059,12 +2110,14 @@ module marne_rpl_tb;
       peer.clean[stream] = 1'b0;
     end
     @(negedge tx_clk);
+    step_off_edges();
     tx_rst_n = 1'b0;
     for (int sublink = 0; sublink < 7; sublink++) begin
       peer.ack_hold[sublink] = 1'b0;
     end
     #100;
     @(negedge tx_clk);
+    step_off_edges();
     tx_rst_n = 1'b1;
     apb_access(1'b0, REG_STATUS, '0, value, error, 1'b1);
     if (error) begin
@@ -2084,9 +2137,11 @@ module marne_rpl_tb;
     end
     #100;
     @(negedge apb_clk);
+    step_off_edges();
     apb_rst_n = 1'b0;
     #60;
     @(negedge apb_clk);
+    step_off_edges();
     apb_rst_n = 1'b1;
     apb_access(1'b0, REG_ID, '0, value, error, 1'b1);
     if (error || value != 32'h4D52_0001) begin
@@ -2289,9 +2344,11 @@ module marne_rpl_tb;
       #10;
     end
     #200;
+    step_off_edges();
     lane_rst_n[lane]     = 1'b0;
     lane_rst_n[lane + 1] = 1'b0;
     #60;
+    step_off_edges();
     lane_rst_n[lane]     = 1'b1;
     lane_rst_n[lane + 1] = 1'b1;
     peer.first_init_at[sublink]    = -1.0;
@@ -2566,9 +2623,10 @@ module marne_rpl_tb;
   // ==========================================================================
 
   initial begin
-    bench_ready = 1'b0;
-    core_period = 1.0;
-    watchdog_ns = 60000.0;
+    bench_ready    = 1'b0;
+    clocks_started = 1'b0;
+    core_period    = 1.0;
+    watchdog_ns    = 60000.0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
