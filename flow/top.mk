@@ -35,6 +35,7 @@ TOP_FINAL_SCRIPTS     = flow/marne_rpl/final_report.tcl
 
 .PHONY: top_synth top_synth_ci top_floorplan top_place top_trial_route
 .PHONY: top_cts top_global_route top_route top_final top_gds top_report top_ir top_clean
+.PHONY: top_bumps top_bumps_check
 
 # Run-time copies of the partition's timing views
 TOP_VIEW_COPIES = $(addprefix $(TOP_WORK)/views/,rpl_sublink_slow.lib rpl_sublink_fast.lib)
@@ -158,6 +159,32 @@ top_report:
 top_ir:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/marne_rpl/ir_drop.tcl \
 	    RUN_LOG_NAME_STEM=ir_$(TOP_STAGE) MARNE_STAGE=$(TOP_STAGE)
+
+# ----------------------------------------------------------------------------
+# Bump feed points for sign-off
+# ----------------------------------------------------------------------------
+
+# The floorplan holds the final grid, so its M9 straps give the feed points.
+# Neither target builds the floorplan, and both fail without it.
+TOP_BUMPS       = signoff/marne_rpl.bumps.toml
+TOP_BUMPS_FRESH = $(TOP_WORK)/marne_rpl.bumps.toml
+TOP_BUMPS_ODB  ?= $(TOP_RESULTS)/2_floorplan.odb
+
+top_bumps:
+	BUMP_ODB=$(TOP_BUMPS_ODB) BUMP_OUT=$(TOP_BUMPS) \
+	    openroad -exit -no_init -threads 2 scripts/bump_sources.tcl
+
+top_bumps_check:
+	mkdir -p $(TOP_WORK)
+	BUMP_ODB=$(TOP_BUMPS_ODB) BUMP_OUT=$(TOP_BUMPS_FRESH) \
+	    openroad -exit -no_init -threads 2 scripts/bump_sources.tcl
+	@if diff -q $(TOP_BUMPS) $(TOP_BUMPS_FRESH) >/dev/null; then \
+	    echo "top_bumps_check: PASS, $(TOP_BUMPS) matches $(TOP_BUMPS_ODB)"; \
+	else \
+	    diff $(TOP_BUMPS) $(TOP_BUMPS_FRESH) | head -n 20; \
+	    echo "top_bumps_check: FAIL, $(TOP_BUMPS) differs from $(TOP_BUMPS_ODB) (make top_bumps)"; \
+	    exit 1; \
+	fi
 
 top_clean:
 	rm -rf $(TOP_WORK)

@@ -2,7 +2,8 @@
 # marne_rpl.toml : sign-off configuration of the port top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/marne_rpl.limits.toml"
+# The bump feed points of the grid are generated (make top_bumps)
+include = ["signoff/marne_rpl.limits.toml", "signoff/marne_rpl.bumps.toml"]
 design  = "designs/marne_rpl.json"
 
 # The audit behind sdc, exceptions, clocks and constrained ran past its
@@ -110,6 +111,13 @@ reason = "the registers' writable fields lie in bits 15:0 of the 32-bit APB3 wri
 patch   = "tests/faults/reset_x_last.patch"
 command = "scripts/reset_x.sh"
 says    = "unknown after reset: sw_rx0_last"
+
+[[fault]]
+name    = "moved_bump"
+build   = "python3 tests/faults/moved_bump.py"
+command = "make --no-print-directory top_bumps_check"
+says    = "top_bumps_check: FAIL"
+needs   = ["build/marne_rpl/results/asap7/marne_rpl/base/2_floorplan.odb"]
 
 [[fault]]
 name    = "slow_sram_return"
