@@ -61,6 +61,62 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 # ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# Reset synchronizers of the top
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+to     = ["u_core_reset_sync.*", "u_apb_reset_sync.*"]
+reason = "each asynchronous reset of the top enters its own reset synchronizer"
+
+# Partition reset pins
+# The check sees no further than a partition's pin, so these are taken on
+# the reason. The partition's own sign-off holds each of these pins to
+# scheme reset at its own synchronizer.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "tx_rst_n", "lane*_rx_rst_n"]
+to     = ["u_sublink*.core_rst_n", "u_sublink*.tx_rst_n", "u_sublink*.lane*_rx_rst_n"]
+reason = "each raw reset enters a reset synchronizer inside the partition, which the partition's crossings check verifies; not verifiable at the top"
+
+# Scan ports of the partitions
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_sublink*.scan_in"]
+reason = "scan_in reaches only the first SI of a chain inside the partition, which scan_en = 0 keeps out of use in func mode; not verifiable at the top"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_sublink*.scan_out", "u_apb_regs.*"]
+to     = ["scan_out"]
+reason = "the last flip-flop of a chain drives scan_out, which is read only in shift mode, where scan_clk clocks every chain"
+
+# APB register handshakes
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.request", "u_apb_regs.config_toggle", "u_apb_reset_sync.second_stage",
+          "u_apb_regs.ack", "u_apb_regs.irq_core", "u_apb_regs.core_reset_n"]
+reason = "request, configuration toggle, acknowledge and interrupt flags and each side's reset state, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.request_word", "u_apb_regs.request_write", "u_apb_regs.request_wdata"]
+reason = "request words are held from before the request is raised until its acknowledge, and taken in the core domain only in the cycle that the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.ctrl", "u_apb_regs.drain", "u_apb_regs.irq_enable"]
+reason = "configuration registers, taken in the core domain when the synchronized toggle changes, or in the first cycle after a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.core_rdata"]
+reason = "core read data is held from the acknowledge until the next request, and loaded into apb_prdata only once the synchronized acknowledge is seen"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
