@@ -220,6 +220,9 @@ straps fell in the first one's halo, and its VDD was left unconnected.
 The bump sites of each rail stand on its M9 straps every 43.2 um, VSS half
 that pitch above VDD. M9 is thin, so each bump feeds its strap over the
 16 um of its pad, given to the drop analysis as five points 4 um apart.
+Sign-off takes the same points as its power sources from
+``signoff/marne_rpl.bumps.toml``, which ``make top_bumps`` writes from the
+floorplan's grid and ``make top_bumps_check`` compares with it.
 
 6. Clocks
 =========
