@@ -252,31 +252,39 @@ puts "eco.tcl: [dict size $changed_insts] new or resized cells, $rerouted nets r
 
 global_route -end_incremental
 
-# A pin that still has no access point stops the route. The nets of every
-# cell that its message names lose their wires, and the route runs once more.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+# A pin that still has no access point stops the route with DRT-1231, whose
+# pin the log names but the error does not (run E8). The nets of that pin's
+# cell lose their wires, and the route runs again, up to three times.
+set route_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set stopped_pins {}
+for {set attempt 1} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {incr attempt} {
   puts "eco.tcl: detailed route stopped: $message"
-  set named 0
-  foreach token [regexp -all -inline {[^\s,()']+} $message] {
-    set inst [$block findInst $token]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $token]]
+  set handle [open $route_log]
+  set log_text [read $handle]
+  close $handle
+  set pins {}
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
+    set pin [string map {\\ {}} $pin]
+    if {$pin ni $stopped_pins} {
+      lappend pins $pin
+      lappend stopped_pins $pin
     }
+  }
+  if {$attempt > 3 || ![llength $pins]} {
+    error "eco.tcl: detailed route stopped ($message) and no new pin without access point is named in $route_log"
+  }
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} {
-      continue
+      error "eco.tcl: no cell for the stopped pin $pin"
     }
-    incr named
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
         destroy_wire [$iterm getNet]
       }
     }
+    puts "eco.tcl: $pin has no access point, the nets of its cell lose their wires"
   }
-  if {!$named} {
-    error "eco.tcl: detailed route stopped and its message names no cell"
-  }
-  puts "eco.tcl: the nets of $named named cells lose their wires, detailed route again"
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 
 filler_placement $::env(FILL_CELLS)
