@@ -264,7 +264,6 @@ for {set attempt 1} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_
   close $handle
   set pins {}
   foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
-    set pin [string map {\\ {}} $pin]
     if {$pin ni $stopped_pins} {
       lappend pins $pin
       lappend stopped_pins $pin
@@ -274,7 +273,12 @@ for {set attempt 1} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_
     error "eco.tcl: detailed route stopped ($message) and no new pin without access point is named in $route_log"
   }
   foreach pin $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    # The database keeps the escaped brackets of the log's name
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "eco.tcl: no cell for the stopped pin $pin"
     }
