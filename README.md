@@ -44,18 +44,18 @@ database are estimates.
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 249.4 ns                                   | bench `workload`, commit 97192bf               |
 | Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 40 to 44 s of simulation under load, over the aim | `signoff run --only bench`, commits 9120d4a to 93f2405 |
-| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), control passes           | CI from a fresh clone, commit 268b7d6          |
+| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), control 90%, fails the first bar | P5 `signoff` run, commit eb0d70a |
 | Mutants caught, top                      | 85% all, 70% control      | 86.7% (26 of 30), control 80% (16 of 20), passes | CI from a fresh clone, commit 268b7d6          |
 | Line and branch coverage, top bench      | 90%                       | 99.04% lines, 98.32% branches              | `--only coverage` in CI, commit d7ce934        |
-| Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.44% branches              | `--only coverage` in CI, commit d7ce934        |
+| Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.45% branches | P5 `signoff` run, commit eb0d70a |
 | Partition size at synthesis              | 1.5 times the planned cells | 41,657 cells, passes                     | `--only size`, commit be46c31                  |
 | Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh`, commit 9e42739           |
 | Partition core_clk WNS at placement      | -50 ps at this stage      | +20.6 ps                                   | R11                                            |
 | Partition lane and tx WNS at placement   | -60 ps at this stage      | +531 ps, +477 ps                           | R11                                            |
-| Partition core_clk WNS after the tree    | met at sign-off           | -6.06 ps in the flow's final report of P2; -7.3 ps at sign-off (one endpoint) | P2 |
-| Partition global route                   | no overflow               | 0 overflow, M3 at 67.6% with the layer adjustments | P2 |
-| Partition detailed route                 | no violations             | 4 after six passes (18,649, 2,083, 1,248, 26, 4, 4), on M3 beside a VSS rail | P2 |
-| Partition cells                          | 56,000 bar                | 42,390 synthesized, 50,737 routed          | P2                                             |
+| Partition core_clk WNS after the tree    | met at sign-off           | +8.0 ps setup at SS; func hold met at every corner (+0.4 ps at FF); shift-mode hold -76.6 ps on a synchronizer hop (24 endpoints) | P5 `signoff` run |
+| Partition global route                   | no overflow               | 0 overflow, -3.03 ps | P5 (as P4) |
+| Partition detailed route                 | no violations             | 2 after six passes (18,668, 2,193, 1,302, 32, 2, 2), M3 spacing to a VSS rail; the ECO that reroutes them is open (E8 to E10) | P5 |
+| Partition cells                          | 56,000 bar                | 42,390 synthesized, 50,982 routed | P5 |
 | Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 66.1% routed | R11, P2 (`scripts/clock_tree.tcl`) |
 | SLVT share                               | at most 32% of cells      | 1.5% (715 of 48,527, routed partition)     | P2, `scripts/slvt_share.tcl`                   |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
@@ -67,7 +67,7 @@ database are estimates.
 | Top global route                         | no overflow               | 11,241 overflows kept after five rounds (M2 4,319, M4 2,375, M5 1,845); T18 15,013, over the band east of x = 300 um and across sublink 6 | T19, T18 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,381.6 ps, 367.4 ps across levels; tx_clk 727.9 ps, 300.2 ps across partitions (placement parasitics, tree without repair) | T18, `stage_report.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
-| Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing (4 markers), slack (func setup -7.3 ps at one endpoint, shift-mode hold), electrical (lane 1 input slew) and mutants open; crossings failed on one stale entry, since mended; 20 groups pass, among them lvs, clocks, gatesim, drc, equiv and faults | P2, commit 93f2405, `--record` |
+| Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing (2 markers), slack (shift-mode hold, output hold -2.6 ps at FF), electrical (11 slew pins at scan port buffers and u_rx_buffer) and mutants open; record failed on the hold figure recorded from P2, and runs/signoff.csv now holds P5's; 24 groups pass, among them lvs, drc, gatesim, equiv, rtl, clocks and crossings | P5, commit eb0d70a, runs/rpl_sublink_full.rst section 15 |
 | Top detailed route, GDS                  | no violations             | 54,203 violations after one pass (16,012 shorts, 17,891 end-of-line keep-outs), GDS written; T18 stopped in its first pass at u_replay_ram1's off-track M4 pins | T19, T18 |
 | Top `signoff` run, flat timing           | as specified              | run on T19, unfinished at this landing: lock, size, design, placement, equiv, rtl, bench, coverage, mutants, power, parasitics, corners and macros pass; structure failed on apb_pwdata[31:16] (now listed, passes alone); crossings, gatesim, grid, ir, electrical, slack (setup -705.9 ps, hold -326.9 ps at SS) and lvs (2,265 shorts) fail; flat timing func/slow: setup -601.4 ps, hold -317.1 ps | T19, `signoff run`, `scripts/flat_timing.tcl` |
 
