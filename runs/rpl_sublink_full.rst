@@ -682,8 +682,16 @@ E8    detailed route stopped with DRT-1231 at the SE pin of
       the cell's name in the error message, which holds only the code
 E9    the retry read the pin from the session's log, but looked the cell
       up without the escaped brackets that the database keeps
-E10   see below
+E10   the retry unrouted the nets of the stopped cell, and detailed route ran
+      on past the stop: 13,587 violations after its first pass and 7,032 at
+      70% of its second, when the session (20 GB) was stopped by the
+      kernel for memory beside the top's sign-off run
 ====  ==========================================================================
+
+The unrouting of the stopped cell's nets carried the route past DRT-1231,
+which stopped E6 to E9. The 5,794 nets that the ECO unroutes left 13,587
+violations after one pass, so the ECO needs several passes. Nothing of E10 is kept,
+and its shift-mode session was not reached.
 
 17. Not checked
 ===============

@@ -80,3 +80,13 @@ T19,marne_rpl,4addf25,flat_timing,-601.4,-2131715.3,-317.1,,,,,"scripts/flat_tim
 T19,marne_rpl,c6cca8a,signoff,,,,,,,,"sdc, exceptions, clocks and constrained: ERROR, their audit session did not finish within the command's 60 minutes; drc and routing still running at 09:15"
 P4,rpl_sublink,1363dbc,gds,9.02,0.0,-5.86,0,2,9789.7,50982,"rebuild from synthesis on a new machine with the placement-stage test_mode slew repair: global route -3.03 ps, no overflow; six detailed-route passes (18,668 to 2 markers); figures from the flow's final report; sign-off not run"
 T20,marne_rpl,1363dbc,gds,,,,11227,53802,,,"rebuild from synthesis on a new machine, T19 settings, P4 views from its global route stage: five global-route rounds kept 11,227 overflows, one detailed-route pass (37 min, 4 threads) left 53,802 violations; GDS merged with P4; sign-off and flat timing not run"
+P5,rpl_sublink,eb0d70a,gds,9.02,0.0,-5.86,0,2,9789.7,50982,"rebuild from synthesis on a new machine, partition as P4 with views that keep the scan_out arcs: every figure of P4 repeated (71 min of detailed route on 11 threads); flow's final report"
+P5,rpl_sublink,eb0d70a,signoff,7.98,,-76.58,,2,9725.3,48772,"full signoff run, 6 jobs, 36 min: func setup and hold met at every corner; shift-mode hold -76.6 ps, 11 slew pins, 2 markers, mutants 83.3% open; record failed on P2's recorded hold, runs/signoff.csv then taken from this run"
+E8,rpl_sublink,c3a632a,eco,,,,,,,,"ECO on P5 with sign-off parasitics: 131 cells changed, 5,794 nets unrouted with the neighbours of changed cells; detailed route stopped with DRT-1231 at u_lane0_buffer/g_entry[4].entry_word[14] SE, and the retry found no cell in the error message"
+E9,rpl_sublink,43246c9,eco,,,,,,,,"E8 with the stopped pin read from the session log; the cell was looked up without its escaped brackets and not found"
+E10,rpl_sublink,cb27072,eco,,,,,,,,"E9 with the escaped name: the retry unrouted the stopped cell's nets and detailed route ran on (13,587 violations after its first pass, 7,032 at 70% of the second), then the session was killed for memory beside the top's sign-off run; nothing kept"
+T21,marne_rpl,eb0d70a,gds,,,,11166,51881,,,"one clock root for both levels and P5's global-route views with scan_out arcs: placement -69.1 ps, tree insertion 1,536.9 ps and 458.2 ps across levels, global route -1,073.5 ps and 11,166 overflows, one detailed-route pass 51,881 violations"
+T22a,marne_rpl,f3ca751,cts,-567.2,,-267.8,,,,,"uncommitted trial of pre_cts.tcl on T21: the clock multiplexer's gates moved beside the core_clk pin before the tree: the tree builder put the output gate back at its root, arrivals as T21; dropped"
+T22,marne_rpl,9d6a30d,cts,-440.0,-750211.7,-326.8,,,,,"T21 with two clock roots (single-root change reverted), same views: insertion 1,502.1 ps, 374.3 ps across levels (T21 458.2)"
+T23,marne_rpl,d62ad47,global_route,-537.4,-777639.4,-244.8,9696,,,,"T22 with the shared, map and APB boxes at 15% fill: overflow 9,696 (T21 11,166), replay row 1,924 (3,248), ledge 5,280 (5,148); detailed route stopped for memory"
+T21,marne_rpl,eb0d70a,flat_timing,-1008.5,-1902653.2,-322.7,,,,,"scripts/flat_timing.tcl with the routed P5, every mode and corner: func setup -1,008.5 ps slow, -441.6 fast; hold -322.7 slow, -254.3 fast; shift hold -1,183.2 slow, -800.5 fast; lane and tx clocks meet"

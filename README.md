@@ -56,12 +56,12 @@ database are estimates.
 | Partition global route                   | no overflow               | 0 overflow, -3.03 ps | P5 (as P4) |
 | Partition detailed route                 | no violations             | 2 after six passes (18,668, 2,193, 1,302, 32, 2, 2), M3 spacing to a VSS rail; the ECO that reroutes them is open (E8 to E10) | P5 |
 | Partition cells                          | 56,000 bar                | 42,390 synthesized, 50,982 routed | P5 |
-| Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 66.1% routed | R11, P2 (`scripts/clock_tree.tcl`) |
-| SLVT share                               | at most 32% of cells      | 1.5% (715 of 48,527, routed partition)     | P2, `scripts/slvt_share.tcl`                   |
+| Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 66.3% routed | R11, P5 (`scripts/clock_tree.tcl`) |
+| SLVT share                               | at most 32% of cells      | 1.4% (690 of 48,772, routed partition); 1.2% over the port | P5, `scripts/slvt_share.tcl` |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
 | Scan shift through every chain           | every chain               | 32 of 32 on the routed partition's netlist, each scan_in reaching only its chain's first SI; 288 of 288 (top global placement with R11's partition) | P2, `scripts/scan_shift.sh` |
-| Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 205.2 ps worst delay, 61.4 ps worst spread, extracted | P2, `scripts/gray_bus.tcl` |
-| Skew in a partition domain               | 80 ps                     | core_clk 78.9 ps slow, 57.4 ps fast (insertion 373 to 452 ps); lanes 16.7 ps, tx 9.1 ps, extracted | P2, `scripts/clock_tree.tcl` |
+| Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 216.6 ps worst delay, 82.7 ps worst spread, extracted (transmit FIFO words, 507.1 ps and 305.4 ps, are listed for information) | P5, `scripts/gray_bus.tcl` |
+| Skew in a partition domain               | 80 ps                     | core_clk 72.9 ps slow, 42.1 ps fast (insertion 354.9 to 427.8 ps); lanes 14.3 and 12.3 ps, tx 8.4 ps, extracted | P5, `scripts/clock_tree.tcl` |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -106.6 ps on P2's routed views (T18): switch outputs 1,682 endpoints to -110.2 ps, top-internal 40 to -59.4 ps, SRAM relay 53 to -59.3 ps, psn_req 40 to -53.4 ps (by kind, LVT/RVT views, own script); -81.7 ps on P2's clock tree views (T16x) | T16x, T18, runs/marne_rpl_trial.rst sections 13 and 14 |
 | Top cells                                | 34,000 bar                | 50,387 synthesized, 71,812 placed          | T15, T17                                       |
 | Top global route                         | no overflow               | 11,241 overflows kept after five rounds (M2 4,319, M4 2,375, M5 1,845); T18 15,013, over the band east of x = 300 um and across sublink 6 | T19, T18 |
