@@ -35,8 +35,8 @@ database are estimates.
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 249.4 ns                                   | bench `workload`, commit 97192bf               |
 | Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 40 to 44 s of simulation under load, over the aim | `signoff run --only bench`, commits 9120d4a to 93f2405 |
-| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), control 90%, fails the first bar | P5 `signoff` run, commit eb0d70a |
-| Mutants caught, top                      | 85% all, 70% control      | 86.7% (26 of 30), control 80% (16 of 20), passes | CI from a fresh clone, commit 268b7d6          |
+| Mutants caught, partition                | 85% all, 70% control      | 83.3% (25 of 30), control 90%, fails the first bar | P5 `signoff` run; CI from a fresh clone of ec649c7 |
+| Mutants caught, top                      | 85% all, 70% control      | passes (2 of 2 items) in T21's sign-off and in CI | T21 `signoff` run; CI from a fresh clone of ec649c7 |
 | Line and branch coverage, top bench      | 90%                       | 99.04% lines, 98.32% branches              | `--only coverage` in CI, commit d7ce934        |
 | Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.45% branches | P5 `signoff` run, commit eb0d70a |
 | Partition size at synthesis              | 1.5 times the planned cells | 41,657 cells, passes                     | `--only size`, commit be46c31                  |
@@ -50,7 +50,7 @@ database are estimates.
 | Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 66.3% routed | R11, P5 (`scripts/clock_tree.tcl`) |
 | SLVT share                               | at most 32% of cells      | 1.4% (690 of 48,772, routed partition); 1.2% over the port | P5, `scripts/slvt_share.tcl` |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
-| Scan shift through every chain           | every chain               | 32 of 32 on the routed partition's netlist, each scan_in reaching only its chain's first SI; 288 of 288 (top global placement with R11's partition) | P2, `scripts/scan_shift.sh` |
+| Scan shift through every chain           | every chain               | 32 of 32 on the routed P5 netlist, each scan_in reaching only its chain's first SI; top on T21 still running at this landing (288 of 288 on an earlier global placement) | P5, `scripts/scan_shift.sh` |
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 216.6 ps worst delay, 82.7 ps worst spread, extracted (transmit FIFO words, 507.1 ps and 305.4 ps, are listed for information) | P5, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 72.9 ps slow, 42.1 ps fast (insertion 354.9 to 427.8 ps); lanes 14.3 and 12.3 ps, tx 8.4 ps, extracted | P5, `scripts/clock_tree.tcl` |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -69.1 ps (2,416 endpoints, switch outputs, R33) on P5's global-route views | T21 |
@@ -60,7 +60,7 @@ database are estimates.
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing (2 markers), slack (shift-mode hold, output hold -2.6 ps at FF), electrical (11 slew pins at scan port buffers and u_rx_buffer) and mutants open; record failed on the hold figure recorded from P2, and runs/signoff.csv now holds P5's; 24 groups pass, among them lvs, drc, gatesim, equiv, rtl, clocks and crossings | P5, commit eb0d70a, runs/rpl_sublink_full.rst section 15 |
 | Top detailed route, GDS                  | no violations             | 51,881 violations after one pass, GDS merged with P5 | T21 |
-| Top `signoff` run, flat timing           | as specified              | run on T19, unfinished at this landing: lock, size, design, placement, equiv, rtl, bench, coverage, mutants, power, parasitics, corners and macros pass; structure failed on apb_pwdata[31:16] (now listed, passes alone); crossings, gatesim, grid, ir, electrical, slack (setup -705.9 ps, hold -326.9 ps at SS) and lvs (2,265 shorts) fail; flat timing func/slow: setup -601.4 ps, hold -317.1 ps | T19, `signoff run`, `scripts/flat_timing.tcl` |
+| Top `signoff` run, flat timing           | as specified              | drc left out; lock, size, structure, placement, design, equiv, crossings, coverage, power, bench, grid, rtl, parasitics, corners, macros, mutants and goals pass; gatesim passes its 24 runs; electrical (6,641 slew pins), slack (setup -1,008.5 ps, hold -256.7 ps at SS), lvs (2,177 shorts), ir (2.89%), routing and levels fail; the audit groups had not all reported at this landing; flat timing in every mode and corner: func setup -1,008.5 ps, hold -322.7 ps (slow), shift hold -1,183.2 ps | T21, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 19 |
 
 ## Open items
 
@@ -75,6 +75,7 @@ database are estimates.
 - Partition mutants are below the 85% bar (25 of 30; signoff/pending). Four survivors are judged equivalent by reading and one by argument, none by proof.
 - The bench's twelve runs take 40 to 44 s under load, over the 40 s aim.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
+- CI from a fresh clone of ec649c7 with an empty HOME passed all 8 steps in 16 min 4 s, run beside the top's sign-off.
 
 ## Use
 
