@@ -50,7 +50,7 @@ database are estimates.
 | Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 66.3% routed | R11, P5 (`scripts/clock_tree.tcl`) |
 | SLVT share                               | at most 32% of cells      | 1.4% (690 of 48,772, routed partition); 1.2% over the port | P5, `scripts/slvt_share.tcl` |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
-| Scan shift through every chain           | every chain               | 32 of 32 on the routed P5 netlist, each scan_in reaching only its chain's first SI; top on T21 still running at this landing (288 of 288 on an earlier global placement) | P5, `scripts/scan_shift.sh` |
+| Scan shift through every chain           | every chain               | 32 of 32 on the routed P5 netlist and 288 of 288 on the routed T21 netlists, each scan_in reaching only its chain's first SI | P5, T21, `scripts/scan_shift.sh` |
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 216.6 ps worst delay, 82.7 ps worst spread, extracted (transmit FIFO words, 507.1 ps and 305.4 ps, are listed for information) | P5, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 72.9 ps slow, 42.1 ps fast (insertion 354.9 to 427.8 ps); lanes 14.3 and 12.3 ps, tx 8.4 ps, extracted | P5, `scripts/clock_tree.tcl` |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -69.1 ps (2,416 endpoints, switch outputs, R33) on P5's global-route views | T21 |
