@@ -70,13 +70,6 @@ apb_clk                         10 ns      30 / 10 ps              west edge
 scan_clk                        10 ns      30 / 10 ps              west edge (shift only)
 ==============================  =========  ===========  =========  ==================================
 
-At the top, ``core_clk`` passes through the top's ``rpl_clock_mux`` once,
-and its output clocks the top's registers, the SRAMs and the ``core_clk``
-pins of all eight partitions, so that one tree from one root serves both
-levels. In shift mode each partition takes ``scan_clk`` through its own
-clock multiplexer, so the top's selection does not change what it shifts
-with.
-
 Lane clocks are recovered by the PHY and may be offset by up to 200 ppm.
 The two lanes of one sublink come from one transmit PLL at the peer, so they
 have the same mean frequency and independent phase. Skew is at most 80 ps in

@@ -278,8 +278,6 @@ module marne_rpl (
   // Clocks and resets of the top
   // ---------------------------------------------------------------------------
 
-  // core_clock clocks the top's registers and the partitions' core_clk pins,
-  // so that one clock tree from one root serves both levels
   rpl_clock_mux u_core_clock_mux (
     .func_clk  (core_clk),
     .scan_clk  (scan_clk),
@@ -316,7 +314,7 @@ module marne_rpl (
   // ---------------------------------------------------------------------------
 
   rpl_sublink u_sublink0 (
-    .core_clk               (core_clock),
+    .core_clk               (core_clk),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane0_rx_clk),
@@ -399,7 +397,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink1 (
-    .core_clk               (core_clock),
+    .core_clk               (core_clk),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane2_rx_clk),
@@ -482,7 +480,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink2 (
-    .core_clk               (core_clock),
+    .core_clk               (core_clk),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane4_rx_clk),
@@ -565,7 +563,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink3 (
-    .core_clk               (core_clock),
+    .core_clk               (core_clk),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane6_rx_clk),
@@ -648,7 +646,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink4 (
-    .core_clk               (core_clock),
+    .core_clk               (core_clk),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane8_rx_clk),
@@ -731,7 +729,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink5 (
-    .core_clk               (core_clock),
+    .core_clk               (core_clk),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane10_rx_clk),
@@ -814,7 +812,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink6 (
-    .core_clk               (core_clock),
+    .core_clk               (core_clk),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane12_rx_clk),
@@ -897,7 +895,7 @@ module marne_rpl (
   );
 
   rpl_sublink u_sublink7 (
-    .core_clk               (core_clock),
+    .core_clk               (core_clk),
     .tx_clk                 (tx_clk),
     .scan_clk               (scan_clk),
     .lane0_rx_clk           (lane14_rx_clk),
