@@ -102,10 +102,12 @@ proc box_of {inst} {
 
 # Boxes stop 2 um short of every macro, where the rows stop, and 8 um below
 # the north edge, which is left to the switch input buffers. A box sized by
-# its cells is four times their area, which leaves room for the repair
-# buffers and keeps the fill under the placement density.
+# its cells is about 6.7 times their area. At four times (T21) the shared
+# box held 32% cells after routing and still took half of the detailed
+# route's markers, on M2 and M3, because its wiring rather than its cells
+# filled it.
 set halo     2.0
-set fill     0.25
+set fill     0.15
 set band_top [expr {$outline::die_height - $outline::core_margin - $outline::north_gap}]
 
 set replay_row_top 0.0
