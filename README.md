@@ -20,7 +20,11 @@ views with the congestion of earlier passes (11,166 global-route
 overflows, 51,881 violations after one detailed-route pass), and its
 `signoff` run and flat timing fail on routing, lvs, timing, slew and
 drop, each listed with its figure. Gatesim, crossings and grid now pass
-at the top. RTL freeze has not been declared.
+at the top. The top's RTL and flow at this commit differ from T21's in
+two points, taken from the trial runs T22 and T23: the partitions take
+`core_clk` from the die pin again (two clock roots), and the unit boxes
+are sized at 15% fill. No top has been built to GDS from them yet. RTL
+freeze has not been declared.
 
 ## Targets and results
 
