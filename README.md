@@ -94,6 +94,7 @@ database are estimates.
 | `make sublink_eco`     | setup, hold and slew repair on the routed partition, from sign-off's parasitics, then hold in shift mode (no run has finished, runs E8 to E10) |
 | `make top_place`       | the top level from synthesis through placement                   |
 | `make top_gds`         | the top level through its clock tree, routing and GDS            |
+| `make top_bumps`       | the bump feed points of sign-off's grid and ir, from the top's floorplan (`top_bumps_check` compares them) |
 | `make reports`         | the project's own reports on both levels' final databases        |
 | `make signoff`         | every level from a clean checkout to GDS, `signoff` and the reports |
 
