@@ -17,3 +17,17 @@ rpl_sublink,setup_slack_ns,0.007979
 rpl_sublink,synth_cells,42390
 rpl_sublink,timed_endpoints,84148
 rpl_sublink,wire_length_um,419607
+marne_rpl,bench_ack_loop_ns,249.4
+marne_rpl,bench_replay_read_cycles,4
+marne_rpl,bench_steady_end_ns,5926
+marne_rpl,bench_steady_start_ns,3426
+marne_rpl,bench_words_per_kcycle,829.2
+marne_rpl,cell_area_um2,12910.3
+marne_rpl,core_area_um2,296177
+marne_rpl,die_area_um2,298598
+marne_rpl,hold_slack_ns,-1.18321
+marne_rpl,period_ns,1
+marne_rpl,power_mw,246.487
+marne_rpl,setup_slack_ns,-1.00847
+marne_rpl,synth_cells,50328
+marne_rpl,wire_length_um,3.48494e+06
