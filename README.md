@@ -58,13 +58,13 @@ database are estimates.
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 216.6 ps worst delay, 82.7 ps worst spread, extracted (transmit FIFO words, 507.1 ps and 305.4 ps, are listed for information) | P5, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 72.9 ps slow, 42.1 ps fast (insertion 354.9 to 427.8 ps); lanes 14.3 and 12.3 ps, tx 8.4 ps, extracted | P5, `scripts/clock_tree.tcl` |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -69.1 ps (2,416 endpoints, switch outputs, R33) on P5's global-route views | T21 |
-| Top cells                                | 34,000 bar                | 50,387 synthesized, 71,812 placed          | T15, T17                                       |
+| Top cells                                | 34,000 bar                | 50,328 synthesized, 72,619 placed with the tree | T21 |
 | Top global route                         | no overflow               | 11,166 overflows kept after five rounds (M2 5,051, M5 1,733, M4 1,712); 9,696 with wider unit boxes | T21, T23 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,536.9 ps and 458.2 ps across levels with one root (T21), 1,502.1 ps and 374.3 ps with two (T22); tx_clk 702.4 ps, 291.9 ps across partitions (placement parasitics, tree without repair) | T21, T22, `stage_report.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing (2 markers), slack (shift-mode hold, output hold -2.6 ps at FF), electrical (11 slew pins at scan port buffers and u_rx_buffer) and mutants open; record failed on the hold figure recorded from P2, and runs/signoff.csv now holds P5's; 24 groups pass, among them lvs, drc, gatesim, equiv, rtl, clocks and crossings | P5, commit eb0d70a, runs/rpl_sublink_full.rst section 15 |
 | Top detailed route, GDS                  | no violations             | 51,881 violations after one pass, GDS merged with P5 | T21 |
-| Top `signoff` run, flat timing           | as specified              | drc left out; lock, size, structure, placement, design, equiv, crossings, coverage, power, bench, grid, rtl, parasitics, corners, macros, mutants and goals pass; gatesim passes its 24 runs; electrical (6,641 slew pins), slack (setup -1,008.5 ps, hold -256.7 ps at SS), lvs (2,177 shorts), ir (2.89%), routing and levels fail; the audit groups had not all reported at this landing; flat timing in every mode and corner: func setup -1,008.5 ps, hold -322.7 ps (slow), shift hold -1,183.2 ps | T21, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 19 |
+| Top `signoff` run, flat timing           | as specified              | drc left out; lock, size, structure, placement, design, equiv, crossings, coverage, power, bench, grid, rtl, parasitics, corners, macros, mutants and goals pass; gatesim passes its 24 runs; electrical (6,641 slew pins), slack (setup -1,008.5 ps, hold -256.7 ps at SS), lvs (2,177 shorts), ir (2.89%), routing, levels, faults (one stale patch, since rewritten; one fault that cannot fail an already failing flat timing) and record fail; verdict SIGNOFF FAIL; the audit groups (sdc, exceptions, clocks, constrained), run apart, had not reported at this landing; flat timing in every mode and corner: func setup -1,008.5 ps, hold -322.7 ps (slow), shift hold -1,183.2 ps | T21, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 19 |
 
 ## Open items
 
