@@ -79,7 +79,7 @@ database are estimates.
 - Partition mutants are below the 85% bar (25 of 30; signoff/pending). Four survivors are judged equivalent by reading and one by argument, none by proof.
 - The bench's twelve runs take 40 to 44 s under load, over the 40 s aim.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
-- CI from a fresh clone of ec649c7 with an empty HOME passed all 8 steps in 16 min 4 s, run beside the top's sign-off.
+- CI from a fresh clone of 14c3c20 with an empty HOME passed all 8 steps in 15 min 19 s, run beside the top's audit session (ec649c7, with the same code, passed in 16 min 4 s).
 
 ## Use
 
