@@ -64,7 +64,7 @@ database are estimates.
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: routing (2 markers), slack (shift-mode hold, output hold -2.6 ps at FF), electrical (11 slew pins at scan port buffers and u_rx_buffer) and mutants open; record failed on the hold figure recorded from P2, and runs/signoff.csv now holds P5's; 24 groups pass, among them lvs, drc, gatesim, equiv, rtl, clocks and crossings | P5, commit eb0d70a, runs/rpl_sublink_full.rst section 15 |
 | Top detailed route, GDS                  | no violations             | 51,881 violations after one pass, GDS merged with P5 | T21 |
-| Top `signoff` run, flat timing           | as specified              | drc left out; lock, size, structure, placement, design, equiv, crossings, coverage, power, bench, grid, rtl, parasitics, corners, macros, mutants and goals pass; gatesim passes its 24 runs; electrical (6,641 slew pins), slack (setup -1,008.5 ps, hold -256.7 ps at SS), lvs (2,177 shorts), ir (2.89%), routing, levels, faults (one stale patch, since rewritten; one fault that cannot fail an already failing flat timing) and record fail; verdict SIGNOFF FAIL; the audit groups (sdc, exceptions, clocks, constrained), run apart, had not reported at this landing; flat timing in every mode and corner: func setup -1,008.5 ps, hold -322.7 ps (slow), shift hold -1,183.2 ps | T21, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 19 |
+| Top `signoff` run, flat timing           | as specified              | drc left out; lock, size, structure, placement, design, equiv, crossings, coverage, power, bench, grid, rtl, parasitics, corners, macros, mutants and goals pass; gatesim passes its 24 runs; electrical (6,641 slew pins), slack (setup -1,008.5 ps, hold -256.7 ps at SS), lvs (2,177 shorts), ir (2.89%), routing, levels, faults (one stale patch, since rewritten; one fault that cannot fail an already failing flat timing) and record fail; verdict SIGNOFF FAIL; of the audit groups, run apart in 120 minutes, sdc and exceptions pass and clocks (tree slew 543 ps, shift-mode port skew 1.12 ns) and constrained (shift-mode view items) miss; flat timing in every mode and corner: func setup -1,008.5 ps, hold -322.7 ps (slow), shift hold -1,183.2 ps | T21, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 19 |
 
 ## Open items
 
