@@ -9,7 +9,7 @@
 # from here.
 namespace eval bump {
   variable pitch      43.2
-  variable offsets    [dict create VDD 0.0 VSS [expr {43.2 / 2}]]
+  variable offsets    [dict create VDD 0.0 VSS [expr {$pitch / 2}]]
   variable pad_points {-8.0 -4.0 0.0 4.0 8.0}
 }
 
@@ -21,6 +21,7 @@ proc bump::feed_points {block net_name} {
 
   set layer  [[ord::get_db_tech] findLayer M9]
   set offset [dict get $offsets $net_name]
+  set reach  [lindex $pad_points end]
   set points {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach shape [$swire getWires] {
@@ -30,7 +31,7 @@ proc bump::feed_points {block net_name} {
       lassign [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \
         {ord::dbu_to_microns $value}] x0 y0 x1 y1
       set x [expr {($x0 + $x1) / 2}]
-      for {set y [expr {$y0 + $offset + $pitch / 2}]} {$y + 8.0 <= $y1} {set y [expr {$y + $pitch}]} {
+      for {set y [expr {$y0 + $offset + $pitch / 2}]} {$y + $reach <= $y1} {set y [expr {$y + $pitch}]} {
         foreach step $pad_points {
           lappend points [list $x [expr {$y + $step}]]
         }
