@@ -90,3 +90,4 @@ T22a,marne_rpl,f3ca751,cts,-567.2,,-267.8,,,,,"uncommitted trial of pre_cts.tcl 
 T22,marne_rpl,9d6a30d,cts,-440.0,-750211.7,-326.8,,,,,"T21 with two clock roots (single-root change reverted), same views: insertion 1,502.1 ps, 374.3 ps across levels (T21 458.2)"
 T23,marne_rpl,d62ad47,global_route,-537.4,-777639.4,-244.8,9696,,,,"T22 with the shared, map and APB boxes at 15% fill: overflow 9,696 (T21 11,166), replay row 1,924 (3,248), ledge 5,280 (5,148); detailed route stopped for memory"
 T21,marne_rpl,eb0d70a,flat_timing,-1008.5,-1902653.2,-322.7,,,,,"scripts/flat_timing.tcl with the routed P5, every mode and corner: func setup -1,008.5 ps slow, -441.6 fast; hold -322.7 slow, -254.3 fast; shift hold -1,183.2 slow, -800.5 fast; lane and tx clocks meet"
+T21,marne_rpl,91e0d51,signoff,-1008.5,,-1183.2,,42968,12910.3,72619,"signoff run without drc (left out until the rest passes), audit groups apart with patience 3: SIGNOFF FAIL; crossings, gatesim runs, grid, mutants, sdc, exceptions pass; routing, lvs (2,177 shorts), slack, electrical, ir (2.89%), clocks, constrained (shift), faults, record and levels fail; hold figure is shift mode at SS"
