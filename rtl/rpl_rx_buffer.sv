@@ -316,10 +316,20 @@ module rpl_rx_buffer
   // moves into, out_read the entry on the port. One word can enter and one
   // leave in the same cycle, so a switch that is always ready takes a word
   // in every cycle.
+  //
+  // The data select of the output ring is a copy of out_read for each group
+  // of 16 bits, so that no select drives more than 16 multiplexers on the
+  // way to sw_rx_data (design review R33). keep stops synthesis from
+  // merging the equal copies.
+  localparam int OUT_GROUPS     = 16;
+  localparam int OUT_GROUP_BITS = 256 / OUT_GROUPS;
+
   logic [255:0]                  head_word;
   logic [SLOTS * FLIT_WORDS-1:0] head_select;
   logic                          out_write;
   logic                          out_read;
+  (* keep *)
+  logic [OUT_GROUPS-1:0]         out_read_group;
   logic                          out_pop;
   logic [255:0]                  out_data [2];
   logic [1:0]                    out_last;
@@ -374,20 +384,27 @@ module rpl_rx_buffer
   assign out_pop     = sw_rx_valid & sw_rx_ready;
   assign sw_rx_valid = out_valid[out_read];
   assign sw_rx_last  = out_last[out_read];
-  assign sw_rx_data  = out_read ? out_data[1] : out_data[0];
+
+  for (genvar group = 0; group < OUT_GROUPS; group++) begin : g_out_select
+    assign sw_rx_data[group*OUT_GROUP_BITS +: OUT_GROUP_BITS] = out_read_group[group]
+        ? out_data[1][group*OUT_GROUP_BITS +: OUT_GROUP_BITS]
+        : out_data[0][group*OUT_GROUP_BITS +: OUT_GROUP_BITS];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_write    <= 1'b0;
-      out_read     <= 1'b0;
-      deliver_word <= '0;
+      out_write      <= 1'b0;
+      out_read       <= 1'b0;
+      out_read_group <= '0;
+      deliver_word   <= '0;
     end else begin
       if (deliver_load) begin
         out_write    <= !out_write;
         deliver_word <= deliver_word + 3'd1;
       end
       if (out_pop) begin
-        out_read <= !out_read;
+        out_read       <= !out_read;
+        out_read_group <= ~out_read_group;
       end
     end
   end
