@@ -49,7 +49,7 @@ SUBLINK_INPUTS_synth     = $(RPL_SUBLINK_SOURCES)
 SUBLINK_INPUTS_floorplan = $(addprefix $(RPL_SUBLINK_HOOKS)/,floorplan.tcl scan_swap.tcl flow_constraints.tcl tapcell.tcl pdn.tcl)
 SUBLINK_INPUTS_gp        = $(RPL_SUBLINK_HOOKS)/scan_stitch.tcl
 SUBLINK_INPUTS_place     = $(addprefix $(RPL_SUBLINK_HOOKS)/,place_repair.tcl routability.mk)
-SUBLINK_INPUTS_cts       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_cts.tcl post_cts.tcl flow_constraints.tcl routability.mk)
+SUBLINK_INPUTS_cts       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_cts.tcl post_cts.tcl shift_hold.tcl flow_constraints.tcl routability.mk) constraints/rpl_sublink_shift.sdc
 SUBLINK_INPUTS_grt       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_global_route.tcl routability.mk)
 SUBLINK_INPUTS_route     = $(RPL_SUBLINK_HOOKS)/route.mk
 
@@ -73,6 +73,8 @@ $(RPL_SUBLINK_RESULTS)/3_place.odb: $(RPL_SUBLINK_RESULTS)/3_3_place_gp.odb $(SU
 
 $(RPL_SUBLINK_RESULTS)/4_cts.odb: $(RPL_SUBLINK_RESULTS)/3_place.odb $(SUBLINK_STAMPS)/cts.sha
 	$(RPL_SUBLINK_ORFS) $(RPL_SUBLINK_PAD_ARGS) do-cts
+	$(RPL_SUBLINK_ORFS) $(RPL_SUBLINK_PAD_ARGS) run RUN_SCRIPT=$(CURDIR)/$(RPL_SUBLINK_HOOKS)/shift_hold.tcl \
+	    RUN_LOG_NAME_STEM=4_2_shift_hold
 
 $(RPL_SUBLINK_RESULTS)/5_1_grt.odb: $(RPL_SUBLINK_RESULTS)/4_cts.odb $(SUBLINK_STAMPS)/grt.sha
 	$(RPL_SUBLINK_ORFS) $(RPL_SUBLINK_PAD_ARGS) $(RPL_SUBLINK_GRT_ARGS) do-5_1_grt

@@ -93,5 +93,14 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SUBLINK_SDC            = $(SDC_FILE)
 
 # Flat timing of the port reads hold inside a block about 5 ps worse than the
-# block alone, so hold is repaired to 8 ps
-export HOLD_SLACK_MARGIN      = 8
+# block alone. With a margin of 8 ps, P5 still ended at -5.86 ps in the
+# flow's final report and -2.6 ps at sign-off (output hold at phy_tx1_data
+# at FF), since detailed routing takes a few ps of hold back, so hold is
+# repaired to 15 ps. The same margin serves the shift-mode session
+# (shift_hold.tcl).
+export HOLD_SLACK_MARGIN      = 15
+
+# P5 left 3 pins at SS and 8 at FF between 0.32 and 0.363 ns of slew, at the
+# scan port buffers and in u_rx_buffer, because repair stops at the limit
+# itself and routing adds to the estimate. Repair aims 20% under the limit.
+export SLEW_MARGIN            = 20

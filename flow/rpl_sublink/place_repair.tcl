@@ -15,7 +15,7 @@ repair_timing_helper -setup
 # then set again as the functional SDC has it.
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 
 # Repair buffers need their supplies
