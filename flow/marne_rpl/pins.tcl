@@ -92,8 +92,10 @@ set entries {core_clk core_rst_n tx_clk tx_rst_n}
 
 # Lanes go straight down to the south edge, or to the notch's upper edge for
 # the ledge partitions, and switch streams straight up to the north edge.
-# The scan ports of sublink 0 line up with its west side.
+# The scan ports of sublink 0 line up with its west side. Those of the other
+# sublinks go down the channel west of their partition (west_pins below).
 set left_over {}
+set west_pins [dict create]
 foreach term [$block getBTerms] {
   set name [$term getName]
   if {[$term getSigType] in {POWER GROUND} || $name in $entries} {
@@ -119,7 +121,9 @@ foreach term [$block getBTerms] {
     regexp {(\d)$} [[$target getInst] getName] -> index
     set side [partition_side $target]
     if {$side eq "west" && $index != 0} {
-      set target ""
+      set pin [$target getBBox]
+      dict lappend west_pins $index [list [expr {([$pin yMin] + [$pin yMax]) / 2}] $name]
+      continue
     }
   }
   if {$target eq ""} {
@@ -140,6 +144,48 @@ foreach term [$block getBTerms] {
     place_on_edge $name $layer south $along
   } else {
     place_on_edge $name $layer notch $along
+  }
+}
+
+# ----------------------------------------------------------------------------
+# West-side ports of sublinks 1 to 7
+# ----------------------------------------------------------------------------
+
+# In T21 these stood on the die's west edge beside the band, up to 360 um
+# from their partition, and scan_out[157] reached its pin at 2.3 ns of slew.
+# They now leave through the channel west of their partition, to the edge
+# below it: the south edge for sublinks 1 to 5, the notch's west edge for
+# sublink 6, whose channel runs down beside the notch, and the notch's upper
+# edge for sublink 7. Pins stand 0.5 um apart, in the order of their
+# partition pins.
+set channel_margin 0.6
+dict for {index entries} $west_pins {
+  set inst  [$block findInst u_sublink$index]
+  set west  [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  set names [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
+  set count [llength $names]
+  if {$index == 6} {
+    set top  [expr {$outline::notch_y - 2.0}]
+    set step [expr {($top - $outline::south_y - 2.0) / $count}]
+    set step [expr {min($step, 0.5)}]
+    set position 0
+    foreach name [lreverse $names] {
+      place_on_edge $name M4 notch_west [nearest_track M4 [expr {$top - $position * $step}] 0]
+      incr position
+    }
+    continue
+  }
+  set edge  [expr {$index < 6 ? "south" : "notch"}]
+  set left  [expr {$west - $outline::part_channel + $channel_margin}]
+  set right [expr {$west - $channel_margin}]
+  set step  [expr {($right - $left) / max(1, $count - 1)}]
+  if {$step < 0.096} {
+    utl::error FLW 923 "Sublink $index has $count west-side ports, too many for its channel."
+  }
+  set position 0
+  foreach name $names {
+    place_on_edge $name M5 $edge [nearest_track M5 [expr {$left + $position * $step}] 1]
+    incr position
   }
 }
 
