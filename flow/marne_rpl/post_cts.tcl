@@ -74,6 +74,17 @@ foreach entry $::marne_sram_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Early branches delayed
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(MARNE_FLOW_DIR)/clock_balance.tcl
+foreach clock {core_clk tx_clk} {
+  clock_balance::balance $clock 4
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 
