@@ -2384,8 +2384,9 @@ module marne_rpl_tb;
 
   // Skew of EB_DEPTH / 2 words is accepted, and 6 words hold the sublink DOWN
   // until the lanes are brought back in line. Meanwhile two spoiled markers
-  // in a row on lane 1 lose lock on sublink 0, which goes DOWN and returns,
-  // and the lanes of sublink 6 search through false markers.
+  // in a row on lane 1, with a pause of both lanes between them, lose lock
+  // on sublink 0, which goes DOWN and returns, and the lanes of sublink 6
+  // search through false markers.
   task automatic run_deskew();
     int  downs;
     real limit;
@@ -2393,7 +2394,6 @@ module marne_rpl_tb;
     watchdog_ns = 40000.0;
     set_skew(2, 4);
     set_skew(5, 6);
-    downs = peer.downs[0];
     release_resets();
 
     // The DUT locks lane 1 on the first two markers, and the next two are
@@ -2403,11 +2403,24 @@ module marne_rpl_tb;
     end
     channel.spoil_markers[1] = 2;
     wait_up(8'hDF, 25000.0, "bring-up with skew");
+    downs = peer.downs[0];
     #1000;
     expect_status(8'hDF, "sublink 5 skewed by 6 words");
     if (peer.link[5] == LINK_UP) begin
       report_error("sublink 5 came UP at the peer with 6 words of skew");
     end
+
+    // Both lanes of sublink 0 pause for a word between the two spoiled
+    // markers. Lock counts valid words only, so the pause must not clear
+    // the first miss.
+    while (channel.spoil_markers[1] == 2) begin
+      #10;
+    end
+    if (channel.spoil_markers[1] == 0) begin
+      report_error("the pause on sublink 0 came after its second spoiled marker");
+    end
+    channel.delay_lane(0, 1);
+    channel.delay_lane(1, 1);
 
     // Repair and lock loss on one side, false markers on sublink 6 on the
     // other. Both wait for markers, so they share the time. Stream 6 pauses
