@@ -76,7 +76,7 @@ database are estimates.
 - The top's scan outputs of every partition leave from the west edge, so a port buffer beside sublink 4 drives 360 um of wire (2.3 ns of slew). The scan ports should stand beside their partitions.
 - The top's configuration crossings from the APB registers (`ctrl`, `drain`, `irq_enable`) are reloaded in the first core cycle after a core reset with no synchronized qualifier, so an APB write in those cycles can be captured as it changes; the next toggle, two to three core cycles later, corrects it. The crossings check passes this group on the toggle synchronizer in the clock gate's enable, and no bench run provokes the case.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
-- Partition mutants are below the 85% bar (25 of 30; signoff/pending). Four survivors are judged equivalent by reading and one by argument, none by proof.
+- Partition mutants are below the 85% bar (25 of 30 in the last run; signoff/pending). The deskew run now also catches survivor 14, which should give 26 of 30 when the group is run again. Three survivors are judged equivalent by reading and one by argument, none by proof.
 - The bench's twelve runs take 40 to 44 s under load, over the 40 s aim.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
 - CI from a fresh clone of 14c3c20 with an empty HOME passed all 8 steps in 15 min 19 s, run beside the top's audit session (ec649c7, with the same code, passed in 16 min 4 s).
