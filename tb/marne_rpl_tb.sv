@@ -2402,6 +2402,20 @@ module marne_rpl_tb;
       #10;
     end
     channel.spoil_markers[1] = 2;
+
+    // Both lanes of sublink 0 pause for a word just after the first spoiled
+    // marker. Lock counts valid words only, so the pause must not clear the
+    // first miss. The pause is forked so that the bring-up checks keep
+    // their times.
+    fork
+      begin
+        while (channel.spoil_markers[1] == 2) begin
+          #10;
+        end
+        channel.delay_lane(0, 1);
+        channel.delay_lane(1, 1);
+      end
+    join_none
     wait_up(8'hDF, 25000.0, "bring-up with skew");
     downs = peer.downs[0];
     #1000;
@@ -2409,18 +2423,6 @@ module marne_rpl_tb;
     if (peer.link[5] == LINK_UP) begin
       report_error("sublink 5 came UP at the peer with 6 words of skew");
     end
-
-    // Both lanes of sublink 0 pause for a word between the two spoiled
-    // markers. Lock counts valid words only, so the pause must not clear
-    // the first miss.
-    while (channel.spoil_markers[1] == 2) begin
-      #10;
-    end
-    if (channel.spoil_markers[1] == 0) begin
-      report_error("the pause on sublink 0 came after its second spoiled marker");
-    end
-    channel.delay_lane(0, 1);
-    channel.delay_lane(1, 1);
 
     // Repair and lock loss on one side, false markers on sublink 6 on the
     // other. Both wait for markers, so they share the time. Stream 6 pauses
