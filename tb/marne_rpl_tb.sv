@@ -2384,8 +2384,9 @@ module marne_rpl_tb;
 
   // Skew of EB_DEPTH / 2 words is accepted, and 6 words hold the sublink DOWN
   // until the lanes are brought back in line. Meanwhile two spoiled markers
-  // in a row on lane 1 lose lock on sublink 0, which goes DOWN and returns,
-  // and the lanes of sublink 6 search through false markers.
+  // in a row on lane 1, with a pause of both lanes between them, lose lock
+  // on sublink 0, which goes DOWN and returns, and the lanes of sublink 6
+  // search through false markers.
   task automatic run_deskew();
     int  downs;
     real limit;
@@ -2393,7 +2394,6 @@ module marne_rpl_tb;
     watchdog_ns = 40000.0;
     set_skew(2, 4);
     set_skew(5, 6);
-    downs = peer.downs[0];
     release_resets();
 
     // The DUT locks lane 1 on the first two markers, and the next two are
@@ -2402,7 +2402,22 @@ module marne_rpl_tb;
       #10;
     end
     channel.spoil_markers[1] = 2;
+
+    // Both lanes of sublink 0 pause for a word just after the first spoiled
+    // marker. Lock counts valid words only, so the pause must not clear the
+    // first miss. The pause is forked so that the bring-up checks keep
+    // their times.
+    fork
+      begin
+        while (channel.spoil_markers[1] == 2) begin
+          #10;
+        end
+        channel.delay_lane(0, 1);
+        channel.delay_lane(1, 1);
+      end
+    join_none
     wait_up(8'hDF, 25000.0, "bring-up with skew");
+    downs = peer.downs[0];
     #1000;
     expect_status(8'hDF, "sublink 5 skewed by 6 words");
     if (peer.link[5] == LINK_UP) begin
