@@ -135,9 +135,11 @@ R33    high      A partition's sw_rx_ready reaches the clock-gate enables    Fix
                  routed views ask 44.7 and 29.5 ps at the pin after 280 ps   lengthens the path to sw_rx_data by about 160 ps (open). An
                  of the partition's tree). The top's wire from the north     output register with sw_rx_ready choosing its next value (run
                  edge then leaves the south partitions' switch inputs        P3, not landed) moved the 256-way choice to the input side,
-                 short.                                                      where it missed by 54.5 ps under the 730 ps budget; the next
-                                                                             try gives the queue's read select one register for each group
-                                                                             of bits.
+                 short.                                                      where it missed by 54.5 ps under the 730 ps budget. The
+                                                                             queue's read select now has one register for each 16 bits
+                                                                             (b7616b5), which lowered the view's mean sw_rx_data delay by
+                                                                             49 ps; the worst bit stays at -86.4 ps at T24's placement
+                                                                             (open).
 R34    high      The partition's SDC gives its switch ports the die's 550    Still open. The partition's switch budgets are to count the    Top placement T16 on P2's views (sw_tx_data
                  ps budget, so the top's wire from the north edge (about     top's wire (550 plus 180 ps), so that its registers sit near   -115.6 ps, the die pin to partition pin wire
                  150 ps at best, 328 ps in T16) and the partition's path     the pins, which needs a full pass of the partition; P3 tried   328 ps)

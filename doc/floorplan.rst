@@ -174,9 +174,13 @@ sw_rx, sw_tx                   north               M3, M5    in line with the pa
 core_clk, core_rst_n           north               M5        centre of the edge, x = 341.3
 tx_clk, tx_rst_n               notch west edge     M4        y = 5.0, level with the lane channel
 scan_in of sublink 0           west                M4        in line with sublink 0's west pins
+scan_in, scan_out of sublinks  south (1 to 5),     M5, M4    in the channel west of the
+1 to 7                         notch west edge                partition, 0.1 to 0.5 um apart
+                               (6), notch upper
+                               edge (7)
 APB, irq, apb_clk, apb_rst_n   west                M4        north end of the band, even spread
 scan_clk, test_mode, scan_en,  west                M4        below the APB pins, by partition
-other scan_in and scan_out
+top's own scan_in, scan_out
 =============================  ==================  ========  ===================================
 
 Ports that reach several partitions stay beside the band, so that their
@@ -255,10 +259,17 @@ tree path of its slow view. A view written before the partition's own tree
 was built gives the unbuffered clock net as that path (2.3 ns for core_clk),
 while its data arcs assume an ideal clock, so the flow reads the views from
 run-time copies that leave out clock tree paths longer than the 600 ps
-insertion. With such a view the partition is clocked at its pin. The tree is
-built without the tree builder's insertion delays, because with them it
-gave the clock gates a tree of their own, ahead of the registers that drive
-their enables. The SRAM clock pins are taken off the clock net before the
-tree is built and joined to the leaf net of the nearest register after it,
-so that each SRAM is clocked with its read register and not with the
-partitions.
+insertion. With such a view the partition is clocked at its pin. The SRAM
+clock pins are taken off the clock net before the tree is built and joined
+to the leaf net of the nearest register after it, so that each SRAM is
+clocked with its read register and not with the partitions.
+
+The tree builder balances the clock gates' branches and the partitions
+against the free registers only coarsely, so the built tree is balanced
+again by ``flow/marne_rpl/clock_balance.tcl``. Each branch whose sinks end
+early is delayed at its root, as high in the tree as its whole branch
+allows, by a chain of hold cells (HB4xp67 and HB1xp67) with a BUFx4 next to
+the branch to restore the slew. A partition's registers count at its pin's
+arrival plus the mean clock tree path of its slow view. Four rounds, each
+timed at the slow corner on legal places, bring every sink to within about
+80 ps of the latest one.
