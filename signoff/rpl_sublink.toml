@@ -156,11 +156,13 @@ load_ff   = 4
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
-# The last flop of a chain drives scan_out, which is read only in shift mode
+# The last flop of a chain drives scan_out, which is read only in shift mode.
+# The chains are stitched by location, so the flops that end them follow
+# the placement (P6).
 [[crossing]]
 scheme = "static"
 from   = ["u_lane0_buffer.g_entry[*].entry_word", "u_lane1_buffer.g_entry[*].entry_word",
-          "u_lane1_fifo.g_write_sync[*].u_write_pointer_sync.data_out"]
+          "u_lane1_fifo.read_select[*]"]
 to     = ["scan_out"]
 reason = "scan_out is read only in shift mode, where scan_clk clocks every chain"
 
