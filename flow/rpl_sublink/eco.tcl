@@ -42,8 +42,16 @@ if {$mode eq "func"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $eco_results/shift_before.spef
   read_spef $eco_results/shift_before.spef
+} elseif {$mode eq "route"} {
+  # Wires only: the marker nets of the last detailed route are routed again,
+  # with no repair
+  load_design 6_final.odb 6_final.sdc
+  read_sdc $::env(SUBLINK_SDC)
+  source [file dirname [info script]]/flow_constraints.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
-  error "eco.tcl: SUBLINK_ECO_MODE is func or shift, not $mode"
+  error "eco.tcl: SUBLINK_ECO_MODE is func, shift or route, not $mode"
 }
 
 report_worst_slack -max -digits 1
@@ -80,7 +88,9 @@ source $::env(FASTROUTE_TCL)
 source [file dirname [info script]]/pre_global_route.tcl
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-if {$mode eq "func"} {
+if {$mode eq "route"} {
+  # no repair
+} elseif {$mode eq "func"} {
   # test_mode is constant in both modes, so the timer gives its net no slew
   # unless its case analysis is lifted for the slew repair (0.420 ns at the
   # lane 1 clock multiplexer and reset synchronizer in run P2)
@@ -89,7 +99,9 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 2 -skip_pin_swap
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$mode ne "route"} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 
 # The resizer delays a path only at its endpoint. A hold miss from an input
 # port whose endpoint has no setup room to give (run P2: cfg_sublink_id into
@@ -107,7 +119,7 @@ proc worst_from {port side} {
   return [get_property [lindex $paths 0] slack]
 }
 set port_holds 0
-foreach port [get_ports -filter "direction == input"] {
+foreach port [expr {$mode eq "route" ? {} : [get_ports -filter "direction == input"]}] {
   set name [get_full_name $port]
   for {set added 0} {$added < 4} {incr added} {
     set hold [worst_from $port min]
@@ -170,7 +182,7 @@ foreach inst [$block getInsts] {
 # Signal nets named in the last detailed route's markers are routed again
 # too (run P2 left four markers on M3 between two nets and a VSS rail)
 set marker_nets [dict create]
-set marker_report [expr {$mode eq "func" ? "$::env(REPORTS_DIR)/5_route_drc.rpt" : "$::env(REPORTS_DIR)/eco_route_drc.rpt"}]
+set marker_report [expr {$mode in {func route} ? "$::env(REPORTS_DIR)/5_route_drc.rpt" : "$::env(REPORTS_DIR)/eco_route_drc.rpt"}]
 if {![file exists $marker_report]} {
   error "eco.tcl: no detailed route report at $marker_report"
 }
@@ -303,6 +315,6 @@ report_worst_slack -min -digits 1
 file mkdir $eco_results
 orfs_write_db $eco_results/6_1_fill.odb
 # The final report and sign-off read the functional constraints
-if {$mode eq "func"} {
+if {$mode in {func route}} {
   write_sdc $eco_results/6_1_fill.sdc
 }
