@@ -693,12 +693,103 @@ which stopped E6 to E9. The 5,794 nets that the ECO unroutes left 13,587
 violations after one pass, so the ECO needs several passes. Nothing of E10 is kept,
 and its shift-mode session was not reached.
 
-17. Not checked
+17. Rebuild with R33 and shift-mode hold (P6)
+==============================================
+
+P6 rebuilt the partition from synthesis at commit 34a14ae on 8 threads
+to global route and 10 threads for detailed route. Four changes came in.
+
+* The receive output ring has a copy of its read select for each 16 bits
+  of ``sw_rx_data`` (design review R33), kept apart in synthesis.
+* After the tree, ``flow/rpl_sublink/shift_hold.tcl`` repairs hold with
+  the shift-mode SDC in a session of its own. It found -68.7 ps (TNS
+  -887.7 ps), added 555 cells and left +14.3 ps.
+* The hold margin rose from 8 to 15 ps, since P5 ended at -5.86 ps in
+  the flow and -2.6 ps at sign-off.
+* Repair aims 20% under the slew limit (``SLEW_MARGIN``).
+
+The table compares P6 with P5.
+
+==========================  ===================  ===================
+Figure                      P5                   P6
+==========================  ===================  ===================
+Cells after global route    50,982 (routed)      56,284
+Cell area (um2)             9,789.7              10,554.7
+Utilization                 66.3%                71.5%
+Global route setup (ps)     -3.03                -2.80
+Route markers by pass       18,668 to 2          19,879, 2,566,
+                                                 1,670, 163, 31, 29
+Final setup, flow (ps)      +9.02                +2.42
+Final hold, flow (ps)       -5.86                -0.73
+==========================  ===================  ===================
+
+The shift-mode session and the larger margins cost 5.3 points of
+utilization, and detailed route left 29 markers, all within 5 um at
+(56.9 to 61.6, 166.8 to 167.4) um in u_tx_pipe, beside the clock nets of
+slots 17 and 21.
+
+The full ``signoff`` run of P6 (6 jobs, 36 minutes, with ``--record``)
+ended as follows.
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 134 s
+   OPEN  electrical   7 of 13 items passed, 283 s
+   OPEN  slack        33 of 36 items passed, 284 s
+   FAIL  crossings    7 of 9 items passed, 352 s
+   OPEN  routing      4 of 16 items passed, 1207 s
+   FAIL  mutants      2 of 3 items passed, 1980 s
+   SIGNOFF FAIL rpl_sublink (not signed off): 22 passed; failed: mutants, crossings, lvs; open: routing, slack, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, record
+
+Mutants now reach 26 of 30, with survivor 14 caught by the deskew run's
+pause between spoiled markers, and failed only on their pending row,
+which is removed. Crossings failed because the chains, stitched by
+location, now end on ``u_lane1_fifo.read_select[5]`` and no longer on
+the write pointer synchronizer that the static ``scan_out`` entry named.
+With the entry updated, ``--only crossings`` passes 9 of 9. Shift-mode
+hold misses at one endpoint instead of 24:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.009507 ns (at least 0), scan_in[16] to u_tx_pipe/g_queue[2].entry_word[94]$_DFF_P_/SI; 1 of 49484 endpoints miss
+   fail slew/func/SS: 22 pins over; worst u_tx_pipe/_11742_/A 0.3664 ns (at most 0.32), output1219/A 0.359 ns (at most 0.32)
+   fail shorts: 6 shorts: clknet_0_u_tx_pipe/g_slot[21].slot_clk to u_tx_pipe/g_slot[21].slot_clk on M2 at 61.578 166.941 um, ...
+
+The slew margin did not hold after routing, and slew now misses at 22
+pins at SS instead of 3. The two lvs shorts lie at the marker spot.
+
+The project's own reports on P6 all pass:
+
+================================  ==========================================
+Report                            P6
+================================  ==========================================
+Gray and buffer buses             335.7 ps worst delay, 90.2 ps worst spread
+SLVT share                        1.3% (733 of 56,284); 1.1% over the port
+core_clk, slow                    377.7 to 440.9 ps, 63.2 ps skew
+core_clk, fast                    207.7 to 262.8 ps, 55.1 ps skew
+Lane and tx skew, slow            36.8, 24.4 and 7.5 ps
+Scan shift                        32 of 32 chains, 163 s
+================================  ==========================================
+
+18. Scripted ECO on P6 (E11, E12)
+=================================
+
+E11 ran the ECO's new wires-only mode (``make sublink_eco_route``) on
+P6, which routes the 16 signal nets named in the route's markers again
+without repair. Detailed route stopped with DRT-1231 at
+``u_rx_buffer/g_slot[1].g_word[0].row[60]$_DFF_P_/D``, and the kernel
+stopped the session for memory beside both sign-off runs before its
+retry.
+
+E12 ran the full ECO (``make sublink_eco``) on P6 with the sign-off
+run's parasitics. Its functional session changed 357 cells, among them
+hold buffers at inputs such as ``map_lookup_done`` (-15.9 ps), and
+routed 14,164 nets again. It passed the same DRT-1231 stop by its retry.
+
+19. Not checked
 ===============
 
-No ECO result is kept, so P2's setup, hold and slew misses stand as
-routed, and P4's two markers were not repaired. No layout picture of P4 was made, so
-the committed picture is still that of P2. The ECO's pin-access stop
-(E6, E7) was not tried again with the wires of the stopped nets removed.
-Flat timing across the hierarchy was run on T19 with P2 only, in func
-mode at the slow corner (runs/marne_rpl_trial.rst, section 15).
+No ECO result is signed off, so P6 stands as routed, with its 29
+markers, 22 slew pins and one shift-mode hold endpoint. The slew repair
+at 20% under the limit was not compared with a run without it at the same
+utilization.

@@ -91,3 +91,7 @@ T22,marne_rpl,9d6a30d,cts,-440.0,-750211.7,-326.8,,,,,"T21 with two clock roots 
 T23,marne_rpl,d62ad47,global_route,-537.4,-777639.4,-244.8,9696,,,,"T22 with the shared, map and APB boxes at 15% fill: overflow 9,696 (T21 11,166), replay row 1,924 (3,248), ledge 5,280 (5,148); detailed route stopped for memory"
 T21,marne_rpl,eb0d70a,flat_timing,-1008.5,-1902653.2,-322.7,,,,,"scripts/flat_timing.tcl with the routed P5, every mode and corner: func setup -1,008.5 ps slow, -441.6 fast; hold -322.7 slow, -254.3 fast; shift hold -1,183.2 slow, -800.5 fast; lane and tx clocks meet"
 T21,marne_rpl,91e0d51,signoff,-1008.5,,-1183.2,,42968,12910.3,72619,"signoff run without drc (left out until the rest passes), audit groups apart with patience 3: SIGNOFF FAIL; crossings, gatesim runs, grid, mutants, sdc, exceptions pass; routing, lvs (2,177 shorts), slack, electrical, ir (2.89%), clocks, constrained (shift), faults, record and levels fail; hold figure is shift mode at SS"
+P6,rpl_sublink,34a14ae,gds,2.42,0.0,-0.73,0,29,10554.7,56284,"R33 select per 16 bits, shift-mode hold session after the tree (555 cells), hold margin 15 ps, slew margin 20%: 71.5% utilization, 29 markers at one spot in u_tx_pipe after six passes"
+P6,rpl_sublink,5a18bf6,signoff,2.42,,-14.11,,29,10490,56284,"full signoff run with --record, 6 jobs, 36 min: mutants 26 of 30 (failed only on the stale pending row), func setup +2.4 ps, shift hold one endpoint (-9.5 ps SS, -14.1 ps FF), 22 slew pins at SS, 2 shorts, crossings entry stale (passes with the chain ends of P6)"
+T24,marne_rpl,095211a,place,-86.4,-64525.6,,,,,,"P6's global-route views, scan pins in the channels: worst sw_rx0_data[214] (ideal clocks, view includes the partition's 220.5 ps tree), 1,136 failing endpoints"
+T24,marne_rpl,095211a,global_route,-689.7,-491445.1,-149.8,4138,,13340.9,77602,"tree balanced by clock_balance.tcl (3,672 cells on core_clk): 215.9 ps across levels at global-route parasitics (T22 374.3), tx_clk 71.0 ps across partitions; worst partition psn_req into top clock gate enables"
