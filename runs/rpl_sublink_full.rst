@@ -784,7 +784,14 @@ retry.
 E12 ran the full ECO (``make sublink_eco``) on P6 with the sign-off
 run's parasitics. Its functional session changed 357 cells, among them
 hold buffers at inputs such as ``map_lookup_done`` (-15.9 ps), and
-routed 14,164 nets again. It passed the same DRT-1231 stop by its retry.
+routed 14,164 nets again. It passed the same DRT-1231 stop by its retry,
+and its first detailed-route pass took about 25 minutes and left 22,837
+violations (E10: 13,587 for 5,794 nets). At that rate the passes that
+remained, the shift-mode session and a new sign-off run would not have
+ended within the session, so E12 was stopped after its first pass and
+nothing of it is kept. The ECO reroutes far more nets than it changes,
+because every cell within 1.0 um of a changed cell loses its wires; a
+smaller margin, or the marker nets alone, is the next try.
 
 19. Not checked
 ===============
