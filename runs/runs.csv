@@ -95,3 +95,5 @@ P6,rpl_sublink,34a14ae,gds,2.42,0.0,-0.73,0,29,10554.7,56284,"R33 select per 16 
 P6,rpl_sublink,5a18bf6,signoff,2.42,,-14.11,,29,10490,56284,"full signoff run with --record, 6 jobs, 36 min: mutants 26 of 30 (failed only on the stale pending row), func setup +2.4 ps, shift hold one endpoint (-9.5 ps SS, -14.1 ps FF), 22 slew pins at SS, 2 shorts, crossings entry stale (passes with the chain ends of P6)"
 T24,marne_rpl,095211a,place,-86.4,-64525.6,,,,,,"P6's global-route views, scan pins in the channels: worst sw_rx0_data[214] (ideal clocks, view includes the partition's 220.5 ps tree), 1,136 failing endpoints"
 T24,marne_rpl,095211a,global_route,-689.7,-491445.1,-149.8,4138,,13340.9,77602,"tree balanced by clock_balance.tcl (3,672 cells on core_clk): 215.9 ps across levels at global-route parasitics (T22 374.3), tx_clk 71.0 ps across partitions; worst partition psn_req into top clock gate enables"
+T24,marne_rpl,5a18bf6,flat_timing,-683.5,-1903970.3,-168.6,,,,,"scripts/flat_timing.tcl with the routed P6, every mode and corner: func setup -683.5 ps slow (T21 -1008.5), -149.3 fast; hold -168.6 slow, -150.3 fast; maximum delays met; shift setup -363.7 ps (scan_en), shift hold -1,066.0 ps slow"
+T24,marne_rpl,095211a,gds,,,,4138,38256,,,"one detailed-route pass on 4 threads (36 min), GDS merged with P6"
