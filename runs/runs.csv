@@ -97,4 +97,4 @@ T24,marne_rpl,095211a,place,-86.4,-64525.6,,,,,,"P6's global-route views, scan p
 T24,marne_rpl,095211a,global_route,-689.7,-491445.1,-149.8,4138,,13340.9,77602,"tree balanced by clock_balance.tcl (3,672 cells on core_clk): 215.9 ps across levels at global-route parasitics (T22 374.3), tx_clk 71.0 ps across partitions; worst partition psn_req into top clock gate enables"
 T24,marne_rpl,5a18bf6,flat_timing,-683.5,-1903970.3,-168.6,,,,,"scripts/flat_timing.tcl with the routed P6, every mode and corner: func setup -683.5 ps slow (T21 -1008.5), -149.3 fast; hold -168.6 slow, -150.3 fast; maximum delays met; shift setup -363.7 ps (scan_en), shift hold -1,066.0 ps slow"
 T24,marne_rpl,095211a,gds,,,,4138,38256,,,"one detailed-route pass on 4 threads (36 min), GDS merged with P6"
-T24,marne_rpl,10c3fa7,signoff,-683.5,,-245.7,,30065,,,"signoff run without drc, in three parts after two stops for memory, audit apart with patience 3: 20 groups pass (among them gatesim, crossings, sdc, exceptions); slack, electrical (4,966 slew pins), lvs (2,317 shorts), routing, ir (3.55%, 4.02%), clocks and constrained open; macros fails on the global-route abstract; goals not judged; mutants from CI"
+T24,marne_rpl,10c3fa7,signoff,-683.5,,-245.7,,30065,,,"signoff run without drc, in three parts after two stops for memory, audit apart with patience 3: 17 groups pass (among them gatesim, crossings, sdc, exceptions); slack, electrical (4,966 slew pins), lvs (2,317 shorts), routing, ir (3.55%, 4.02%), clocks and constrained open; macros fails on the global-route abstract; goals not judged; mutants from CI"

@@ -62,7 +62,7 @@ database are estimates.
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: lvs (2 shorts), routing (29 markers), slack (one shift-mode hold endpoint), electrical (22 slew pins at SS) open; crossings failed on a stale chain-end entry and passes with P6's (`--only crossings`); mutants failed only on their stale pending row; 22 groups pass, among them drc, gatesim, equiv, rtl, clocks, ir and faults | P6, commit 5a18bf6, runs/rpl_sublink_full.rst section 17 |
 | Top detailed route, GDS                  | no violations             | 38,256 violations after one pass, GDS merged with P6 (T21 51,881) | T24 |
-| Top `signoff` run, flat timing           | as specified              | drc left out; lock, size, structure, placement, design, equiv, crossings, coverage, power, bench, grid, rtl, parasitics, corners, macros, mutants and goals pass; gatesim passes its 24 runs; electrical (6,641 slew pins), slack (setup -1,008.5 ps, hold -256.7 ps at SS), lvs (2,177 shorts), ir (2.89%), routing, levels, faults (one stale patch, since rewritten; one fault that cannot fail an already failing flat timing) and record fail; verdict SIGNOFF FAIL; of the audit groups, run apart in 120 minutes, sdc and exceptions pass and clocks (tree slew 543 ps, shift-mode port skew 1.12 ns) and constrained (shift-mode view items) miss; flat timing in every mode and corner: func setup -1,008.5 ps, hold -322.7 ps (slow), shift hold -1,183.2 ps | T21, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 19 |
+| Top `signoff` run, flat timing           | as specified              | drc left out, run in three parts after two stops for memory; lock, size, structure, placement, design, equiv, crossings, bench, coverage, grid, power, rtl, parasitics, corners, gatesim (24 runs), sdc and exceptions pass; slack (setup -683.5 ps, output setup -269.1 ps, hold -245.7 ps at SS), electrical (4,966 slew pins), lvs (2,317 shorts), routing (30,065 markers), ir (3.55%, 4.02%), clocks (tree slew 596.3 ps), constrained (shift-mode view items) and levels open; macros fails on the global-route abstract; goals not judged in the part that ran it; flat timing: func setup -683.5 ps, hold -168.6 ps (slow), shift hold -1,066.0 ps | T24, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 21 |
 
 ## Open items
 
