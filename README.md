@@ -76,6 +76,7 @@ database are estimates.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Partition survivors 3, 6, 10 and 23 are judged equivalent by reading or by argument, none by proof.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
+- The top's drc group has not been run. It takes most of a top's sign-off, so it is left out until the rest passes, and T24's run was split in three parts after two stops for memory.
 - CI from a fresh clone of 7727468 with an empty HOME passed all 8 steps in 14 min 52 s, run beside the top's faults group.
 
 ## RTL freeze
