@@ -157,7 +157,7 @@ RPL_SUBLINK_ECO       = $(RPL_SUBLINK_WORK)/results/asap7/rpl_sublink/eco
 # Wires only: the marker nets of the partition's detailed route routed again
 .PHONY: sublink_eco_route
 sublink_eco_route: $(RPL_SUBLINK_RESULTS)/6_final.gds
-	rm -rf $(RPL_SUBLINK_WORK)/results/asap7/rpl_sublink/eco
+	rm -rf $(RPL_SUBLINK_ECO)
 	$(RPL_SUBLINK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(RPL_SUBLINK_HOOKS)/eco.tcl \
 	    RUN_LOG_NAME_STEM=eco_route SUBLINK_ECO_MODE=route
 	$(RPL_SUBLINK_ORFS) FLOW_VARIANT=eco do-6_report do-gds

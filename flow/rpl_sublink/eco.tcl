@@ -13,19 +13,24 @@ set mode [expr {[info exists ::env(SUBLINK_ECO_MODE)] ? $::env(SUBLINK_ECO_MODE)
 set eco_results [file dirname $::env(RESULTS_DIR)]/eco
 set ::clock_tree_built 1
 
-if {$mode eq "func"} {
+if {$mode in {func route}} {
   load_design 6_final.odb 6_final.sdc
   read_sdc $::env(SUBLINK_SDC)
   source [file dirname [info script]]/flow_constraints.tcl
   set_propagated_clock [all_clocks]
 
-  # Parasitics of sign-off, whose corners are named SS and FF
-  foreach {corner signoff_corner} {slow SS fast FF} {
-    set spef $::env(SUBLINK_ECO_SPEF_DIR)/$signoff_corner.spef
-    if {![file exists $spef]} {
-      error "eco.tcl: no parasitics for $corner at $spef"
+  # Parasitics of sign-off, whose corners are named SS and FF. The route
+  # mode changes wires only, so estimates serve its reports.
+  if {$mode eq "route"} {
+    estimate_parasitics -placement
+  } else {
+    foreach {corner signoff_corner} {slow SS fast FF} {
+      set spef $::env(SUBLINK_ECO_SPEF_DIR)/$signoff_corner.spef
+      if {![file exists $spef]} {
+        error "eco.tcl: no parasitics for $corner at $spef"
+      }
+      read_spef -corner $corner $spef
     }
-    read_spef -corner $corner $spef
   }
 } elseif {$mode eq "shift"} {
   if {![file exists $eco_results/6_1_fill.odb]} {
@@ -42,14 +47,6 @@ if {$mode eq "func"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $eco_results/shift_before.spef
   read_spef $eco_results/shift_before.spef
-} elseif {$mode eq "route"} {
-  # Wires only: the marker nets of the last detailed route are routed again,
-  # with no repair
-  load_design 6_final.odb 6_final.sdc
-  read_sdc $::env(SUBLINK_SDC)
-  source [file dirname [info script]]/flow_constraints.tcl
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
 } else {
   error "eco.tcl: SUBLINK_ECO_MODE is func, shift or route, not $mode"
 }
@@ -88,57 +85,56 @@ source $::env(FASTROUTE_TCL)
 source [file dirname [info script]]/pre_global_route.tcl
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-if {$mode eq "route"} {
-  # no repair
-} elseif {$mode eq "func"} {
-  # test_mode is constant in both modes, so the timer gives its net no slew
-  # unless its case analysis is lifted for the slew repair (0.420 ns at the
-  # lane 1 clock multiplexer and reset synchronizer in run P2)
-  unset_case_analysis [get_ports test_mode]
-  repair_design
-  set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -setup_margin 2 -skip_pin_swap
-}
+# The route mode repairs nothing
 if {$mode ne "route"} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-}
-
-# The resizer delays a path only at its endpoint. A hold miss from an input
-# port whose endpoint has no setup room to give (run P2: cfg_sublink_id into
-# u_link_monitor, -8.3 ps at FF with 18.8 ps of setup slack at SS on the
-# endpoint's other paths) is delayed at the port instead, where only the
-# port's own paths pass, one hold buffer at a time. A hold buffer adds about
-# twice at SS what it adds at FF, so a port is delayed only while its setup
-# slack is at least four times its hold miss.
-set hold_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
-proc worst_from {port side} {
-  set paths [find_timing_paths -path_delay $side -from $port -group_path_count 1]
-  if {![llength $paths]} {
-    return ""
+  if {$mode eq "func"} {
+    # test_mode is constant in both modes, so the timer gives its net no slew
+    # unless its case analysis is lifted for the slew repair (0.420 ns at the
+    # lane 1 clock multiplexer and reset synchronizer in run P2)
+    unset_case_analysis [get_ports test_mode]
+    repair_design
+    set_case_analysis 0 [get_ports test_mode]
+    repair_timing -setup -setup_margin 2 -skip_pin_swap
   }
-  return [get_property [lindex $paths 0] slack]
-}
-set port_holds 0
-foreach port [expr {$mode eq "route" ? {} : [get_ports -filter "direction == input"]}] {
-  set name [get_full_name $port]
-  for {set added 0} {$added < 4} {incr added} {
-    set hold [worst_from $port min]
-    if {$hold eq "" || $hold >= 0} {
-      break
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+  # The resizer delays a path only at its endpoint. A hold miss from an input
+  # port whose endpoint has no setup room to give (run P2: cfg_sublink_id into
+  # u_link_monitor, -8.3 ps at FF with 18.8 ps of setup slack at SS on the
+  # endpoint's other paths) is delayed at the port instead, where only the
+  # port's own paths pass, one hold buffer at a time. A hold buffer adds about
+  # twice at SS what it adds at FF, so a port is delayed only while its setup
+  # slack is at least four times its hold miss.
+  set hold_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
+  proc worst_from {port side} {
+    set paths [find_timing_paths -path_delay $side -from $port -group_path_count 1]
+    if {![llength $paths]} {
+      return ""
     }
-    set setup [worst_from $port max]
-    if {$setup eq "" || $setup < 4 * -$hold} {
-      puts "eco.tcl: $name hold [format %.1f $hold] ps left, setup [format %.1f $setup] ps too little to delay it"
-      break
+    return [get_property [lindex $paths 0] slack]
+  }
+  set port_holds 0
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    for {set added 0} {$added < 4} {incr added} {
+      set hold [worst_from $port min]
+      if {$hold eq "" || $hold >= 0} {
+        break
+      }
+      set setup [worst_from $port max]
+      if {$setup eq "" || $setup < 4 * -$hold} {
+        puts "eco.tcl: $name hold [format %.1f $hold] ps left, setup [format %.1f $setup] ps too little to delay it"
+        break
+      }
+      # The buffer goes beside the port's first load, inside the core
+      set net [[sta::sta_to_db_port $port] getNet]
+      set load_box [[[lindex [$net getITerms] 0] getInst] getBBox]
+      incr port_holds
+      insert_buffer -buffer_cell $hold_cell -net [get_nets [$net getName]] \
+        -buffer_name eco_port_hold_$port_holds -net_name eco_port_hold_net_$port_holds \
+        -location [list [ord::dbu_to_microns [$load_box xMin]] [ord::dbu_to_microns [$load_box yMin]]]
+      puts "eco.tcl: $name hold [format %.1f $hold] ps, setup [format %.1f $setup] ps: hold buffer [expr {$added + 1}] at the port"
     }
-    # The buffer goes beside the port's first load, inside the core
-    set net [[sta::sta_to_db_port $port] getNet]
-    set load_box [[[lindex [$net getITerms] 0] getInst] getBBox]
-    incr port_holds
-    insert_buffer -buffer_cell $hold_cell -net [get_nets [$net getName]] \
-      -buffer_name eco_port_hold_$port_holds -net_name eco_port_hold_net_$port_holds \
-      -location [list [ord::dbu_to_microns [$load_box xMin]] [ord::dbu_to_microns [$load_box yMin]]]
-    puts "eco.tcl: $name hold [format %.1f $hold] ps, setup [format %.1f $setup] ps: hold buffer [expr {$added + 1}] at the port"
   }
 }
 
