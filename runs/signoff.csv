@@ -12,7 +12,7 @@ marne_rpl,period_ns,1
 marne_rpl,power_mw,246.487
 marne_rpl,setup_slack_ns,-1.00847
 marne_rpl,synth_cells,50328
-marne_rpl,wire_length_um,3.48494e+06
+marne_rpl,wire_length_um,3.55619e+06
 rpl_sublink,bench_ack_loop_ns,249.4
 rpl_sublink,bench_replay_read_cycles,4
 rpl_sublink,bench_steady_end_ns,5926

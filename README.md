@@ -37,7 +37,7 @@ database are estimates.
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 249.4 ns                                   | bench `workload`, commit 97192bf               |
 | Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 40 to 44 s of simulation under load, over the aim | `signoff run --only bench`, commits 9120d4a to 93f2405 |
-| Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 85%; passes | P6 `signoff` run |
+| Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 90% (18 of 20); passes | P6 `signoff` run |
 | Mutants caught, top                      | 85% all, 70% control      | passes (`--only ...,mutants` in CI) | CI from a fresh clone of 10c3fa7 |
 | Line and branch coverage, top bench      | 90%                       | 99.04% lines, 98.32% branches              | `--only coverage` in CI, commit d7ce934        |
 | Line and branch coverage, partition      | 90%                       | passes (3 of 3 items) | P6 `signoff` run, commit 5a18bf6 |
