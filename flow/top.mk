@@ -27,7 +27,7 @@ TOP_SOURCES = $(TOP_RTL) designs/marne_rpl.json constraints/marne_rpl_func.sdc \
     flow/marne_rpl/config.mk
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/marne_rpl/,outline.tcl scan_swap.tcl macros.tcl pins.tcl channel_rows.tcl pdn.tcl) \
     flow/rpl_sublink/scan_swap.tcl flow/rpl_sublink/flow_constraints.tcl
-TOP_PLACE_SCRIPTS     = $(addprefix flow/marne_rpl/,unit_boxes.tcl outline.tcl switch_wires.tcl place_repair.tcl flow_constraints.tcl) \
+TOP_PLACE_SCRIPTS     = $(addprefix flow/marne_rpl/,unit_boxes.tcl outline.tcl switch_wires.tcl test_ports.tcl place_repair.tcl flow_constraints.tcl) \
     flow/rpl_sublink/scan_stitch.tcl
 TOP_CTS_SCRIPTS       = $(addprefix flow/marne_rpl/,pre_cts.tcl post_cts.tcl clock_balance.tcl flow_constraints.tcl) \
     constraints/marne_rpl_func.sdc

@@ -118,3 +118,10 @@ foreach term [$block getBTerms] {
   }
 }
 utl::info FLW 973 "$ports switch port buffers placed, $repeaters repeaters across the replay SRAM row."
+
+# ----------------------------------------------------------------------------
+# Shared test ports
+# ----------------------------------------------------------------------------
+
+# One buffer for each partition pin of scan_en, scan_clk and test_mode
+source $::env(MARNE_FLOW_DIR)/test_ports.tcl
