@@ -13,7 +13,9 @@
 # the channel that the pin faces, in the first row of the band, so that the
 # buffer's single load lies straight down the channel. A pin that faces the
 # band itself (sublink 6, beside the replay SRAM row) gets its buffer beside
-# it. The buffer and its net are kept from repair; the nets from the port to
+# it. The buffer's own net is kept from repair. The buffer itself is not,
+# since the placement stage's repair inserts buffers ahead of its input (a
+# dont_touch input pin stopped it with RSZ-3006); the nets from the port to
 # these buffers lie in the band and are repaired as usual.
 #
 # Sourced at the end of switch_wires.tcl, whose place_at it uses.
@@ -79,7 +81,6 @@ foreach port $test_ports {
     }
     set buffer [sta::sta_to_db_inst $inserted]
     place_at $buffer $x $y
-    set_dont_touch [get_cells [$buffer getName]]
     set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
     incr placed
   }
