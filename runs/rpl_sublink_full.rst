@@ -800,3 +800,58 @@ No ECO result is signed off, so P6 stands as routed, with its 29
 markers, 22 slew pins and one shift-mode hold endpoint. The slew repair
 at 20% under the limit was not compared with a run without it at the same
 utilization.
+
+20. Switch outputs timed against 700 ps outside (P7, not kept)
+==============================================================
+
+The top's placement missed its target on the switch outputs alone: in
+T25, on P6's routed views, 664 of its 721 failing endpoints were
+``sw_rx_data`` outputs, worst -79.3 ps, while the next kind, the
+``sw_rx_ready`` inputs, stood at -34.2 ps. The specification gives the
+switch ports 550 ps outside at both levels, so the top's own run from the
+partition pin to its die pin (a repeater below the replay SRAM row, a
+port buffer above it and 220 um of wire, 138 ps) has no share of the
+cycle unless the partition meets its budget with that much to spare.
+
+A static timing session on P6's routed database (slow corner, its SPEF)
+showed the partition's worst output path: the clock reaches the
+``out_read_group`` copy at 421.0 ps, 23.5 ps after the latest register of
+the mean-arrival reference, and the data then takes 359 ps through the
+copy's QN (99.1 ps), a BUFx2 at fanout 18, an inverter, a BUFx2 at
+fanout 16 (115.8 ps slew), the AOI21 of the bit and the output buffer.
+The input ``sw_rx_ready`` reaches the same copies through a 124.8 ps hold
+buffer, an AND2 at fanout 16, an XNOR2 and an AND2, with 11.0 ps to spare
+inside the partition.
+
+Run P7 built the partition from its floorplan in a scratch worktree, with
+the flow (not sign-off) timing the switch outputs against 700 ps outside,
+150 ps more than the specification. Placement saw no violation, and the
+repair after the tree mended the outputs to +0.04 ps with 104 resized and
+13 new cells; hold repair at the tree then added 7,020 buffers, against
+4,709 in P6. Global route had no overflow, but the legalizer after its
+repair could not place 17 cells, port buffers and hold buffers at the
+partition's edge (DPL-0036), and the stage stopped.
+
+P7's views were written from its tree stage and the top placed on them
+in a scratch folder. Against T25 on P6's routed views:
+
+=================================  ==============  ==================
+Kind at the top's placement        T25 (P6 final)  P7 tree-stage views
+=================================  ==============  ==================
+``sw_rx_data`` outputs             -79.3 ps (664)  -17.1 ps (94)
+``sw_rx_ready`` inputs             -34.2 ps (6)    -113.7 ps (8)
+``sw_tx_data`` inputs              -16.8 ps (38)   -84.6 ps (36)
+core_clk WNS, failing endpoints    -79.3 ps, 721   -113.7 ps, 142
+=================================  ==============  ==================
+
+In the views, the outputs' delay after the clock tree path fell by 61 to
+88 ps, and the inputs' setup before it rose by 55 to 83 ps. The tighter
+output budget moved the time from one side of the ready and read path to
+the other, and the grt stage no longer legalized. The change was not
+kept. In P6, ``sw_rx_ready`` takes about 376 ps from its pin to the read
+group copies' setup, and ``sw_rx_data`` about 383 ps from the copies'
+clock to its pin, both at SS: 759 ps inside the partition, against the
+840 ps that its two budgets allow and the 564 ps that the top's two budgets
+leave once its two port runs (about 138 ps each) are taken. The open item
+is that path's depth, not the split of its budgets. Why P7's inputs
+slowed was not traced.

@@ -98,3 +98,8 @@ T24,marne_rpl,095211a,global_route,-689.7,-491445.1,-149.8,4138,,13340.9,77602,"
 T24,marne_rpl,5a18bf6,flat_timing,-683.5,-1903970.3,-168.6,,,,,"scripts/flat_timing.tcl with the routed P6, every mode and corner: func setup -683.5 ps slow (T21 -1008.5), -149.3 fast; hold -168.6 slow, -150.3 fast; maximum delays met; shift setup -363.7 ps (scan_en), shift hold -1,066.0 ps slow"
 T24,marne_rpl,095211a,gds,,,,4138,38256,,,"one detailed-route pass on 4 threads (36 min), GDS merged with P6"
 T24,marne_rpl,10c3fa7,signoff,-683.5,,-245.7,,30065,,,"signoff run without drc, in three parts after two stops for memory, audit apart with patience 3: 17 groups pass (among them gatesim, crossings, sdc, exceptions); slack, electrical (4,966 slew pins), lvs (2,317 shorts), routing, ir (3.55%, 4.02%), clocks and constrained open; macros fails on the global-route abstract; goals not judged; mutants from CI"
+P7,rpl_sublink,0a831bb,global_route,,,,0,,,,"scratch worktree: switch outputs timed against 700 ps outside in the flow; repair after the tree met them (+0.04 ps), 7,020 hold buffers; global route 0 overflow, then the legalizer failed on 17 edge cells (DPL-0036); not kept (runs/rpl_sublink_full.rst section 20)"
+T26p,marne_rpl,0a831bb,place,-113.7,-4078.6,,,,,,"scratch: the top placed on P7's tree-stage views; sw_rx_data outputs -17.1 ps (94), sw_rx_ready inputs -113.7 ps, sw_tx_data inputs -84.6 ps; not kept"
+T25,marne_rpl,0a831bb,place,-79.3,-13869.9,,,,12349.5,72178,"P6's routed views, a buffer for each partition pin of the test ports: 664 of 721 failing endpoints are sw_rx_data outputs (worst sw_rx5_data[222]), then sw_rx_ready inputs -34.2 ps"
+T25,marne_rpl,0a831bb,global_route,-772.3,-516808.5,-118.4,3947,,13405.6,77947,"balance 3,842 cells on core_clk: 225.3 ps across levels, insertion 1,533.4 ps, tx_clk 35.7 ps across partitions"
+T25,marne_rpl,0a831bb,gds,,,,3947,36997,,,"one detailed-route pass on 8 threads (20 min, 14.7 GB), GDS merged with P6; marker bands across sublinks 0, 2 and 4 gone, three across sublink 6 from sublink 7's scan ports"
