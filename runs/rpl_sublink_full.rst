@@ -853,5 +853,8 @@ group copies' setup, and ``sw_rx_data`` about 383 ps from the copies'
 clock to its pin, both at SS: 759 ps inside the partition, against the
 840 ps that its two budgets allow and the 564 ps that the top's two budgets
 leave once its two port runs (about 138 ps each) are taken. The open item
-is that path's depth, not the split of its budgets. Why P7's inputs
-slowed was not traced.
+is that path's depth, not the split of its budgets. At P7's tree stage
+(placement parasitics), ``sw_rx_ready`` passed two HB4xp67 hold buffers
+in series (106.0 and 119.4 ps) where P6's routed path had one (124.8 ps),
+and missed its setup inside the partition by 75.7 ps; the hold buffers on
+that input, on a path that also binds setup, are part of the cause.
