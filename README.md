@@ -55,28 +55,29 @@ database are estimates.
 | Scan shift through every chain           | every chain               | 32 of 32 on the routed P6 netlist and 288 of 288 on the routed T24 netlists, each scan_in reaching only its chain's first SI | P6, T24, `scripts/scan_shift.sh` |
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 335.7 ps worst delay, 90.2 ps worst spread, extracted (transmit FIFO words, 500.0 ps and 301.9 ps, are listed for information) | P6, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 63.2 ps slow, 55.1 ps fast (insertion 377.7 to 440.9 ps); lanes 36.8 and 24.4 ps, tx 7.5 ps, extracted | P6, `scripts/clock_tree.tcl` |
-| Top core_clk WNS at placement            | -50 ps at this stage      | -86.4 ps (1,136 endpoints, worst sw_rx0_data[214], R33) on P6's global-route views, ideal clocks at the top; T21 -69.1 ps | T24 |
+| Top core_clk WNS at placement            | -50 ps at this stage      | -79.3 ps (721 endpoints, 664 of them `sw_rx_data` outputs, worst sw_rx5_data[222]; then `sw_rx_ready` inputs at -34.2 ps) on P6's routed views; T24 -86.4 ps on P6's global-route views. Timing the partition's switch outputs 150 ps tighter (P7, not kept) moved the miss to its inputs (-113.7 ps) | T25; P7 and T26p, runs/rpl_sublink_full.rst section 20 |
 | Top cells                                | 34,000 bar                | 50,328 synthesized, 72,619 placed with the tree | T21 |
-| Top global route                         | no overflow               | 4,138 overflows kept after five rounds, with the scan pins in the channels (T21 11,166, T23 9,696) | T24 |
-| Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,567.7 ps and 215.9 ps across levels after the tree's balance, global-route parasitics (T22 374.3 ps); tx_clk 642.4 ps, 71.0 ps across partitions | T24, `stage_report.tcl` |
+| Top global route                         | no overflow               | 3,947 overflows kept after five rounds (T24 4,138, T21 11,166) | T25 |
+| Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,533.4 ps and 225.3 ps across levels after the tree's balance, global-route parasitics (T24 215.9 ps, T22 374.3 ps); tx_clk 633.4 ps, 35.7 ps across partitions | T25, `stage_report.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: lvs (2 shorts), routing (29 markers), slack (one shift-mode hold endpoint), electrical (22 slew pins at SS) open; crossings failed on a stale chain-end entry and passes with P6's (`--only crossings`); mutants failed only on their stale pending row; 22 groups pass, among them drc, gatesim, equiv, rtl, clocks, ir and faults | P6, commit 5a18bf6, runs/rpl_sublink_full.rst section 17 |
-| Top detailed route, GDS                  | no violations             | 38,256 violations after one pass, GDS merged with P6 (T21 51,881) | T24 |
+| Top detailed route, GDS                  | no violations             | 36,997 violations after one pass on 8 threads, GDS merged with P6 (T24 38,256); the marker bands across sublinks 0, 2 and 4 are gone with a buffer for each test-port pin, three remain across sublink 6 from sublink 7's scan ports | T25, runs/marne_rpl_trial.rst section 22 |
+| Top drc                                  | no violations             | 2,109 violations in 18 rules (most on M4 to M6 and their vias, in the shared box) on the 616 of 3,080 windows that the command draws, beside 257,820 markers in 20 rules that stock blocks break too; gds/wires and gds/cells pass | T24, `--only drc`, runs/marne_rpl_trial.rst section 23 |
 | Top `signoff` run, flat timing           | as specified              | drc left out, run in three parts after two stops for memory; lock, size, structure, placement, design, equiv, crossings, bench, coverage, grid, power, rtl, parasitics, corners, gatesim (24 runs), sdc and exceptions pass; slack (setup -683.5 ps, output setup -269.1 ps, hold -245.7 ps at SS), electrical (4,966 slew pins), lvs (2,317 shorts), routing (30,065 markers), ir (3.55%, 4.02%), clocks (tree slew 596.3 ps), constrained (shift-mode view items) and levels open; macros fails on the global-route abstract; goals not judged in the part that ran it; flat timing: func setup -683.5 ps, hold -168.6 ps (slow), shift hold -1,066.0 ps | T24, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 21 |
 
 ## Open items
 
 - The partition (P6) leaves 29 detailed-route markers at one spot in u_tx_pipe, with two lvs shorts there, 22 slew pins over 0.32 ns and one shift-mode hold endpoint (scan_in[16], -9.5 ps at SS). Its utilization rose from 66.3% to 71.5% with the shift-mode hold session and the larger margins. The scripted ECO reroutes far more nets than it changes (14,164 for 357 cells in E12) and did not finish within a session (runs/rpl_sublink_full.rst, sections 17 to 19).
-- The top's switch outputs miss setup (R33): -86.4 ps at T24's placement with ideal clocks. The per-group read select lowered the view's mean `sw_rx_data` delay by 49 ps, but not its worst bit.
+- The top misses its placement target on the switch ports: -79.3 ps at T25's placement on `sw_rx_data` outputs, -34.2 ps on `sw_rx_ready` inputs. The partition meets its own 550 ps budgets on these ports, but the path from `sw_rx_ready` through the read group copies to `sw_rx_data` takes about 759 ps inside it (a 124.8 ps hold buffer on the input among them), where the top's budgets leave 564 ps once its two port runs are taken. Timing the partition's outputs tighter in its flow (P7) only moved the miss to the inputs, and P7's global route did not legalize, so the change was not kept (runs/rpl_sublink_full.rst, section 20).
 - The top's clock tree misses the plan: 1,567.7 ps of insertion against 600 ps, and 215.9 ps across levels against 100 ps, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
 - The top's worst setup paths are partition outputs into top clock gate enables (`psn_req` into the allocator's owner and count gates, -555 ps at the tree stage) and the failover bus into the replay ports' relay gates. They need a register ahead of the gate or a gate clocked later, an RTL change of the top.
-- The top's routing is congested: 4,138 global-route overflows and 38,256 violations after one detailed-route pass in T24, most in the shared box and the replay row. The marker bands across partitions follow test-port nets (`scan_en`, `scan_clk`) that repair buffered for two partitions at once, so that a branch crosses a partition where the top has only M7 (runs/marne_rpl_trial.rst, section 20).
+- The top's routing is congested: 3,947 global-route overflows and 36,997 violations after one detailed-route pass in T25, most in the shared box and the replay row. With a buffer for each partition pin of the test ports, the marker bands across sublinks 0, 2 and 4 are gone; the three across sublink 6 follow sublink 7's scan ports (`scan_in[29]`, `scan_in[31]`, `scan_out[17]` to `scan_out[19]`), whose buffers stand west of sublink 6 (runs/marne_rpl_trial.rst, section 22).
 - The top's static drop at its bumps was 2.89% (VSS) and 2.60% (VDD) in T21's sign-off, against 1.5%.
 - The top's configuration crossings from the APB registers (`ctrl`, `drain`, `irq_enable`) are reloaded in the first core cycle after a core reset with no synchronized qualifier, so an APB write in those cycles can be captured as it changes; the next toggle, two to three core cycles later, corrects it. The crossings check passes this group on the toggle synchronizer in the clock gate's enable, and no bench run provokes the case.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Partition survivors 3, 6, 10 and 23 are judged equivalent by reading or by argument, none by proof.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
-- The top's drc group has not been run. It takes most of a top's sign-off, so it is left out until the rest passes, and T24's run was split in three parts after two stops for memory.
+- The top's drc group ran on T24 alone (107 minutes): 2,109 violations in 18 rules on the windows that it draws (runs/marne_rpl_trial.rst, section 23).
 - CI from a fresh clone of 7727468 with an empty HOME passed all 8 steps in 14 min 52 s, run beside the top's faults group.
 
 ## RTL freeze
