@@ -45,11 +45,17 @@ $(TOP_WORK)/views/%.lib: $(MARNE_SUBLINK_VIEWS)/%.lib flow/marne_rpl/flow_view.t
 	tclsh flow/marne_rpl/flow_view.tcl $< $@
 
 # Each stage runs again whenever the content of a file it reads has changed,
-# as in the partition's flow. Synthesis reads the partition's view for its
-# ports only, so a new view of the same partition starts at the floorplan.
+# as in the partition's flow. Yosys reads the partition's view for its ports
+# only, but the step that writes 1_synth.odb reads every LEF and keeps the
+# partition's abstract in the database for all later stages: T25, started
+# at the floorplan on the routed P6's views, still held T24's global-route
+# abstract, whose obstructions end 0.8 um short of the routed one's, and
+# sign-off's macros check found the 12 differences. A new abstract
+# therefore starts the top at that step.
 TOP_STAMPS = $(TOP_WORK)/stamps
 
 TOP_INPUTS_synth     = $(TOP_SOURCES)
+TOP_INPUTS_abstract  = $(MARNE_SUBLINK_VIEWS)/rpl_sublink.lef
 TOP_INPUTS_floorplan = $(TOP_FLOORPLAN_SCRIPTS) $(MARNE_SUBLINK_VIEWS)/rpl_sublink.lef
 TOP_INPUTS_place     = $(TOP_PLACE_SCRIPTS)
 TOP_INPUTS_trial     = flow/marne_rpl/trial_route.tcl
@@ -59,9 +65,12 @@ TOP_INPUTS_final     = $(TOP_FINAL_SCRIPTS)
 $(TOP_STAMPS)/%.sha: FORCE
 	@scripts/stamp.sh $@ $(TOP_INPUTS_$*)
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha | $(TOP_VIEW_COPIES)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha | $(TOP_VIEW_COPIES)
 	mkdir -p $(TOP_WORK)
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/abstract.sha | $(TOP_VIEW_COPIES)
+	$(TOP_ORFS) do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha $(TOP_VIEW_COPIES)
 	$(TOP_ORFS) do-floorplan
