@@ -858,3 +858,17 @@ is that path's depth, not the split of its budgets. At P7's tree stage
 in series (106.0 and 119.4 ps) where P6's routed path had one (124.8 ps),
 and missed its setup inside the partition by 75.7 ps; the hold buffers on
 that input, on a path that also binds setup, are part of the cause.
+
+21. P6 built again on a new machine
+===================================
+
+The build folder did not survive a change of machine, so P6 was built
+again from synthesis at commit 01de5a8, whose partition inputs are P6's,
+with the same thread counts (``make sublink_grt RPL_SUBLINK_CORES=4``,
+then ``make sublink_route RPL_SUBLINK_CORES=10``). Global route gave
+56,284 cells, no overflow and -2.80 ps, and the first three passes of
+detailed route left 19,879, 2,566 and 1,670 violations, each figure
+equal to P6's. The passes took 45, 56 and 40 minutes, against 85 minutes
+for all six of P6's on the earlier machine, and the route had not ended
+when this record was written, so the rebuilt partition has no sign-off
+run of its own; its figures are P6's where they were compared.
