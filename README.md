@@ -11,18 +11,20 @@ port-wide logic.
 
 ![Routed rpl_sublink partition](runs/rpl_sublink_routed.png)
 
-**Status: not signed off.** Both levels were rebuilt from synthesis on
-the RTL of this commit and routed to GDS: the partition as run P6 and the
-top as run T24 on P6's views. P6's full `signoff` run meets func setup
-(+2.4 ps) and hold at every corner and now passes mutants (26 of 30), but
-fails on 29 detailed-route markers at one spot, the two lvs shorts there,
-22 slew pins and one shift-mode hold endpoint (-9.5 ps). The top's tree is
-now balanced after it is built (215.9 ps across levels against 374.3 ps),
-and its scan pins leave through the channels, which cut global-route
-overflow to 4,138 and the detailed-route violations to 38,256. Its
-`signoff` run and flat timing still fail on routing, lvs, timing, slew
-and drop, each listed with its figure in `signoff/pending`. RTL freeze is
-declared at commit b7616b5.
+**Status: not signed off.** Both levels were built from synthesis on
+the RTL of RTL freeze and routed to GDS: the partition as run P6 and the
+top as runs T24 and T25 on P6's views. P6's full `signoff` run meets func
+setup (+2.4 ps) and hold at every corner and passes mutants (26 of 30),
+but fails on 29 detailed-route markers at one spot, the two lvs shorts
+there, 22 slew pins and one shift-mode hold endpoint (-9.5 ps). The top's
+sign-off runs (T24 in parts, drc alone; T25 until it was stopped for
+memory) fail on routing, drc, lvs, timing, slew and drop, each listed
+with its figure in `signoff/pending`; no run of the command on the top
+has yet reported every group at once. The flow since T25 starts the top
+again whenever the partition's abstract changes, and keeps the cells that
+repair leaves in a channel at the channel's ends (scratch placement
+T26g); neither has been through a routed top yet. RTL freeze is declared
+at commit b7616b5.
 
 ## Targets and results
 
@@ -64,6 +66,7 @@ database are estimates.
 | Top detailed route, GDS                  | no violations             | 36,997 violations after one pass on 8 threads, GDS merged with P6 (T24 38,256); the marker bands across sublinks 0, 2 and 4 are gone with a buffer for each test-port pin, three remain across sublink 6 from sublink 7's scan ports | T25, runs/marne_rpl_trial.rst section 22 |
 | Top drc                                  | no violations             | 2,109 violations in 18 rules (most on M4 to M6 and their vias, in the shared box) on the 616 of 3,080 windows that the command draws, beside 257,820 markers in 20 rules that stock blocks break too; gds/wires and gds/cells pass | T24, `--only drc`, runs/marne_rpl_trial.rst section 23 |
 | Top `signoff` run, flat timing           | as specified              | drc left out, run in three parts after two stops for memory; lock, size, structure, placement, design, equiv, crossings, bench, coverage, grid, power, rtl, parasitics, corners, gatesim (24 runs), sdc and exceptions pass; slack (setup -683.5 ps, output setup -269.1 ps, hold -245.7 ps at SS), electrical (4,966 slew pins), lvs (2,317 shorts), routing (30,065 markers), ir (3.55%, 4.02%), clocks (tree slew 596.3 ps), constrained (shift-mode view items) and levels open; macros fails on the global-route abstract; goals not judged in the part that ran it; flat timing: func setup -683.5 ps, hold -168.6 ps (slow), shift hold -1,066.0 ps | T24, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 21 |
+| Top `signoff` run in one piece            | SIGNOFF PASS              | stopped for memory at 41 GB before drc, routing, ir, clocks, constrained, sdc, exceptions, levels, goals and faults reported; 15 groups pass (lock to gatesim); slack (setup -770.0 ps, output setup -197.5 ps, hold -124.9 ps at SS), electrical (4,736 slew pins), lvs (2,394 shorts) open; macros fails on the abstract that the top's database kept (flow mended since) | T25, `signoff run --record`, runs/marne_rpl_trial.rst section 24 |
 
 ## Open items
 
@@ -71,14 +74,15 @@ database are estimates.
 - The top misses its placement target on the switch ports: -79.3 ps at T25's placement on `sw_rx_data` outputs, -34.2 ps on `sw_rx_ready` inputs. The partition meets its own 550 ps budgets on these ports, but the path from `sw_rx_ready` through the read group copies to `sw_rx_data` takes about 759 ps inside it (a 124.8 ps hold buffer on the input among them), where the top's budgets leave 564 ps once its two port runs are taken. Timing the partition's outputs tighter in its flow (P7) only moved the miss to the inputs, and P7's global route did not legalize, so the change was not kept (runs/rpl_sublink_full.rst, section 20).
 - The top's clock tree misses the plan: 1,567.7 ps of insertion against 600 ps, and 215.9 ps across levels against 100 ps, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
 - The top's worst setup paths are partition outputs into top clock gate enables (`psn_req` into the allocator's owner and count gates, -555 ps at the tree stage) and the failover bus into the replay ports' relay gates. They need a register ahead of the gate or a gate clocked later, an RTL change of the top.
-- The top's routing is congested: 3,947 global-route overflows and 36,997 violations after one detailed-route pass in T25, most in the shared box and the replay row. With a buffer for each partition pin of the test ports, the marker bands across sublinks 0, 2 and 4 are gone; the three across sublink 6 follow sublink 7's scan ports (`scan_in[29]`, `scan_in[31]`, `scan_out[17]` to `scan_out[19]`), whose buffers stand west of sublink 6 (runs/marne_rpl_trial.rst, section 22).
+- The top's routing is congested: 3,947 global-route overflows and 36,997 violations after one detailed-route pass in T25, most in the shared box and the replay row. With a buffer for each partition pin of the test ports, the marker bands across sublinks 0, 2 and 4 are gone; the three across sublink 6 followed sublink 7's scan ports, whose repeaters the legalizer had put west of sublink 6. The placement stage now keeps such cells at the channel ends (scratch placement T26g, runs/marne_rpl_trial.rst section 25); the routed result is not yet measured.
 - The top's static drop at its bumps was 2.89% (VSS) and 2.60% (VDD) in T21's sign-off, against 1.5%.
 - The top's configuration crossings from the APB registers (`ctrl`, `drain`, `irq_enable`) are reloaded in the first core cycle after a core reset with no synchronized qualifier, so an APB write in those cycles can be captured as it changes; the next toggle, two to three core cycles later, corrects it. The crossings check passes this group on the toggle synchronizer in the clock gate's enable, and no bench run provokes the case.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Partition survivors 3, 6, 10 and 23 are judged equivalent by reading or by argument, none by proof.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
 - The top's drc group ran on T24 alone (107 minutes): 2,109 violations in 18 rules on the windows that it draws (runs/marne_rpl_trial.rst, section 23).
-- CI from a fresh clone of 7727468 with an empty HOME passed all 8 steps in 14 min 52 s, run beside the top's faults group.
+- CI from a fresh clone of 01de5a8 with an empty HOME passed all 8 steps in 23 min 29 s on the present machine, run beside the partition's flow (7727468: 14 min 52 s on the earlier machine).
+- A whole `signoff` run of the top needs more than the machine's 47 GB (it reached 41 GB of resident memory in T25 before the kernel stopped it); it needs swap and must run alone.
 
 ## RTL freeze
 
