@@ -866,9 +866,10 @@ The build folder did not survive a change of machine, so P6 was built
 again from synthesis at commit 01de5a8, whose partition inputs are P6's,
 with the same thread counts (``make sublink_grt RPL_SUBLINK_CORES=4``,
 then ``make sublink_route RPL_SUBLINK_CORES=10``). Global route gave
-56,284 cells, no overflow and -2.80 ps, and the first three passes of
-detailed route left 19,879, 2,566 and 1,670 violations, each figure
-equal to P6's. The passes took 45, 56 and 40 minutes, against 85 minutes
-for all six of P6's on the earlier machine, and the route had not ended
-when this record was written, so the rebuilt partition has no sign-off
-run of its own; its figures are P6's where they were compared.
+56,284 cells, no overflow and -2.80 ps, and the six passes of detailed
+route left 19,879, 2,566, 1,670, 163, 31 and 29 violations, each figure
+equal to P6's. The passes took 45, 56, 40, 27, 16 and 17 minutes (3 h 25
+min in all, beside scratch runs of the top on 4 threads and a CI run),
+against 85 minutes for P6's six on the earlier machine. The rebuilt
+partition has no sign-off run of its own at this record; its figures are
+P6's where they were compared.

@@ -81,7 +81,7 @@ database are estimates.
 - Partition survivors 3, 6, 10 and 23 are judged equivalent by reading or by argument, none by proof.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
 - The top's drc group ran on T24 alone (107 minutes): 2,109 violations in 18 rules on the windows that it draws (runs/marne_rpl_trial.rst, section 23).
-- CI from a fresh clone of 01de5a8 with an empty HOME passed all 8 steps in 23 min 29 s on the present machine, run beside the partition's flow (7727468: 14 min 52 s on the earlier machine).
+- CI from a fresh clone of b83be94 with an empty HOME passed all 8 steps in 20 min 57 s on the present machine, run beside the partition's detailed route and a scratch top run (7727468: 14 min 52 s on the earlier machine).
 - A whole `signoff` run of the top needs more than the machine's 47 GB (it reached 41 GB of resident memory in T25 before the kernel stopped it); it needs swap and must run alone.
 
 ## RTL freeze
