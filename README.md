@@ -74,7 +74,7 @@ database are estimates.
 - The top misses its placement target on the switch ports: -79.3 ps at T25's placement on `sw_rx_data` outputs, -34.2 ps on `sw_rx_ready` inputs. The partition meets its own 550 ps budgets on these ports, but the path from `sw_rx_ready` through the read group copies to `sw_rx_data` takes about 759 ps inside it (a 124.8 ps hold buffer on the input among them), where the top's budgets leave 564 ps once its two port runs are taken. Timing the partition's outputs tighter in its flow (P7) only moved the miss to the inputs, and P7's global route did not legalize, so the change was not kept (runs/rpl_sublink_full.rst, section 20).
 - The top's clock tree misses the plan: 1,567.7 ps of insertion against 600 ps, and 215.9 ps across levels against 100 ps, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
 - The top's worst setup paths are partition outputs into top clock gate enables (`psn_req` into the allocator's owner and count gates, -555 ps at the tree stage) and the failover bus into the replay ports' relay gates. They need a register ahead of the gate or a gate clocked later, an RTL change of the top.
-- The top's routing is congested: 3,947 global-route overflows and 36,997 violations after one detailed-route pass in T25, most in the shared box and the replay row. With a buffer for each partition pin of the test ports, the marker bands across sublinks 0, 2 and 4 are gone; the three across sublink 6 followed sublink 7's scan ports, whose repeaters the legalizer had put west of sublink 6. The placement stage now keeps such cells at the channel ends (scratch placement T26g, runs/marne_rpl_trial.rst section 25); the routed result is not yet measured.
+- The top's routing is congested: 3,947 global-route overflows and 36,997 violations after one detailed-route pass in T25, most in the shared box and the replay row. With a buffer for each partition pin of the test ports, the marker bands across sublinks 0, 2 and 4 are gone; the three across sublink 6 followed sublink 7's scan ports, whose repeaters the legalizer had put west of sublink 6. The placement stage now keeps such cells at the channel ends; scratch run T26g, on the partition's global-route views, kept all of sublink 7's scan nets in their channel and 3,269 global-route overflows (runs/marne_rpl_trial.rst section 25). The detailed-route result is not yet measured.
 - The top's static drop at its bumps was 2.89% (VSS) and 2.60% (VDD) in T21's sign-off, against 1.5%.
 - The top's configuration crossings from the APB registers (`ctrl`, `drain`, `irq_enable`) are reloaded in the first core cycle after a core reset with no synchronized qualifier, so an APB write in those cycles can be captured as it changes; the next toggle, two to three core cycles later, corrects it. The crossings check passes this group on the toggle synchronizer in the clock gate's enable, and no bench run provokes the case.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
