@@ -871,5 +871,9 @@ route left 19,879, 2,566, 1,670, 163, 31 and 29 violations, each figure
 equal to P6's. The passes took 45, 56, 40, 27, 16 and 17 minutes (3 h 25
 min in all, beside scratch runs of the top on 4 threads and a CI run),
 against 85 minutes for P6's six on the earlier machine. The rebuilt
-partition has no sign-off run of its own at this record; its figures are
-P6's where they were compared.
+partition's ``signoff run signoff/rpl_sublink.toml -j 4 --record`` was
+still running at this record: after 72 minutes, 21 groups had passed
+(among them drc, ir, clocks, crossings, equiv, rtl and gatesim), and lvs,
+electrical, slack and routing were open, as in P6's run; the mutants and
+faults groups had not reported. Its figures are P6's where they were
+compared.
