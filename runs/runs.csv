@@ -104,5 +104,5 @@ T25,marne_rpl,0a831bb,place,-79.3,-13869.9,,,,12349.5,72178,"P6's routed views, 
 T25,marne_rpl,0a831bb,global_route,-772.3,-516808.5,-118.4,3947,,13405.6,77947,"balance 3,842 cells on core_clk: 225.3 ps across levels, insertion 1,533.4 ps, tx_clk 35.7 ps across partitions"
 T25,marne_rpl,0a831bb,gds,,,,3947,36997,,,"one detailed-route pass on 8 threads (20 min, 14.7 GB), GDS merged with P6; marker bands across sublinks 0, 2 and 4 gone, three across sublink 6 from sublink 7's scan ports"
 T26g,marne_rpl,01de5a8,place,-89.1,-28060.1,-44.8,,,,,"scratch: the rebuilt partition's global-route views; five repeaters of sublink 7's scan nets legalized 87 um west of their channel, into the band west of sublink 6"
-T25,marne_rpl,01de5a8,signoff,-770.0,,-124.9,,,,,"signoff run -j 4 --record alone without swap, stopped by the kernel at 41 GB before drc, routing, ir, clocks, constrained, sdc, exceptions, levels, goals and faults reported; 15 groups pass; slack, electrical (4,736 slew pins), lvs (2,394 shorts) open; macros fails on the abstract kept in the top's database"
+T25,marne_rpl,0a831bb,signoff,-770.0,,-124.9,,,,,"signoff run -j 4 --record alone without swap, stopped by the kernel at 41 GB before drc, routing, ir, clocks, constrained, sdc, exceptions, levels, goals and faults reported; 15 groups pass; slack, electrical (4,736 slew pins), lvs (2,394 shorts) open; macros fails on the abstract kept in the top's database"
 T26g,marne_rpl,05e73c0,global_route,-691.5,,-161.5,3269,,,,"scratch, same views, cells left in a channel moved to its ends before legalization: placement -89.7 ps (1,146), all of sublink 7's scan nets kept in their channel; 3,269 overflows after five rounds (T24 4,138 on the same views without test-port buffers)"
