@@ -871,9 +871,33 @@ route left 19,879, 2,566, 1,670, 163, 31 and 29 violations, each figure
 equal to P6's. The passes took 45, 56, 40, 27, 16 and 17 minutes (3 h 25
 min in all, beside scratch runs of the top on 4 threads and a CI run),
 against 85 minutes for P6's six on the earlier machine. The rebuilt
-partition's ``signoff run signoff/rpl_sublink.toml -j 4 --record`` was
-still running at this record: after 72 minutes, 21 groups had passed
-(among them drc, ir, clocks, crossings, equiv, rtl and gatesim), and lvs,
-electrical, slack and routing were open, as in P6's run; the mutants and
-faults groups had not reported. Its figures are P6's where they were
-compared.
+partition's ``signoff run signoff/rpl_sublink.toml -j 4 --record``
+reported every group but faults in 78 minutes: 23 groups passed (among
+them drc, ir, clocks, crossings, equiv, rtl, gatesim and mutants), and
+lvs, electrical, slack and routing were open, with P6's figures (29
+markers, 2 shorts, 22 slew pins at SS, shift-mode hold -9.5 ps at SS on
+``scan_in[16]``). The stop of the session ended the run in its faults
+group. That group was run again alone in the next session
+(``signoff run signoff/rpl_sublink.toml --only faults --out
+build/signoff/rpl_sublink_faults -j 4``, 15 minutes) and passed 6 of 6:
+each planted fault of the scan shift, Gray bus, clock tree and SLVT
+scripts made its script fail, and each script passed on the clean
+partition. Mutants passed with six survivors named (3, 6, 10, 23, 106 and
+107).
+
+22. The ECO's wires-only mode again (E13, stopped)
+==================================================
+
+E13 ran ``make sublink_eco_route RPL_SUBLINK_CORES=3`` on the rebuilt
+partition, beside the top's detailed route and the faults run. The ECO
+named the 16 signal nets of the route's markers, changed no cell and
+removed the wires of those 16 nets. Detailed route stopped in its first
+pass, past 10%, with DRT-1231 at ``u_rx_buffer/g_slot[1].g_word[0].row[60]``'s D
+pin, as in E11; the ECO's retry removed the wires of that cell's nets and
+ran the route again. After 33 minutes of the retry's first pass it stood
+at 40% with 396 violations and 20 GB, and it was stopped to leave the
+machine's memory to the top's sign-off run, which needs more than 41 GB.
+Nothing of it is kept. On three threads of this machine the route of 16
+nets had not ended its first pass after 33 minutes, since that pass
+works through the whole partition's area (its progress is counted over
+it), so E13 is the next try when the machine has memory to spare.

@@ -106,3 +106,8 @@ T25,marne_rpl,0a831bb,gds,,,,3947,36997,,,"one detailed-route pass on 8 threads 
 T26g,marne_rpl,01de5a8,place,-89.1,-28060.1,-44.8,,,,,"scratch: the rebuilt partition's global-route views; five repeaters of sublink 7's scan nets legalized 87 um west of their channel, into the band west of sublink 6"
 T25,marne_rpl,0a831bb,signoff,-770.0,,-124.9,,,,,"signoff run -j 4 --record alone without swap, stopped by the kernel at 41 GB before drc, routing, ir, clocks, constrained, sdc, exceptions, levels, goals and faults reported; 15 groups pass; slack, electrical (4,736 slew pins), lvs (2,394 shorts) open; macros fails on the abstract kept in the top's database"
 T26g,marne_rpl,05e73c0,global_route,-691.5,,-161.5,3269,,,,"scratch, same views, cells left in a channel moved to its ends before legalization: placement -89.7 ps (1,146), all of sublink 7's scan nets kept in their channel; 3,269 overflows after five rounds (T24 4,138 on the same views without test-port buffers)"
+P6,rpl_sublink,01de5a8,signoff,2.42,,-14.11,,29,10490.3,56284,"P6 built again from synthesis on a new machine, each route figure equal to P6's; signoff run -j 4 --record (78 min) and its faults group alone (15 min, 6 of 6): 24 groups pass, mutants among them; lvs (2 shorts), routing (29 markers), electrical (22 slew pins at SS), slack (shift hold -9.5 ps at SS) open as in P6"
+E13,rpl_sublink,cf591fb,eco,,,,,,,,"wires-only ECO of the 16 marker nets on 3 threads: DRT-1231 at the same pin as E11, retry's first pass at 40% (396 violations, 20 GB) after 33 min; stopped to free memory for T26's sign-off run, nothing kept"
+T26,marne_rpl,05e73c0,place,-79.3,-13850.2,-66.0,,,12349.5,72178,"the rebuilt P6's routed views, test-port buffers and channel moves (423 cells): 719 failing endpoints against T25's 721 at the same WNS, the channel moves changing the switch-port paths by nothing measurable"
+T26,marne_rpl,05e73c0,global_route,-711.0,,-167.5,3402,,,,"built from 1_synth on the rebuilt P6's routed views (new abstract), 8 threads, channel moves (423 cells): core_clk balance sinks 1,564.6 to 1,641.3 ps, tx_clk 601.5 to 627.7 ps; 3,402 overflows after five rounds (T25 3,947)"
+T26,marne_rpl,05e73c0,gds,,,,3402,36006,,,"one detailed-route pass on 8 threads (36 min, 14.6 GB), GDS merged with P6: 28,765 markers in the router's report, 4 over sublink 6 (T25: three bands from sublink 7's scan nets), 15,194 of them in x = 150 to 350 um, y = 300 to 450 um, north of the replay row"
