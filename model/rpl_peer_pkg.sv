@@ -848,6 +848,7 @@ package rpl_peer_pkg;
     int            downs             [SUBLINKS];
     int            naks_from_dut     [SUBLINKS];
     int            xoff_from_dut     [SUBLINKS];
+    int            slot_drops        [SUBLINKS];
     int            hold_span         [SUBLINKS];
     int            restarts_answered;
     int            moved_flits;
@@ -1020,6 +1021,7 @@ package rpl_peer_pkg;
         data_from_dut[sublink]     = 0;
         downs[sublink]             = 0;
         xoff_from_dut[sublink]     = 0;
+        slot_drops[sublink]        = 0;
         xoff_since[sublink]        = 1.0e12;
         dut_last_kind[sublink]     = -1;
         dut_down_from[sublink]     = -1.0;
@@ -1760,6 +1762,7 @@ package rpl_peer_pkg;
       end
       if (distance == 0) begin
         if (buffer_count[sublink] == RX_SLOTS) begin
+          slot_drops[sublink]++;
           ask_nak(sublink, 1'b1);
           return;
         end

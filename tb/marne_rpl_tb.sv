@@ -1763,7 +1763,8 @@ module marne_rpl_tb;
 
   // Receive backpressure on one stream, then on all eight, then at the peer.
   // The peer holds sublink 0 longer than ACK_TIMEOUT with its ACKs frozen,
-  // and no timeout may run while its xoff is set.
+  // and no timeout may run while its xoff is set. Sublink 5 meanwhile takes
+  // a NAK with xoff and then three timeouts at the same ssn, and must stay UP.
   //
   // In the first phase both switches hold stream 3, so the DUT's window of
   // sublink 3 stops behind the peer's xoff while the seven other streams
@@ -1771,6 +1772,9 @@ module marne_rpl_tb;
   task automatic run_backpressure();
     int replays_before;
     int replays_during;
+    int stuck_replays_before;
+    int stuck_replays;
+    int stuck_drops_before;
     int others;
     int held_words;
     int held_flits;
@@ -1826,11 +1830,17 @@ module marne_rpl_tb;
     end
     #600;
     read_counter(0, CNT_REPLAYS, replays_before);
-    peer.ack_hold[0] = 1'b1;
+    read_counter(5, CNT_REPLAYS, stuck_replays_before);
+    stuck_drops_before = peer.slot_drops[5];
+    peer.ack_hold[0]   = 1'b1;
     for (int stream = 0; stream < SUBLINKS; stream++) begin
       peer.sink_ready[stream] = 1'b0;
     end
-    #500;
+
+    // Sublink 5 loses its flits once the peer has dropped one for lack of a slot
+    #300;
+    peer.drop_from_dut[5] = 1 << 20;
+    #200;
     for (int stream = 1; stream < SUBLINKS; stream++) begin
       peer.sink_ready[stream] = 1'b1;
     end
@@ -1843,6 +1853,28 @@ module marne_rpl_tb;
     peer.ack_hold[0]   = 1'b0;
     peer.sink_ready[0] = 1'b1;
     #600;
+
+    // The drops end once the counter shows the NAK of the slot drop and two
+    // timeouts, so the replay of the third timeout gets through. That NAK
+    // carried xoff and must not count, or the third timeout is the fourth
+    // replay without progress and takes sublink 5 DOWN.
+    limit         = $realtime + 3000.0;
+    stuck_replays = stuck_replays_before;
+    while (stuck_replays < stuck_replays_before + 3 && $realtime < limit) begin
+      read_counter(5, CNT_REPLAYS, stuck_replays);
+    end
+    peer.drop_from_dut[5] = 0;
+    #1500;
+    read_counter(5, CNT_REPLAYS, stuck_replays);
+    $display("INFO sublink 5: %0d replays, %0d flits dropped for lack of a slot at the peer",
+             stuck_replays - stuck_replays_before, peer.slot_drops[5] - stuck_drops_before);
+    if (peer.slot_drops[5] == stuck_drops_before) begin
+      report_error("the peer dropped no flit of sublink 5 for lack of a slot while its switch held stream 5");
+    end
+    if (stuck_replays - stuck_replays_before != 4) begin
+      report_error($sformatf("sublink 5 made %0d replays after the NAK with xoff and the lost flits, expected 4",
+                             stuck_replays - stuck_replays_before));
+    end
     if (peer.xoff_from_dut[3] == 0) begin
       report_error("the DUT never set xoff while sw_rx3 was held");
     end
