@@ -12,19 +12,20 @@ port-wide logic.
 ![Routed rpl_sublink partition](runs/rpl_sublink_routed.png)
 
 **Status: not signed off.** Both levels were built from synthesis on
-the RTL of RTL freeze and routed to GDS: the partition as run P6 and the
-top as runs T24 and T25 on P6's views. P6's full `signoff` run meets func
-setup (+2.4 ps) and hold at every corner and passes mutants (26 of 30),
-but fails on 29 detailed-route markers at one spot, the two lvs shorts
-there, 22 slew pins and one shift-mode hold endpoint (-9.5 ps). The top's
-sign-off runs (T24 in parts, drc alone; T25 until it was stopped for
-memory) fail on routing, drc, lvs, timing, slew and drop, each listed
-with its figure in `signoff/pending`; no run of the command on the top
-has yet reported every group at once. The flow since T25 starts the top
-again whenever the partition's abstract changes, and keeps the cells that
-repair leaves in a channel at the channel's ends (scratch placement
-T26g); neither has been through a routed top yet. RTL freeze is declared
-at commit b7616b5.
+the RTL of RTL freeze and routed to GDS: the partition as run P6 (built
+again, figure for figure, on the present machine) and the top as runs
+T24, T25 and T26 on P6's views. P6's `signoff` run meets func setup
+(+2.4 ps) and hold at every corner and passes mutants and faults, but
+fails on 29 detailed-route markers at one spot, the two lvs shorts there,
+22 slew pins and one shift-mode hold endpoint (-9.5 ps). T26, the top
+with the partition's routed abstract and the cells that repair leaves in
+a channel kept at the channel's ends, has 4 router markers left over
+sublink 6 (T25: three bands), and its macros group failed only on its
+stale pending row, now removed; its `signoff` run, the first on
+the top with swap, fails on slack, electrical, lvs and drop, each listed
+with its figure in `signoff/pending`, and was still running its drc,
+clocks, routing, constrained and later groups at this landing. RTL freeze
+is declared at commit b7616b5.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ database are estimates.
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 249.4 ns                                   | bench `workload`, commit 97192bf               |
 | Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 40 to 44 s of simulation under load, over the aim | `signoff run --only bench`, commits 9120d4a to 93f2405 |
-| Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 90% (18 of 20); passes | P6 `signoff` run |
+| Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 19 of 20 with one equivalent; survivor 106 left, judged equivalent by argument | `--only bench,mutants` on the bench of e0aea48 (P6's run: control 18 of 20) |
 | Mutants caught, top                      | 85% all, 70% control      | passes (`--only ...,mutants` in CI) | CI from a fresh clone of 10c3fa7 |
 | Line and branch coverage, top bench      | 90%                       | 99.04% lines, 98.32% branches              | `--only coverage` in CI, commit d7ce934        |
 | Line and branch coverage, partition      | 90%                       | passes (3 of 3 items) | P6 `signoff` run, commit 5a18bf6 |
@@ -57,32 +58,33 @@ database are estimates.
 | Scan shift through every chain           | every chain               | 32 of 32 on the routed P6 netlist and 288 of 288 on the routed T24 netlists, each scan_in reaching only its chain's first SI | P6, T24, `scripts/scan_shift.sh` |
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 335.7 ps worst delay, 90.2 ps worst spread, extracted (transmit FIFO words, 500.0 ps and 301.9 ps, are listed for information) | P6, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 63.2 ps slow, 55.1 ps fast (insertion 377.7 to 440.9 ps); lanes 36.8 and 24.4 ps, tx 7.5 ps, extracted | P6, `scripts/clock_tree.tcl` |
-| Top core_clk WNS at placement            | -50 ps at this stage      | -79.3 ps (721 endpoints, 664 of them `sw_rx_data` outputs, worst sw_rx5_data[222]; then `sw_rx_ready` inputs at -34.2 ps) on P6's routed views; T24 -86.4 ps on P6's global-route views. Timing the partition's switch outputs 150 ps tighter (P7, not kept) moved the miss to its inputs (-113.7 ps) | T25; P7 and T26p, runs/rpl_sublink_full.rst section 20 |
+| Top core_clk WNS at placement            | -50 ps at this stage      | -79.3 ps in T26 (719 endpoints, as in T25); T25: -79.3 ps (721 endpoints, 664 of them `sw_rx_data` outputs, worst sw_rx5_data[222]; then `sw_rx_ready` inputs at -34.2 ps) on P6's routed views; T24 -86.4 ps on P6's global-route views. Timing the partition's switch outputs 150 ps tighter (P7, not kept) moved the miss to its inputs (-113.7 ps) | T26, T25; P7 and T26p, runs/rpl_sublink_full.rst section 20 |
 | Top cells                                | 34,000 bar                | 50,328 synthesized, 72,619 placed with the tree | T21 |
-| Top global route                         | no overflow               | 3,947 overflows kept after five rounds (T24 4,138, T21 11,166) | T25 |
+| Top global route                         | no overflow               | 3,402 overflows kept after five rounds (T25 3,947, T24 4,138, T21 11,166) | T26 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,533.4 ps and 225.3 ps across levels after the tree's balance, global-route parasitics (T24 215.9 ps, T22 374.3 ps); tx_clk 633.4 ps, 35.7 ps across partitions | T25, `stage_report.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
-| Partition `signoff` run                  | SIGNOFF PASS              | SIGNOFF FAIL: lvs (2 shorts), routing (29 markers), slack (one shift-mode hold endpoint), electrical (22 slew pins at SS) open; crossings failed on a stale chain-end entry and passes with P6's (`--only crossings`); mutants failed only on their stale pending row; 22 groups pass, among them drc, gatesim, equiv, rtl, clocks, ir and faults | P6, commit 5a18bf6, runs/rpl_sublink_full.rst section 17 |
-| Top detailed route, GDS                  | no violations             | 36,997 violations after one pass on 8 threads, GDS merged with P6 (T24 38,256); the marker bands across sublinks 0, 2 and 4 are gone with a buffer for each test-port pin, three remain across sublink 6 from sublink 7's scan ports | T25, runs/marne_rpl_trial.rst section 22 |
+| Partition `signoff` run                  | SIGNOFF PASS              | not signed off: lvs (2 shorts), routing (29 markers), slack (one shift-mode hold endpoint, -9.5 ps at SS), electrical (22 slew pins at SS) open; 24 groups pass, among them drc, gatesim, equiv, rtl, clocks, ir, mutants and faults (6 of 6, run alone after a stop ended the whole run in that group) | P6 built again at 01de5a8, runs/rpl_sublink_full.rst section 21 |
+| Top detailed route, GDS                  | no violations             | 36,006 violations after one pass on 8 threads, GDS merged with P6 (T25 36,997, T24 38,256); 4 markers over sublink 6, where T25 had three bands from sublink 7's scan ports; 15,194 of the router's 28,765 markers in the shared box north of the replay row | T26, runs/marne_rpl_trial.rst section 26 |
 | Top drc                                  | no violations             | 2,109 violations in 18 rules (most on M4 to M6 and their vias, in the shared box) on the 616 of 3,080 windows that the command draws, beside 257,820 markers in 20 rules that stock blocks break too; gds/wires and gds/cells pass | T24, `--only drc`, runs/marne_rpl_trial.rst section 23 |
 | Top `signoff` run, flat timing           | as specified              | drc left out, run in three parts after two stops for memory; lock, size, structure, placement, design, equiv, crossings, bench, coverage, grid, power, rtl, parasitics, corners, gatesim (24 runs), sdc and exceptions pass; slack (setup -683.5 ps, output setup -269.1 ps, hold -245.7 ps at SS), electrical (4,966 slew pins), lvs (2,317 shorts), routing (30,065 markers), ir (3.55%, 4.02%), clocks (tree slew 596.3 ps), constrained (shift-mode view items) and levels open; macros fails on the global-route abstract; goals not judged in the part that ran it; flat timing: func setup -683.5 ps, hold -168.6 ps (slow), shift hold -1,066.0 ps | T24, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 21 |
 | Top `signoff` run in one piece            | SIGNOFF PASS              | stopped for memory at 41 GB before drc, routing, ir, clocks, constrained, sdc, exceptions, levels, goals and faults reported; 15 groups pass (lock to gatesim); slack (setup -770.0 ps, output setup -197.5 ps, hold -124.9 ps at SS), electrical (4,736 slew pins), lvs (2,394 shorts) open; macros fails on the abstract that the top's database kept (flow mended since) | T25, `signoff run --record`, runs/marne_rpl_trial.rst section 24 |
 
 ## Open items
 
-- The partition (P6) leaves 29 detailed-route markers at one spot in u_tx_pipe, with two lvs shorts there, 22 slew pins over 0.32 ns and one shift-mode hold endpoint (scan_in[16], -9.5 ps at SS). Its utilization rose from 66.3% to 71.5% with the shift-mode hold session and the larger margins. The scripted ECO reroutes far more nets than it changes (14,164 for 357 cells in E12) and did not finish within a session (runs/rpl_sublink_full.rst, sections 17 to 19).
-- The top misses its placement target on the switch ports: -79.3 ps at T25's placement on `sw_rx_data` outputs, -34.2 ps on `sw_rx_ready` inputs. The partition meets its own 550 ps budgets on these ports, but the path from `sw_rx_ready` through the read group copies to `sw_rx_data` takes about 759 ps inside it (a 124.8 ps hold buffer on the input among them), where the top's budgets leave 564 ps once its two port runs are taken. Timing the partition's outputs tighter in its flow (P7) only moved the miss to the inputs, and P7's global route did not legalize, so the change was not kept (runs/rpl_sublink_full.rst, section 20).
+- The partition (P6) leaves 29 detailed-route markers at one spot in u_tx_pipe, with two lvs shorts there, 22 slew pins over 0.32 ns and one shift-mode hold endpoint (scan_in[16], -9.5 ps at SS). Its utilization rose from 66.3% to 71.5% with the shift-mode hold session and the larger margins. The scripted ECO reroutes far more nets than it changes (14,164 for 357 cells in E12) and did not finish within a session. Its wires-only mode (E13) passed the DRT-1231 stop by its retry, but was stopped at 40% of its first pass to leave the memory to the top's sign-off run (runs/rpl_sublink_full.rst, sections 17 to 19 and 22).
+- The top misses its placement target on the switch ports: -79.3 ps at T25's and T26's placement on `sw_rx_data` outputs, -34.2 ps on `sw_rx_ready` inputs. The partition meets its own 550 ps budgets on these ports, but the path from `sw_rx_ready` through the read group copies to `sw_rx_data` takes about 759 ps inside it (a 124.8 ps hold buffer on the input among them), where the top's budgets leave 564 ps once its two port runs are taken. Timing the partition's outputs tighter in its flow (P7) only moved the miss to the inputs, and P7's global route did not legalize, so the change was not kept (runs/rpl_sublink_full.rst, section 20).
 - The top's clock tree misses the plan: 1,567.7 ps of insertion against 600 ps, and 215.9 ps across levels against 100 ps, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
 - The top's worst setup paths are partition outputs into top clock gate enables (`psn_req` into the allocator's owner and count gates, -555 ps at the tree stage) and the failover bus into the replay ports' relay gates. They need a register ahead of the gate or a gate clocked later, an RTL change of the top.
-- The top's routing is congested: 3,947 global-route overflows and 36,997 violations after one detailed-route pass in T25, most in the shared box and the replay row. With a buffer for each partition pin of the test ports, the marker bands across sublinks 0, 2 and 4 are gone; the three across sublink 6 followed sublink 7's scan ports, whose repeaters the legalizer had put west of sublink 6. The placement stage now keeps such cells at the channel ends; scratch run T26g, on the partition's global-route views, kept all of sublink 7's scan nets in their channel and 3,269 global-route overflows (runs/marne_rpl_trial.rst section 25). The detailed-route result is not yet measured.
-- The top's static drop at its bumps was 2.89% (VSS) and 2.60% (VDD) in T21's sign-off, against 1.5%.
+- The top's routing is congested: 3,402 global-route overflows and 36,006 violations after one detailed-route pass in T26, most in the shared box north of the replay row (15,194 of the router's 28,765 markers) and along the replay SRAMs' pin edges. The test-port buffers (T25) and the channel moves (T26) cleared the marker bands across the partitions: T26 leaves 4 markers over sublink 6 (runs/marne_rpl_trial.rst, sections 22, 25 and 26).
+- The top's static drop at its bumps is 4.31% (VSS) and 3.58% (VDD) in T26's sign-off run, against 1.5%, worst in the shared box among the tree's leaf buffers and the balance's delay chains.
+- In shift mode scan_clk reaches the APB registers through the APB clock multiplexer about 1.1 ns before it reaches the core registers through the core_clk tree, so the APB request registers into the core-side copies miss hold by up to 1,027.3 ps at SS in T26's sign-off run.
 - The top's configuration crossings from the APB registers (`ctrl`, `drain`, `irq_enable`) are reloaded in the first core cycle after a core reset with no synchronized qualifier, so an APB write in those cycles can be captured as it changes; the next toggle, two to three core cycles later, corrects it. The crossings check passes this group on the toggle synchronizer in the clock gate's enable, and no bench run provokes the case.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
-- Partition survivors 3, 6, 10 and 23 are judged equivalent by reading or by argument, none by proof.
+- Partition survivors 3, 6, 10 and 23 are judged equivalent by reading or by argument, none by proof. Of the control draw, survivor 107 (`ack_xoff` stuck at 0 in the transmit pipe) is now caught by the backpressure run, where sublink 5 takes a NAK with xoff and then three timeouts at one ssn and must stay UP. Survivor 106 (the receive buffer's FILL term in `available`) is judged equivalent by argument, not by proof: a slot can be in FILL at a new flit's first word only after a break in alignment, which takes the link DOWN, and the INIT flit that must come before UP frees the slot.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
 - The top's drc group ran on T24 alone (107 minutes): 2,109 violations in 18 rules on the windows that it draws (runs/marne_rpl_trial.rst, section 23).
 - CI from a fresh clone of b83be94 with an empty HOME passed all 8 steps in 20 min 57 s on the present machine, run beside the partition's detailed route and a scratch top run (7727468: 14 min 52 s on the earlier machine).
-- A whole `signoff` run of the top needs more than the machine's 47 GB (it reached 41 GB of resident memory in T25 before the kernel stopped it); it needs swap and must run alone.
+- A whole `signoff` run of the top needs more than the machine's 47 GB (it reached 41 GB of resident memory in T25 before the kernel stopped it); it needs swap and must run alone. T26's run, with 24 GB of swap and -j 4, had taken 4 h at this landing, most of it in the drc group's 616 windows (about 1.4 windows a minute beside the clocks audit).
 
 ## RTL freeze
 
