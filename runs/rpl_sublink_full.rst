@@ -901,3 +901,48 @@ Nothing of it is kept. On three threads of this machine the route of 16
 nets had not ended its first pass after 33 minutes, since that pass
 works through the whole partition's area (its progress is counted over
 it), so E13 is the next try when the machine has memory to spare.
+
+23. Control survivors 106 and 107
+=================================
+
+The rebuilt partition's mutants group passed with two survivors in its
+control draw that no test caught. Mutant 107 holds the transmit pipe's
+``ack_xoff`` at 0, so that a NAK in a header with xoff set counts toward
+the replay limit, which the specification leaves out of the count. The
+backpressure run never produced a NAK with xoff followed by further
+replays at the same ssn, so the mutant only took a sublink DOWN one replay
+early in no run. The run now has sublink 5 fill the peer's two slots
+while the peer's switch holds its stream. The peer drops the next flit
+and answers with a NAK with xoff, then loses the DUT's flits until the
+REPLAYS counter shows that NAK and two timeouts, so that the third
+timeout's replay gets through. The run checks exactly four replays, at
+least one slot drop at the peer (a new counter of the peer model) and
+that sublink 5 stays UP. On the RTL with the mutant applied by hand the
+run failed as follows, and on the RTL as it stands it passes.
+
+.. code-block:: text
+
+   ERROR 9796.000 ns: peer sublink 5 went DOWN: DOWN flit received
+   ERROR 10486.000 ns: after the backpressure: STATUS shows sublink 5 in state 0, expected UP
+   ERROR 11086.000 ns: DOWNS of sublink 5 reads 1, expected 0
+
+Mutant 106 drops the FILL term from the receive buffer's ``available``,
+which feeds only the slot claim, so it differs only when a flit's first
+word arrives while a slot is still in FILL. While the lanes are aligned
+the markers fall every 1,025 words on both lanes together, so no flit is
+cut short. A loss of lock, a lane loss or a slip, which could cut one,
+raises the receive fault and takes the link DOWN, and the INIT flit that
+must be received before UP frees any slot left in FILL. The first word
+after a break is therefore judged while the link is not yet acting, and
+nothing of the mutant reaches the ports in functional mode. This is an
+argument, not a proof, and it assumes scan_en and test_mode at 0.
+
+``signoff run signoff/rpl_sublink.toml --only bench,mutants`` on the
+changed bench passed bench (19 of 19) and mutants: 26 of 30 caught in
+the full draw (survivors 3, 6, 10 and 23, as before), and in the control
+draw 19 caught, one equivalent by the command's proof (90) and survivor
+106. The top's ``--only bench`` passed 34 of 34. The backpressure run
+grew from 12 to 15 us of simulated time. Both bench runs noted 41 and
+42 s for the twelve runs on a machine loaded by the top's sign-off run,
+over the 40 s aim (32.1 s in the last run on an idle machine); that is a
+note of the command, not a failure.
