@@ -111,3 +111,4 @@ E13,rpl_sublink,cf591fb,eco,,,,,,,,"wires-only ECO of the 16 marker nets on 3 th
 T26,marne_rpl,05e73c0,place,-79.3,-13850.2,-66.0,,,12349.5,72178,"the rebuilt P6's routed views, test-port buffers and channel moves (423 cells): 719 failing endpoints against T25's 721 at the same WNS, the channel moves changing the switch-port paths by nothing measurable"
 T26,marne_rpl,05e73c0,global_route,-711.0,,-167.5,3402,,,,"built from 1_synth on the rebuilt P6's routed views (new abstract), 8 threads, channel moves (423 cells): core_clk balance sinks 1,564.6 to 1,641.3 ps, tx_clk 601.5 to 627.7 ps; 3,402 overflows after five rounds (T25 3,947)"
 T26,marne_rpl,05e73c0,gds,,,,3402,36006,,,"one detailed-route pass on 8 threads (36 min, 14.6 GB), GDS merged with P6: 28,765 markers in the router's report, 4 over sublink 6 (T25: three bands from sublink 7's scan nets), 15,194 of them in x = 150 to 350 um, y = 300 to 450 um, north of the replay row"
+T26,marne_rpl,05e73c0,signoff,-674.5,,-180.6,3402,27939,,,"signoff run -j 4 --record alone with 24 GB of swap, near 16 GB, still in drc (313 of 616 windows), faults, levels and goals at 3 h 45 min; 18 groups pass, mutants among them; slack, electrical (4,823 slew pins), lvs (2,273 shorts), ir (4.31%), clocks, constrained and routing open; macros failed only on its stale pending row"

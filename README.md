@@ -22,9 +22,10 @@ with the partition's routed abstract and the cells that repair leaves in
 a channel kept at the channel's ends, has 4 router markers left over
 sublink 6 (T25: three bands), and its macros group failed only on its
 stale pending row, now removed; its `signoff` run, the first on
-the top with swap, fails on slack, electrical, lvs and drop, each listed
-with its figure in `signoff/pending`, and was still running its drc,
-clocks, routing, constrained and later groups at this landing. RTL freeze
+the top with swap, passes 18 groups and is open on slack, electrical,
+lvs, drop, clocks, constrained and routing, each listed with its figure
+in `signoff/pending`; it was still running its drc, faults, levels and
+goals groups at this landing. RTL freeze
 is declared at commit b7616b5.
 
 ## Targets and results
@@ -67,7 +68,7 @@ database are estimates.
 | Top detailed route, GDS                  | no violations             | 36,006 violations after one pass on 8 threads, GDS merged with P6 (T25 36,997, T24 38,256); 4 markers over sublink 6, where T25 had three bands from sublink 7's scan ports; 15,194 of the router's 28,765 markers in the shared box north of the replay row | T26, runs/marne_rpl_trial.rst section 26 |
 | Top drc                                  | no violations             | 2,109 violations in 18 rules (most on M4 to M6 and their vias, in the shared box) on the 616 of 3,080 windows that the command draws, beside 257,820 markers in 20 rules that stock blocks break too; gds/wires and gds/cells pass | T24, `--only drc`, runs/marne_rpl_trial.rst section 23 |
 | Top `signoff` run, flat timing           | as specified              | drc left out, run in three parts after two stops for memory; lock, size, structure, placement, design, equiv, crossings, bench, coverage, grid, power, rtl, parasitics, corners, gatesim (24 runs), sdc and exceptions pass; slack (setup -683.5 ps, output setup -269.1 ps, hold -245.7 ps at SS), electrical (4,966 slew pins), lvs (2,317 shorts), routing (30,065 markers), ir (3.55%, 4.02%), clocks (tree slew 596.3 ps), constrained (shift-mode view items) and levels open; macros fails on the global-route abstract; goals not judged in the part that ran it; flat timing: func setup -683.5 ps, hold -168.6 ps (slow), shift hold -1,066.0 ps | T24, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 21 |
-| Top `signoff` run in one piece            | SIGNOFF PASS              | stopped for memory at 41 GB before drc, routing, ir, clocks, constrained, sdc, exceptions, levels, goals and faults reported; 15 groups pass (lock to gatesim); slack (setup -770.0 ps, output setup -197.5 ps, hold -124.9 ps at SS), electrical (4,736 slew pins), lvs (2,394 shorts) open; macros fails on the abstract that the top's database kept (flow mended since) | T25, `signoff run --record`, runs/marne_rpl_trial.rst section 24 |
+| Top `signoff` run in one piece            | SIGNOFF PASS              | still running at this landing, in drc (313 of 616 windows after 3 h 45 min), faults, levels and goals; 18 groups pass (lock, size, structure, design, placement, equiv, grid, bench, coverage, parasitics, corners, rtl, gatesim, crossings, power, exceptions, sdc, mutants); open: slack (setup -674.5 ps, output setup -210.6 ps at SS, hold -180.6 ps at FF, shift hold -1,027.3 ps), electrical (4,823 slew pins at SS), lvs (2,273 shorts), ir (4.31%, 3.58%), clocks (clock slew 532.3 ps, shift port skew 0.994 ns), constrained (shift-mode view items), routing (27,939 markers); macros failed only on its stale pending row, since removed | T26, `signoff run -j 4 --record` from 16:25, runs/marne_rpl_trial.rst section 26 |
 
 ## Open items
 
@@ -83,8 +84,9 @@ database are estimates.
 - Partition survivors 3, 6, 10 and 23 are judged equivalent by reading or by argument, none by proof. Of the control draw, survivor 107 (`ack_xoff` stuck at 0 in the transmit pipe) is now caught by the backpressure run, where sublink 5 takes a NAK with xoff and then three timeouts at one ssn and must stay UP. Survivor 106 (the receive buffer's FILL term in `available`) is judged equivalent by argument, not by proof: a slot can be in FILL at a new flit's first word only after a break in alignment, which takes the link DOWN, and the INIT flit that must come before UP frees the slot.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
 - The top's drc group ran on T24 alone (107 minutes): 2,109 violations in 18 rules on the windows that it draws (runs/marne_rpl_trial.rst, section 23).
-- CI from a fresh clone of b83be94 with an empty HOME passed all 8 steps in 20 min 57 s on the present machine, run beside the partition's detailed route and a scratch top run (7727468: 14 min 52 s on the earlier machine).
-- A whole `signoff` run of the top needs more than the machine's 47 GB (it reached 41 GB of resident memory in T25 before the kernel stopped it); it needs swap and must run alone. T26's run, with 24 GB of swap and -j 4, had taken 4 h at this landing, most of it in the drc group's 616 windows (about 1.4 windows a minute beside the clocks audit).
+- CI from a fresh clone of 3e828cf with an empty HOME passed all 8 steps in 20 min 0 s on the present machine, run beside the top's sign-off run (7727468: 14 min 52 s on the earlier machine).
+- The top's mutants group passes, but leaves survivors that no test catches and no argument has been written for: 6 (`~clear_busy` in the map's `lookup_go`), 11 (a transmit FIFO's `write_count[3]`), 18 (the link monitor's `window_return` in LINK_DOWN) and 20 (a core reset synchronizer's first stage never reset) in the full draw, and 90, 91, 98 and 109 (the clock multiplexer's test_mode term, the transmit pipe's `fetch_begin`, `sent_end` and `window_claimed`) in the control draw (T26's sign-off run).
+- A whole `signoff` run of the top needs more than the machine's 47 GB (it reached 41 GB of resident memory in T25 before the kernel stopped it); it needs swap and must run alone. T26's run, with 24 GB of swap and -j 4, stayed near 16 GB; it had run 3 h 45 min at this landing, and its drc group, at 313 of 616 windows, needs about 3 h more on this machine.
 
 ## RTL freeze
 
@@ -127,4 +129,4 @@ needs and does not contain.
 | `doc/design_review.rst`  | review findings and the run that covers each       |
 | `doc/reports.rst`        | the project's own reports and their targets        |
 | `runs/`                  | run table and the record of each run that decided something |
-| `runs/signoff.csv`       | figures written by `signoff run --record`, from P6 and T24 |
+| `runs/signoff.csv`       | figures written by `signoff run --record`, from P6 and T24 (T26's run had not ended) |
