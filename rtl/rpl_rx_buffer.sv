@@ -318,10 +318,10 @@ module rpl_rx_buffer
   // in every cycle.
   //
   // The data select of the output ring is a copy of out_read for each group
-  // of 16 bits, so that no select drives more than 16 multiplexers on the
-  // way to sw_rx_data (design review R33). keep stops synthesis from
-  // merging the equal copies.
-  localparam int OUT_GROUPS     = 16;
+  // of 4 bits, so that each select drives the multiplexers of 4 bits alone
+  // on the way to sw_rx_data (design review R33 and R34). keep stops
+  // synthesis from merging the equal copies.
+  localparam int OUT_GROUPS     = 64;
   localparam int OUT_GROUP_BITS = 256 / OUT_GROUPS;
 
   logic [255:0]                  head_word;
@@ -331,6 +331,8 @@ module rpl_rx_buffer
   (* keep *)
   logic [OUT_GROUPS-1:0]         out_read_group;
   logic                          out_pop;
+  logic [OUT_GROUPS-1:0]         group_if_pop;
+  logic [OUT_GROUPS-1:0]         group_if_stay;
   logic [255:0]                  out_data [2];
   logic [1:0]                    out_last;
   logic [2:0]                    out_origin [2];
@@ -393,20 +395,28 @@ module rpl_rx_buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_write      <= 1'b0;
-      out_read       <= 1'b0;
-      out_read_group <= '0;
-      deliver_word   <= '0;
+      out_write    <= 1'b0;
+      out_read     <= 1'b0;
+      deliver_word <= '0;
     end else begin
       if (deliver_load) begin
         out_write    <= !out_write;
         deliver_word <= deliver_word + 3'd1;
       end
       if (out_pop) begin
-        out_read       <= !out_read;
-        out_read_group <= ~out_read_group;
+        out_read <= !out_read;
       end
     end
+  end
+
+  // Read select copies
+  // Each copy follows out_read: both start at 0 and change together when a
+  // word leaves.
+  assign group_if_stay = out_read_group & {OUT_GROUPS{rst_n}};
+  assign group_if_pop  = (out_read_group ^ {OUT_GROUPS{sw_rx_valid}}) & {OUT_GROUPS{rst_n}};
+
+  always_ff @(posedge clk) begin
+    out_read_group <= sw_rx_ready ? group_if_pop : group_if_stay;
   end
 
   // --------------------------------------------------------------------------
