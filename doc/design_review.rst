@@ -131,19 +131,21 @@ R33    high      A partition's sw_rx_ready reaches the clock-gate enables    Fix
                  take their clock about 200 ps before the partition's        the receive stream leaves through a two-entry output queue     views after it (sw_rx_ready -19.8 ps, every
                  registers, so with the top's tree balanced to the           that takes a word when it had a free entry at the last edge    switch input met at T16x, sw_rx_data -81.7
                  registers the inputs must arrive 310 to 340 ps before the   (spec 7.1 and 7.2). Both inputs now reach flip-flop inputs     ps); T17 and T18 on P2's routed views
-                 edge (the placed views asked 343 and 212 ps of setup; the   only. The queue's 256-bit select behind its read pointer       (sw_rx_data -106.6 ps); partition run P3
-                 routed views ask 44.7 and 29.5 ps at the pin after 280 ps   lengthens the path to sw_rx_data by about 160 ps (open). An
+                 edge (the placed views asked 343 and 212 ps of setup; the   only. The queue's 256-bit select behind its read pointer       (sw_rx_data -106.6 ps); partition run P3; P8
+                 routed views ask 44.7 and 29.5 ps at the pin after 280 ps   lengthens the path to sw_rx_data by about 160 ps (open). An    and T27 (core_clk -14.2 ps at placement)
                  of the partition's tree). The top's wire from the north     output register with sw_rx_ready choosing its next value (run
                  edge then leaves the south partitions' switch inputs        P3, not landed) moved the 256-way choice to the input side,
-                 short.                                                      where it missed by 54.5 ps under the 730 ps budget. The
-                                                                             queue's read select now has one register for each 16 bits
-                                                                             (b7616b5), which lowered the view's mean sw_rx_data delay by
-                                                                             49 ps; the worst bit stays at -86.4 ps at T24's placement
-                                                                             (open).
-R34    high      The partition's SDC gives its switch ports the die's 550    Still open. The partition's switch budgets are to count the    Top placement T16 on P2's views (sw_tx_data
-                 ps budget, so the top's wire from the north edge (about     top's wire (550 plus 180 ps), so that its registers sit near   -115.6 ps, the die pin to partition pin wire
-                 150 ps at best, 328 ps in T16) and the partition's path     the pins, which needs a full pass of the partition; P3 tried   328 ps)
-                 from its pin to the ring's registers (about 200 ps) must    730 ps and missed inside the partition (R33). The top places
-                 share the 420 ps that the die's budget leaves.              its port buffers at the die pins with repeaters along the
-                                                                             switch nets (T16x).
+                 short.                                                      where it missed by 54.5 ps under the 730 ps budget. With one
+                                                                             register of the queue's read select for each 16 bits
+                                                                             (b7616b5) the worst bit stood at -86.4 ps at T24's placement.
+                                                                             With one for each 4 bits (5bd1788) the top placed on P8's
+                                                                             global-route views reads -14.2 ps, worst sw_rx2_valid (T27).
+R34    high      The partition's SDC gives its switch ports the die's 550    Open at sign-off, met at placement (T27, -14.2 ps on P8's      Top placement T16 on P2's views (sw_tx_data
+                 ps budget, so the top's wire from the north edge (about     global-route views, with the budgets unchanged). The           -115.6 ps, the die pin to partition pin wire
+                 150 ps at best, 328 ps in T16) and the partition's path     partition's switch budgets are to count the top's wire (550    328 ps)
+                 from its pin to the ring's registers (about 200 ps) must    plus 180 ps), so that its registers sit near the pins, which
+                 share the 420 ps that the die's budget leaves.              needs a full pass of the partition; P3 tried 730 ps and
+                                                                             missed inside the partition (R33). The top places its port
+                                                                             buffers at the die pins with repeaters along the switch nets
+                                                                             (T16x).
 =====  ========  ==========================================================  =============================================================  =============================================

@@ -112,3 +112,8 @@ T26,marne_rpl,05e73c0,place,-79.3,-13850.2,-66.0,,,12349.5,72178,"the rebuilt P6
 T26,marne_rpl,05e73c0,global_route,-711.0,,-167.5,3402,,,,"built from 1_synth on the rebuilt P6's routed views (new abstract), 8 threads, channel moves (423 cells): core_clk balance sinks 1,564.6 to 1,641.3 ps, tx_clk 601.5 to 627.7 ps; 3,402 overflows after five rounds (T25 3,947)"
 T26,marne_rpl,05e73c0,gds,,,,3402,36006,,,"one detailed-route pass on 8 threads (36 min, 14.6 GB), GDS merged with P6: 28,765 markers in the router's report, 4 over sublink 6 (T25: three bands from sublink 7's scan nets), 15,194 of them in x = 150 to 350 um, y = 300 to 450 um, north of the replay row"
 T26,marne_rpl,05e73c0,signoff,-674.5,,-180.6,3402,27939,,,"signoff run -j 4 --record alone with 24 GB of swap, near 16 GB, still in drc (313 of 616 windows), faults, levels and goals at 3 h 45 min; 18 groups pass, mutants among them; slack, electrical (4,823 slew pins), lvs (2,273 shorts), ir (4.31%), clocks, constrained and routing open; macros failed only on its stale pending row"
+P8,rpl_sublink,5bd1788,place,5.9,0.0,-2.3,,,8979.9,43506,"read select copied for each 4 bits of sw_rx_data (64 copies, was 16); lane clocks +533.3 and +546.3 ps, tx_clk +501.4 ps; hold read before the tree at the fast corner"
+P8,rpl_sublink,5bd1788,global_route,-2.38,-2.38,12.61,0,,10577.5,58241,"6 threads, 47 min from synthesis; 3,502 hold buffers at the tree and 680 in the shift-mode session; switch ports at the slow corner: sw_rx_data +138.9 ps, sw_rx_ready +73.4 ps, sw_tx data +12.0 ps"
+P8b,rpl_sublink,scratch,global_route,-6.86,-13.37,1.78,0,,10575.0,58356,"scratch worktree, read select for each 8 bits: sw_rx_data +84.2 ps, sw_rx_ready +4.4 ps, sw_tx data -3.6 ps; 6,515 hold buffers at the tree; dropped for P8"
+T27,marne_rpl,5bd1788,place,-14.2,-163.6,-34.5,,,12289.9,71946,"P8's global-route views, T26's flow on 4 threads: 36 failing endpoints, worst sw_rx2_valid (T24 on P6's global-route views: -86.4 ps, 1,136); an estimate until the routed views"
+T27,marne_rpl,5bd1788,global_route,-723.4,,-211.1,3097,,,,"scratch on P8's global-route views: core_clk balance sinks 1,368.3 to 1,445.1 ps (3,931 cells), tx_clk 567.9 to 613.0 ps"

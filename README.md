@@ -47,8 +47,8 @@ database are estimates.
 | Line and branch coverage, partition      | 90%                       | passes (3 of 3 items) | P6 `signoff` run, commit 5a18bf6 |
 | Partition size at synthesis              | 1.5 times the planned cells | 41,657 cells, passes                     | `--only size`, commit be46c31                  |
 | Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh`, commit 5a18bf6           |
-| Partition core_clk WNS at placement      | -50 ps at this stage      | +20.6 ps                                   | R11                                            |
-| Partition lane and tx WNS at placement   | -60 ps at this stage      | +531 ps, +477 ps                           | R11                                            |
+| Partition core_clk WNS at placement      | -50 ps at this stage      | +5.9 ps (R11: +20.6 ps)                    | P8, commit 5bd1788                             |
+| Partition lane and tx WNS at placement   | -60 ps at this stage      | +533.3 and +546.3 ps, +501.4 ps            | P8, commit 5bd1788                             |
 | Partition core_clk WNS after the tree    | met at sign-off           | +2.4 ps setup at SS; func hold met at every corner; shift-mode hold -9.5 ps (SS) to -14.1 ps (FF) at one endpoint, scan_in[16] into an SI pin (P5: -76.6 ps at 24) | P6 `signoff` run |
 | Partition global route                   | no overflow               | 0 overflow, -2.80 ps | P6 |
 | Partition detailed route                 | no violations             | 29 after six passes (19,879, 2,566, 1,670, 163, 31, 29), all at one spot in u_tx_pipe, with 2 lvs shorts there; the ECO that reroutes them did not finish (E11, E12) | P6 |
@@ -59,7 +59,7 @@ database are estimates.
 | Scan shift through every chain           | every chain               | 32 of 32 on the routed P6 netlist and 288 of 288 on the routed T24 netlists, each scan_in reaching only its chain's first SI | P6, T24, `scripts/scan_shift.sh` |
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 335.7 ps worst delay, 90.2 ps worst spread, extracted (transmit FIFO words, 500.0 ps and 301.9 ps, are listed for information) | P6, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 63.2 ps slow, 55.1 ps fast (insertion 377.7 to 440.9 ps); lanes 36.8 and 24.4 ps, tx 7.5 ps, extracted | P6, `scripts/clock_tree.tcl` |
-| Top core_clk WNS at placement            | -50 ps at this stage      | -79.3 ps in T26 (719 endpoints, as in T25); T25: -79.3 ps (721 endpoints, 664 of them `sw_rx_data` outputs, worst sw_rx5_data[222]; then `sw_rx_ready` inputs at -34.2 ps) on P6's routed views; T24 -86.4 ps on P6's global-route views. Timing the partition's switch outputs 150 ps tighter (P7, not kept) moved the miss to its inputs (-113.7 ps) | T26, T25; P7 and T26p, runs/rpl_sublink_full.rst section 20 |
+| Top core_clk WNS at placement            | -50 ps at this stage      | -14.2 ps (36 endpoints, worst sw_rx2_valid) on P8's global-route views, an estimate until the routed views; lane clocks +277.9 ps or more, tx_clk +328.0 ps. Before the read select per 4 bits: -86.4 ps (T24, P6's global-route views), -79.3 ps (T26, P6's routed views) | T27, commit 5bd1788; runs/marne_rpl_trial.rst section 27 |
 | Top cells                                | 34,000 bar                | 50,328 synthesized, 72,619 placed with the tree | T21 |
 | Top global route                         | no overflow               | 3,402 overflows kept after five rounds (T25 3,947, T24 4,138, T21 11,166) | T26 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,533.4 ps and 225.3 ps across levels after the tree's balance, global-route parasitics (T24 215.9 ps, T22 374.3 ps); tx_clk 633.4 ps, 35.7 ps across partitions | T25, `stage_report.tcl` |
@@ -73,7 +73,7 @@ database are estimates.
 ## Open items
 
 - The partition (P6) leaves 29 detailed-route markers at one spot in u_tx_pipe, with two lvs shorts there, 22 slew pins over 0.32 ns and one shift-mode hold endpoint (scan_in[16], -9.5 ps at SS). Its utilization rose from 66.3% to 71.5% with the shift-mode hold session and the larger margins. The scripted ECO reroutes far more nets than it changes (14,164 for 357 cells in E12) and did not finish within a session. Its wires-only mode (E13) passed the DRT-1231 stop by its retry, but was stopped at 40% of its first pass to leave the memory to the top's sign-off run (runs/rpl_sublink_full.rst, sections 17 to 19 and 22).
-- The top misses its placement target on the switch ports: -79.3 ps at T25's and T26's placement on `sw_rx_data` outputs, -34.2 ps on `sw_rx_ready` inputs. The partition meets its own 550 ps budgets on these ports, but the path from `sw_rx_ready` through the read group copies to `sw_rx_data` takes about 759 ps inside it (a 124.8 ps hold buffer on the input among them), where the top's budgets leave 564 ps once its two port runs are taken. Timing the partition's outputs tighter in its flow (P7) only moved the miss to the inputs, and P7's global route did not legalize, so the change was not kept (runs/rpl_sublink_full.rst, section 20).
+- The top met its placement target (-14.2 ps in T27) only on P8's global-route views. With the read select copied for each 4 bits, the partition's switch ports have +138.9 ps (`sw_rx_data`) and +73.4 ps (`sw_rx_ready`) against their 550 ps budgets at P8's global route, where the top's port runs need about 138 ps on each side, so the input side is the tighter one at sign-off (runs/rpl_sublink_full.rst, section 24).
 - The top's clock tree misses the plan: 1,567.7 ps of insertion against 600 ps, and 215.9 ps across levels against 100 ps, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
 - The top's worst setup paths are partition outputs into top clock gate enables (`psn_req` into the allocator's owner and count gates, -555 ps at the tree stage) and the failover bus into the replay ports' relay gates. They need a register ahead of the gate or a gate clocked later, an RTL change of the top.
 - The top's routing is congested: 3,402 global-route overflows and 36,006 violations after one detailed-route pass in T26, most in the shared box north of the replay row (15,194 of the router's 28,765 markers) and along the replay SRAMs' pin edges. The test-port buffers (T25) and the channel moves (T26) cleared the marker bands across the partitions: T26 leaves 4 markers over sublink 6 (runs/marne_rpl_trial.rst, sections 22, 25 and 26).
@@ -93,7 +93,10 @@ database are estimates.
 RTL freeze is declared at commit b7616b5, whose RTL both levels of P6 and
 T24 were built from and run through `signoff`. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit and
-in runs/.
+in runs/. One such change has been made since: commit 5bd1788 copies the
+receive buffer's read select for each 4 bits of `sw_rx_data`, for the top's
+placement miss on those outputs in T26 (runs/rpl_sublink_full.rst,
+section 24).
 
 ## Use
 
