@@ -729,6 +729,7 @@ package rpl_peer_pkg;
     int            drop_from_dut  [SUBLINKS];
     real           corrupt_from_time [SUBLINKS];
     bit            ack_hold       [SUBLINKS];
+    int            ack_ahead      [SUBLINKS];
     bit            reset_at_ack   [SUBLINKS];
     bit            tx_held;
     rpl_scoreboard scoreboard;
@@ -905,6 +906,7 @@ package rpl_peer_pkg;
     bit            nak_stamped       [SUBLINKS];
     int            nak_watch_serial  [SUBLINKS];
     real           nak_at_dut        [SUBLINKS];
+    real           moved_from_dut_at [SUBLINKS];
     real           steady_from;
     real           steady_to;
     real           loop_longest;
@@ -985,6 +987,7 @@ package rpl_peer_pkg;
         drop_from_dut[sublink]     = 0;
         corrupt_from_time[sublink] = 1.0e12;
         ack_hold[sublink]          = 1'b0;
+        ack_ahead[sublink]         = 0;
         reset_at_ack[sublink]      = 1'b0;
         naks_from_dut[sublink]     = 0;
         hold_span[sublink]         = 0;
@@ -992,6 +995,7 @@ package rpl_peer_pkg;
         nak_stamped[sublink]       = 1'b0;
         nak_watch_serial[sublink]  = -1;
         nak_at_dut[sublink]        = -1.0;
+        moved_from_dut_at[sublink] = -1.0;
         hold_taken[sublink]        = 1'b0;
         aligned[sublink]           = 1'b0;
         align_wait[sublink]        = 0;
@@ -1494,6 +1498,9 @@ package rpl_peer_pkg;
         return;
       end
       check_header(sublink, header, flit);
+      if (header.kind == KIND_DATA && header.migrated && moved_from_dut_at[sublink] < 0.0) begin
+        moved_from_dut_at[sublink] = now;
+      end
       note_dut_state(sublink, header.kind, now);
       note_unsent(sublink, header, flit);
       if (header.kind == KIND_INIT && first_init_at[sublink] < 0.0) begin
@@ -1890,6 +1897,10 @@ package rpl_peer_pkg;
           end
           header.ack_kind = held_kind[sublink];
           header.ack_ssn  = held_ssn[sublink];
+        end else if (ack_ahead[sublink] > 0 && !nak_pending[sublink]) begin
+          header.ack_kind    = ACK_ACK;
+          header.ack_ssn     = 8'(rx_expect[sublink] - 1 + ack_ahead[sublink]);
+          ack_ahead[sublink] = 0;
         end else if (nak_pending[sublink]) begin
           header.ack_kind      = ACK_NAK;
           header.ack_ssn       = nak_value[sublink];

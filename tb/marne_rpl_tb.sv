@@ -289,6 +289,8 @@ module marne_rpl_tb;
   int    counter_clears;
   int    counter_last        [SUBLINKS][6];
   int    counter_last_clears [SUBLINKS][6];
+  bit    marker_watch;
+  real   first_marker_at     [LANES];
 
   // ==========================================================================
   // Clocks
@@ -498,6 +500,18 @@ module marne_rpl_tb;
   always @(posedge core_clk) begin
     if (bench_ready) begin
       peer.tick($realtime);
+    end
+  end
+
+  // First marker on each lane of the DUT since the watch was armed. The
+  // lane registers change on the rising edge only.
+  always @(negedge tx_clk) begin
+    if (marker_watch) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (first_marker_at[lane] < 0.0 && phy_tx_data[lane] == lane_marker(lane)) begin
+          first_marker_at[lane] = $realtime;
+        end
+      end
     end
   end
 
@@ -1588,6 +1602,7 @@ module marne_rpl_tb;
     int          replays [SUBLINKS];
     int          errors  [SUBLINKS];
     int          naks;
+    int          taken;
     real         from;
     watchdog_ns = 30000.0;
     release_resets();
@@ -1675,6 +1690,27 @@ module marne_rpl_tb;
     end
     expect_counter(0, CNT_CRC_ERRORS, 1, "CRC_ERRORS after the lone bad flit");
     peer.source_budget[0] = -1;
+
+    // Stream 4 paused for longer than ACK_TIMEOUT after the replays above.
+    // The peer acknowledges every flit, so no timeout may start a replay,
+    // and an ACK of the flit that sublink 4 is yet to send lies outside its
+    // window and must be ignored.
+    source_on[4] = 1'b0;
+    read_counter(4, CNT_REPLAYS, replays[4]);
+    #400;
+    peer.ack_ahead[4] = 1;
+    #900;
+    if (peer.ack_ahead[4] != 0) begin
+      report_error("the peer sent no ACK ahead of the window of sublink 4");
+    end
+    taken        = board.sent[0][4];
+    source_on[4] = 1'b1;
+    #400;
+    if (board.sent[0][4] - taken < 16) begin
+      report_error($sformatf("sw_tx4 took %0d flits in 400 ns after an ACK ahead of the window of sublink 4",
+                             board.sent[0][4] - taken));
+    end
+    expect_counter(4, CNT_REPLAYS, replays[4], "REPLAYS after a pause and an ACK ahead of the window");
     if (peer.marker_again_from_dut == 0 || peer.marker_resent_to_dut == 0) begin
       report_error("no flit with lane markers in its payload was resent in one of the directions");
     end
@@ -2066,6 +2102,10 @@ module marne_rpl_tb;
     @(negedge core_clk);
     step_off_edges();
     core_rst_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_marker_at[lane] = -1.0;
+    end
+    marker_watch = 1'b1;
     for (int stream = 0; stream < SUBLINKS; stream++) begin
       board.note_lossy(0, stream, board.next_seq[0][stream], board.sent[0][stream] - 1);
     end
@@ -2074,6 +2114,17 @@ module marne_rpl_tb;
       report_error($sformatf("DRAIN read in the first cycle after core_rst_n gave %h, pslverr %b", value, error));
     end
     wait_up(8'h7F, 15000.0, "return after core_rst_n");
+
+    // Every partition leaves the core reset at the same edge with its
+    // transmit FIFOs flushed, so all sixteen lanes restart with their first
+    // marker on one tx_clk edge
+    marker_watch = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (first_marker_at[lane] < 0.0 || first_marker_at[lane] != first_marker_at[0]) begin
+        report_error($sformatf("lane %0d sent its first marker after core_rst_n at %0.3f ns, lane 0 at %0.3f ns",
+                               lane, first_marker_at[lane], first_marker_at[0]));
+      end
+    end
 
     // The transmit FIFOs were flushed, so the DUT's lanes restarted with a
     // new marker phase. The peer's checks of the DUT's words resume only
@@ -2203,6 +2254,60 @@ module marne_rpl_tb;
     finish_run();
   endtask
 
+  // A survivor with no NAK, no timeout and room in its window sends IDLE
+  // flits until the walk has ended. A moved flit that reaches the peer less
+  // than one channel flight after a STATUS read began was sent before that
+  // read, so the read must not show the walk running.
+  task automatic walk_before_send(int failed, int survivor);
+    int          chosen;
+    real         read_at;
+    real         seen_from;
+    real         flight;
+    real         limit;
+    logic [31:0] status;
+    flight              = real'(CHANNEL_WORDS) * LANE_PERIOD;
+    source_on[survivor] = 1'b0;
+    source_on[failed]   = 1'b0;
+    #400;
+    source_flits[failed] = 20;
+    source_on[failed]    = 1'b1;
+    #100;
+    peer.moved_from_dut_at[survivor] = -1.0;
+    kill_sublink(failed);
+    wait_walk(2000.0, chosen);
+    if (chosen != survivor) begin
+      report_error($sformatf("survivor %0d chosen for sublink %0d, expected %0d", chosen, failed, survivor));
+    end
+
+    limit     = $realtime + 3000.0;
+    seen_from = $realtime;
+    do begin
+      read_at = $realtime;
+      read_register(REG_STATUS, status);
+      if (status[16] && peer.moved_from_dut_at[survivor] >= 0.0 &&
+          peer.moved_from_dut_at[survivor] < read_at + flight) begin
+        report_error($sformatf("survivor %0d sent a moved flit, seen at %0.1f ns, before the walk seen from %0.1f ns had ended",
+                               survivor, peer.moved_from_dut_at[survivor], read_at));
+        break;
+      end
+      if (status[16]) begin
+        seen_from = read_at;
+      end
+    end while (status[16] && $realtime < limit);
+
+    limit = $realtime + 1000.0;
+    while (peer.moved_from_dut_at[survivor] < 0.0 && $realtime < limit) begin
+      #20;
+    end
+    if (peer.moved_from_dut_at[survivor] < 0.0) begin
+      report_error($sformatf("survivor %0d sent no moved flit after the walk", survivor));
+    end else begin
+      $display("INFO first moved flit of survivor %0d at the peer at %0.1f ns, walk last seen by a read from %0.1f ns",
+               survivor, peer.moved_from_dut_at[survivor], seen_from);
+    end
+    source_on[survivor] = 1'b1;
+  endtask
+
   // A NAK on the survivor during the copy, a survivor whose window is full
   // when the copy starts, and a survivor that resends just before its copy
   task automatic run_survivor();
@@ -2290,6 +2395,12 @@ module marne_rpl_tb;
     answer_after_delivery(2, 8'h6D);
     phase_verdict("answer_after_delivery", errors);
     expect_status(8'h6D, "after the returns of sublinks 5 and 2");
+
+    // Sublink 0 fails with well under a window in flight, and survivor 2
+    // holds no flit of its own
+    errors = error_count;
+    walk_before_send(0, 2);
+    phase_verdict("walk_before_send", errors);
     stop_traffic();
     drain_and_check(4000.0);
     finish_run();
@@ -2672,6 +2783,7 @@ module marne_rpl_tb;
   initial begin
     bench_ready    = 1'b0;
     clocks_started = 1'b0;
+    marker_watch   = 1'b0;
     core_period    = 1.0;
     watchdog_ns    = 60000.0;
     if (!$value$plusargs("test=%s", test_name)) begin
