@@ -117,3 +117,8 @@ P8,rpl_sublink,5bd1788,global_route,-2.38,-2.38,12.61,0,,10577.5,58241,"6 thread
 P8b,rpl_sublink,scratch,global_route,-6.86,-13.37,1.78,0,,10575.0,58356,"scratch worktree, read select for each 8 bits: sw_rx_data +84.2 ps, sw_rx_ready +4.4 ps, sw_tx data -3.6 ps; 6,515 hold buffers at the tree; dropped for P8"
 T27,marne_rpl,5bd1788,place,-14.2,-163.6,-34.5,,,12289.9,71946,"P8's global-route views, T26's flow on 4 threads: 36 failing endpoints, worst sw_rx2_valid (T24 on P6's global-route views: -86.4 ps, 1,136); an estimate until the routed views"
 T27,marne_rpl,5bd1788,global_route,-723.4,,-211.1,3097,,,,"scratch on P8's global-route views: core_clk balance sinks 1,368.3 to 1,445.1 ps (3,931 cells), tx_clk 567.9 to 613.0 ps"
+P8,rpl_sublink,7c418a7,gds,-17.7,-20.7,2.95,0,4,10577.5,58241,"six route passes on 10 threads (1 h 24 min): 19,733, 2,421, 1,395, 48, 4, 4; flow's final report with extracted parasitics; 71.6% utilization"
+P8,rpl_sublink,7c418a7,signoff,-17.7,,-1.3,,3,10513.1,58241,"whole run -j 4 --record in 66 min: 23 groups pass (drc, gatesim, mutants, faults 6 of 6 among them); lvs clean but failed on P6's stale row; clocks (one pin at 73.6 ps), routing (3 markers), slack (setup -17.7 ps at one endpoint, shift hold -1.3 ps), electrical (one slew pin) open"
+T28,marne_rpl,7c418a7,place,-13.8,-101.9,-55.1,,,12310.1,72021,"P8's routed views, T26's flow on 8 threads: 20 failing endpoints, worst sw_tx5_valid into sublink 5; no sw_rx_data output fails"
+T28,marne_rpl,7c418a7,global_route,-748.0,,-187.8,3287,,,,"core_clk balance sinks 1,576.3 to 1,648.9 ps (3,815 cells), tx_clk 619.4 to 646.7 ps"
+T28,marne_rpl,7c418a7,gds,,,,3287,35659,,,"one detailed-route pass on 8 threads (23 min), GDS merged with P8, 71 minutes from 1_synth.odb to GDS"

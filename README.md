@@ -40,32 +40,32 @@ database are estimates.
 | Throughput, least sublink and direction  | at least 829 words / 1,000 cycles | 829.2                              | bench `workload`, commit 28e726d               |
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 249.4 ns                                   | bench `workload`, commit 97192bf               |
-| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 40 to 44 s of simulation under load, over the aim | `signoff run --only bench`, commits 9120d4a to 93f2405 |
-| Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 19 of 20 with one equivalent; survivor 106 left, judged equivalent by argument | `--only bench,mutants` on the bench of e0aea48 (P6's run: control 18 of 20) |
-| Mutants caught, top                      | 85% all, 70% control      | passes (`--only ...,mutants` in CI) | CI from a fresh clone of 10c3fa7 |
+| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; the command noted no run time over the 40 s aim | CI from a fresh clone of 18fc937 |
+| Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 19 of 20 with one equivalent; survivors 3, 6, 10, 23 and 106 left, judged equivalent by reading or argument | CI from a fresh clone of 18fc937; P8 `signoff` run |
+| Mutants caught, top                      | 85% all, 70% control      | 93.3% (28 of 30), control 90% (18 of 20); survivors 6, 18, 90 and 91 left | CI from a fresh clone of 18fc937 |
 | Line and branch coverage, top bench      | 90%                       | 99.04% lines, 98.32% branches              | `--only coverage` in CI, commit d7ce934        |
 | Line and branch coverage, partition      | 90%                       | passes (3 of 3 items) | P6 `signoff` run, commit 5a18bf6 |
 | Partition size at synthesis              | 1.5 times the planned cells | 41,657 cells, passes                     | `--only size`, commit be46c31                  |
 | Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh`, commit 5a18bf6           |
 | Partition core_clk WNS at placement      | -50 ps at this stage      | +5.9 ps (R11: +20.6 ps)                    | P8, commit 5bd1788                             |
 | Partition lane and tx WNS at placement   | -60 ps at this stage      | +533.3 and +546.3 ps, +501.4 ps            | P8, commit 5bd1788                             |
-| Partition core_clk WNS after the tree    | met at sign-off           | +2.4 ps setup at SS; func hold met at every corner; shift-mode hold -9.5 ps (SS) to -14.1 ps (FF) at one endpoint, scan_in[16] into an SI pin (P5: -76.6 ps at 24) | P6 `signoff` run |
-| Partition global route                   | no overflow               | 0 overflow, -2.80 ps | P6 |
-| Partition detailed route                 | no violations             | 29 after six passes (19,879, 2,566, 1,670, 163, 31, 29), all at one spot in u_tx_pipe, with 2 lvs shorts there; the ECO that reroutes them did not finish (E11, E12) | P6 |
-| Partition cells                          | 56,000 planned, synthesis at most 1.5 times | 42,543 synthesized, 56,284 routed | P6 |
+| Partition core_clk WNS after the tree    | met at sign-off           | -17.7 ps setup at SS at one endpoint (u_rx_buffer/head into a row gate's enable); func hold met at every corner; shift-mode hold -1.3 ps at FF at two endpoints (P6: +2.4 ps, shift hold -9.5 ps) | P8 `signoff` run |
+| Partition global route                   | no overflow               | 0 overflow, -2.38 ps (P6: -2.80 ps) | P8 |
+| Partition detailed route                 | no violations             | 4 after six passes (19,733, 2,421, 1,395, 48, 4, 4); sign-off counts 3 spacing markers on M3 at VSS; the ECO that reroutes them has not been run on P8 (P6: 29) | P8 |
+| Partition cells                          | 56,000 planned, synthesis at most 1.5 times | 42,361 synthesized, 58,241 routed | P8 |
 | Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 71.5% routed | R11, P6 (`scripts/clock_tree.tcl`) |
 | SLVT share                               | at most 32% of cells      | 1.3% (733 of 56,284, routed partition); 1.1% over the port | P6 and T24, `scripts/slvt_share.tcl` |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
 | Scan shift through every chain           | every chain               | 32 of 32 on the routed P6 netlist and 288 of 288 on the routed T24 netlists, each scan_in reaching only its chain's first SI | P6, T24, `scripts/scan_shift.sh` |
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 335.7 ps worst delay, 90.2 ps worst spread, extracted (transmit FIFO words, 500.0 ps and 301.9 ps, are listed for information) | P6, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 63.2 ps slow, 55.1 ps fast (insertion 377.7 to 440.9 ps); lanes 36.8 and 24.4 ps, tx 7.5 ps, extracted | P6, `scripts/clock_tree.tcl` |
-| Top core_clk WNS at placement            | -50 ps at this stage      | -14.2 ps (36 endpoints, worst sw_rx2_valid) on P8's global-route views, an estimate until the routed views; lane clocks +277.9 ps or more, tx_clk +328.0 ps. Before the read select per 4 bits: -86.4 ps (T24, P6's global-route views), -79.3 ps (T26, P6's routed views) | T27, commit 5bd1788; runs/marne_rpl_trial.rst section 27 |
+| Top core_clk WNS at placement            | -50 ps at this stage      | -13.8 ps (20 endpoints, worst sw_tx5_valid into sublink 5) on P8's routed views; -14.2 ps on its global-route views (T27); lane clocks +273.4 ps or more, tx_clk +349.5 ps. Before the read select per 4 bits: -79.3 ps (T26), -86.4 ps (T24) | T28, T27; runs/marne_rpl_trial.rst sections 27 and 28 |
 | Top cells                                | 34,000 bar                | 50,328 synthesized, 72,619 placed with the tree | T21 |
-| Top global route                         | no overflow               | 3,402 overflows kept after five rounds (T25 3,947, T24 4,138, T21 11,166) | T26 |
+| Top global route                         | no overflow               | 3,287 overflows kept after five rounds (T26 3,402, T24 4,138) | T28 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,533.4 ps and 225.3 ps across levels after the tree's balance, global-route parasitics (T24 215.9 ps, T22 374.3 ps); tx_clk 633.4 ps, 35.7 ps across partitions | T25, `stage_report.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
-| Partition `signoff` run                  | SIGNOFF PASS              | not signed off: lvs (2 shorts), routing (29 markers), slack (one shift-mode hold endpoint, -9.5 ps at SS), electrical (22 slew pins at SS) open; 24 groups pass, among them drc, gatesim, equiv, rtl, clocks, ir, mutants and faults (6 of 6, run alone after a stop ended the whole run in that group) | P6 built again at 01de5a8, runs/rpl_sublink_full.rst section 21 |
-| Top detailed route, GDS                  | no violations             | 36,006 violations after one pass on 8 threads, GDS merged with P6 (T25 36,997, T24 38,256); 4 markers over sublink 6, where T25 had three bands from sublink 7's scan ports; 15,194 of the router's 28,765 markers in the shared box north of the replay row | T26, runs/marne_rpl_trial.rst section 26 |
+| Partition `signoff` run                  | SIGNOFF PASS              | not signed off, FAIL: 23 groups pass, among them drc, equiv, gatesim, mutants and faults (6 of 6); lvs passes in a run of its own once P6's stale row was removed; clocks (one pin at 73.6 ps), routing (3 markers), slack (-17.7 ps setup at one endpoint, -1.3 ps shift hold) and electrical (one slew pin) open | P8, whole run in 66 min; `--only lvs,clocks`; runs/rpl_sublink_full.rst section 25 |
+| Top detailed route, GDS                  | no violations             | 35,659 violations after one pass on 8 threads, GDS merged with P8 (T26 36,006); markers in the shared box north of the replay row and along the replay SRAMs' pin edges | T28, runs/marne_rpl_trial.rst section 28 |
 | Top drc                                  | no violations             | 2,109 violations in 18 rules (most on M4 to M6 and their vias, in the shared box) on the 616 of 3,080 windows that the command draws, beside 257,820 markers in 20 rules that stock blocks break too; gds/wires and gds/cells pass | T24, `--only drc`, runs/marne_rpl_trial.rst section 23 |
 | Top `signoff` run, flat timing           | as specified              | drc left out, run in three parts after two stops for memory; lock, size, structure, placement, design, equiv, crossings, bench, coverage, grid, power, rtl, parasitics, corners, gatesim (24 runs), sdc and exceptions pass; slack (setup -683.5 ps, output setup -269.1 ps, hold -245.7 ps at SS), electrical (4,966 slew pins), lvs (2,317 shorts), routing (30,065 markers), ir (3.55%, 4.02%), clocks (tree slew 596.3 ps), constrained (shift-mode view items) and levels open; macros fails on the global-route abstract; goals not judged in the part that ran it; flat timing: func setup -683.5 ps, hold -168.6 ps (slow), shift hold -1,066.0 ps | T24, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 21 |
 | Top `signoff` run in one piece            | SIGNOFF PASS              | still running at this landing, in drc (313 of 616 windows after 3 h 45 min), faults, levels and goals; 18 groups pass (lock, size, structure, design, placement, equiv, grid, bench, coverage, parasitics, corners, rtl, gatesim, crossings, power, exceptions, sdc, mutants); open: slack (setup -674.5 ps, output setup -210.6 ps at SS, hold -180.6 ps at FF, shift hold -1,027.3 ps), electrical (4,823 slew pins at SS), lvs (2,273 shorts), ir (4.31%, 3.58%), clocks (clock slew 532.3 ps, shift port skew 0.994 ns), constrained (shift-mode view items), routing (27,939 markers); macros failed only on its stale pending row, since removed | T26, `signoff run -j 4 --record` from 16:25, runs/marne_rpl_trial.rst section 26 |
