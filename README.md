@@ -11,22 +11,18 @@ port-wide logic.
 
 ![Routed rpl_sublink partition](runs/rpl_sublink_routed.png)
 
-**Status: not signed off.** Both levels were built from synthesis on
-the RTL of RTL freeze and routed to GDS: the partition as run P6 (built
-again, figure for figure, on the present machine) and the top as runs
-T24, T25 and T26 on P6's views. P6's `signoff` run meets func setup
-(+2.4 ps) and hold at every corner and passes mutants and faults, but
-fails on 29 detailed-route markers at one spot, the two lvs shorts there,
-22 slew pins and one shift-mode hold endpoint (-9.5 ps). T26, the top
-with the partition's routed abstract and the cells that repair leaves in
-a channel kept at the channel's ends, has 4 router markers left over
-sublink 6 (T25: three bands), and its macros group failed only on its
-stale pending row, now removed; its `signoff` run, the first on
-the top with swap, passes 18 groups and is open on slack, electrical,
-lvs, drop, clocks, constrained and routing, each listed with its figure
-in `signoff/pending`; it was still running its drc, faults, levels and
-goals groups at this landing. RTL freeze
-is declared at commit b7616b5.
+**Status: not signed off.** Both levels were built from synthesis and
+routed to GDS on the RTL of commit 5bd1788, which copies the receive
+buffer's read select for each 4 bits of `sw_rx_data` (an RTL change after
+freeze, for the top's placement miss on those outputs): the partition as
+run P8 and the top as run T28 on P8's routed views. Both levels now meet
+their placement targets (partition +5.9 ps, top -13.8 ps against -50 ps).
+P8's `signoff` run, in one piece, passes 23 groups, among them drc, equiv,
+gatesim, mutants and faults, and its lvs is clean; it leaves 3 route
+markers, one slew pin, one setup endpoint (-17.7 ps), two shift-mode hold
+endpoints (-1.3 ps) and one clock pin's slew, each listed in
+`signoff/pending`. T28's `signoff` run was still running at this landing.
+RTL freeze is declared at commit b7616b5.
 
 ## Targets and results
 
@@ -46,19 +42,19 @@ database are estimates.
 | Line and branch coverage, top bench      | 90%                       | 99.04% lines, 98.32% branches              | `--only coverage` in CI, commit d7ce934        |
 | Line and branch coverage, partition      | 90%                       | passes (3 of 3 items) | P6 `signoff` run, commit 5a18bf6 |
 | Partition size at synthesis              | 1.5 times the planned cells | 41,657 cells, passes                     | `--only size`, commit be46c31                  |
-| Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh`, commit 5a18bf6           |
+| Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh` in CI, commit 18fc937     |
 | Partition core_clk WNS at placement      | -50 ps at this stage      | +5.9 ps (R11: +20.6 ps)                    | P8, commit 5bd1788                             |
 | Partition lane and tx WNS at placement   | -60 ps at this stage      | +533.3 and +546.3 ps, +501.4 ps            | P8, commit 5bd1788                             |
 | Partition core_clk WNS after the tree    | met at sign-off           | -17.7 ps setup at SS at one endpoint (u_rx_buffer/head into a row gate's enable); func hold met at every corner; shift-mode hold -1.3 ps at FF at two endpoints (P6: +2.4 ps, shift hold -9.5 ps) | P8 `signoff` run |
 | Partition global route                   | no overflow               | 0 overflow, -2.38 ps (P6: -2.80 ps) | P8 |
 | Partition detailed route                 | no violations             | 4 after six passes (19,733, 2,421, 1,395, 48, 4, 4); sign-off counts 3 spacing markers on M3 at VSS; the ECO that reroutes them has not been run on P8 (P6: 29) | P8 |
 | Partition cells                          | 56,000 planned, synthesis at most 1.5 times | 42,361 synthesized, 58,241 routed | P8 |
-| Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 71.5% routed | R11, P6 (`scripts/clock_tree.tcl`) |
-| SLVT share                               | at most 32% of cells      | 1.3% (733 of 56,284, routed partition); 1.1% over the port | P6 and T24, `scripts/slvt_share.tcl` |
+| Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 71.6% routed | R11, P8 (`scripts/clock_tree.tcl`) |
+| SLVT share                               | at most 32% of cells      | 1.3% (704 of 56,031, routed partition); 0.0% at the top; 1.1% over the port | P8 and T28, `scripts/slvt_share.tcl` |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
 | Scan shift through every chain           | every chain               | 32 of 32 on the routed P6 netlist and 288 of 288 on the routed T24 netlists, each scan_in reaching only its chain's first SI | P6, T24, `scripts/scan_shift.sh` |
-| Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 335.7 ps worst delay, 90.2 ps worst spread, extracted (transmit FIFO words, 500.0 ps and 301.9 ps, are listed for information) | P6, `scripts/gray_bus.tcl` |
-| Skew in a partition domain               | 80 ps                     | core_clk 63.2 ps slow, 55.1 ps fast (insertion 377.7 to 440.9 ps); lanes 36.8 and 24.4 ps, tx 7.5 ps, extracted | P6, `scripts/clock_tree.tcl` |
+| Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 330.3 ps worst delay, 85.0 ps worst spread, extracted (transmit FIFO words, 515.0 ps and 316.0 ps, are listed for information) | P8, `scripts/gray_bus.tcl` |
+| Skew in a partition domain               | 80 ps                     | core_clk 64.4 ps slow, 54.3 ps fast (insertion 378.2 to 442.6 ps); lanes 12.4 and 25.9 ps, tx 8.6 ps, extracted | P8, `scripts/clock_tree.tcl` |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -13.8 ps (20 endpoints, worst sw_tx5_valid into sublink 5) on P8's routed views; -14.2 ps on its global-route views (T27); lane clocks +273.4 ps or more, tx_clk +349.5 ps. Before the read select per 4 bits: -79.3 ps (T26), -86.4 ps (T24) | T28, T27; runs/marne_rpl_trial.rst sections 27 and 28 |
 | Top cells                                | 34,000 bar                | 50,328 synthesized, 72,619 placed with the tree | T21 |
 | Top global route                         | no overflow               | 3,287 overflows kept after five rounds (T26 3,402, T24 4,138) | T28 |
@@ -72,21 +68,21 @@ database are estimates.
 
 ## Open items
 
-- The partition (P6) leaves 29 detailed-route markers at one spot in u_tx_pipe, with two lvs shorts there, 22 slew pins over 0.32 ns and one shift-mode hold endpoint (scan_in[16], -9.5 ps at SS). Its utilization rose from 66.3% to 71.5% with the shift-mode hold session and the larger margins. The scripted ECO reroutes far more nets than it changes (14,164 for 357 cells in E12) and did not finish within a session. Its wires-only mode (E13) passed the DRT-1231 stop by its retry, but was stopped at 40% of its first pass to leave the memory to the top's sign-off run (runs/rpl_sublink_full.rst, sections 17 to 19 and 22).
-- The top met its placement target (-14.2 ps in T27) only on P8's global-route views. With the read select copied for each 4 bits, the partition's switch ports have +138.9 ps (`sw_rx_data`) and +73.4 ps (`sw_rx_ready`) against their 550 ps budgets at P8's global route, where the top's port runs need about 138 ps on each side, so the input side is the tighter one at sign-off (runs/rpl_sublink_full.rst, section 24).
-- The top's clock tree misses the plan: 1,567.7 ps of insertion against 600 ps, and 215.9 ps across levels against 100 ps, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
-- The top's worst setup paths are partition outputs into top clock gate enables (`psn_req` into the allocator's owner and count gates, -555 ps at the tree stage) and the failover bus into the replay ports' relay gates. They need a register ahead of the gate or a gate clocked later, an RTL change of the top.
-- The top's routing is congested: 3,402 global-route overflows and 36,006 violations after one detailed-route pass in T26, most in the shared box north of the replay row (15,194 of the router's 28,765 markers) and along the replay SRAMs' pin edges. The test-port buffers (T25) and the channel moves (T26) cleared the marker bands across the partitions: T26 leaves 4 markers over sublink 6 (runs/marne_rpl_trial.rst, sections 22, 25 and 26).
-- The top's static drop at its bumps is 4.31% (VSS) and 3.58% (VDD) in T26's sign-off run, against 1.5%, worst in the shared box among the tree's leaf buffers and the balance's delay chains.
-- In shift mode scan_clk reaches the APB registers through the APB clock multiplexer about 1.1 ns before it reaches the core registers through the core_clk tree, so the APB request registers into the core-side copies miss hold by up to 1,027.3 ps at SS in T26's sign-off run.
+- The partition (P8) leaves five small misses in its sign-off run: 3 spacing markers on M3 beside VSS, one slew pin (a scan output's port buffer, 0.329 ns), one setup endpoint (-17.7 ps, `u_rx_buffer/head` into a row gate's enable), two shift-mode hold endpoints (-1.3 ps at FF) and one register clock pin at 73.6 ps of slew (the same `head`). The scripted ECO (`make sublink_eco`) was started on P8 as run E14; its result had not been signed off at this landing, and the sign-off configuration reads the base variant only (runs/rpl_sublink_full.rst, section 25).
+- The top's placement target is met on P8's routed views (-13.8 ps in T28). The partition's switch ports meet their 550 ps budgets with +138.9 ps (`sw_rx_data`) and +73.4 ps (`sw_rx_ready`) at P8's global route, where the top's port runs need about 138 ps on each side, so the input side is the tighter one at sign-off (runs/rpl_sublink_full.rst, section 24).
+- The top's clock tree misses the plan: core_clk sinks end 1,576.3 to 1,648.9 ps after the pin in T28 against 600 ps of insertion, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
+- The top's worst setup paths are partition outputs into top clock gate enables (`psn_req` into the allocator's owner and count gates) and the failover bus into the replay ports' relay gates (`u_failover/bus_deliver`, -778.6 ps at SS in T28's sign-off run). They need a register ahead of the gate or a gate clocked later, an RTL change of the top.
+- The top's routing is congested: 3,287 global-route overflows and 35,659 violations after one detailed-route pass in T28, most in the shared box north of the replay row and along the replay SRAMs' pin edges; T28's lvs group traces 2,326 shorts (runs/marne_rpl_trial.rst, sections 26 and 28).
+- The top's static drop at its bumps was 4.31% (VSS) and 3.58% (VDD) in T26's sign-off run, against 1.5%, worst in the shared box among the tree's leaf buffers and the balance's delay chains.
+- In shift mode scan_clk reaches the APB registers through the APB clock multiplexer about 1.1 ns before it reaches the core registers through the core_clk tree, so the APB request registers into the core-side copies missed hold by up to 1,027.3 ps at SS in T26's sign-off run.
 - The top's configuration crossings from the APB registers (`ctrl`, `drain`, `irq_enable`) are reloaded in the first core cycle after a core reset with no synchronized qualifier, so an APB write in those cycles can be captured as it changes; the next toggle, two to three core cycles later, corrects it. The crossings check passes this group on the toggle synchronizer in the clock gate's enable, and no bench run provokes the case.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
-- Partition survivors 3, 6, 10 and 23 are judged equivalent by reading or by argument, none by proof. Of the control draw, survivor 107 (`ack_xoff` stuck at 0 in the transmit pipe) is now caught by the backpressure run, where sublink 5 takes a NAK with xoff and then three timeouts at one ssn and must stay UP. Survivor 106 (the receive buffer's FILL term in `available`) is judged equivalent by argument, not by proof: a slot can be in FILL at a new flit's first word only after a break in alignment, which takes the link DOWN, and the INIT flit that must come before UP frees the slot.
+- Partition survivors 3, 6, 10 and 23 are judged equivalent by reading or by argument, none by proof. Survivor 106 (the receive buffer's FILL term in `available`) is judged equivalent by argument, not by proof: a slot can be in FILL at a new flit's first word only after a break in alignment, which takes the link DOWN, and the INIT flit that must come before UP frees the slot.
+- Top survivors 6 (`~clear_busy` in the map's `lookup_go`), 18 (the link monitor's `window_return` in LINK_DOWN) and 91 (the transmit pipe's `fetch_begin`) are judged to change nothing at the ports, by argument, not by proof. Survivor 90 (the test_mode term of a reset synchronizer) is caught by a test-mode phase of the bench that runs scan_clk, which the bench check refuses while `designs/marne_rpl.json` gives scan_clk no period, so the phase is not in the bench. Survivors 11, 20, 98 and 109 are caught by checks added to the resets, replay and survivor runs.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
 - The top's drc group ran on T24 alone (107 minutes): 2,109 violations in 18 rules on the windows that it draws (runs/marne_rpl_trial.rst, section 23).
-- CI from a fresh clone of 3e828cf with an empty HOME passed all 8 steps in 20 min 0 s on the present machine, run beside the top's sign-off run (7727468: 14 min 52 s on the earlier machine).
-- The top's mutants group passes, but leaves survivors that no test catches and no argument has been written for: 6 (`~clear_busy` in the map's `lookup_go`), 11 (a transmit FIFO's `write_count[3]`), 18 (the link monitor's `window_return` in LINK_DOWN) and 20 (a core reset synchronizer's first stage never reset) in the full draw, and 90, 91, 98 and 109 (the clock multiplexer's test_mode term, the transmit pipe's `fetch_begin`, `sent_end` and `window_claimed`) in the control draw (T26's sign-off run).
-- A whole `signoff` run of the top needs more than the machine's 47 GB (it reached 41 GB of resident memory in T25 before the kernel stopped it); it needs swap and must run alone. T26's run, with 24 GB of swap and -j 4, stayed near 16 GB; it had run 3 h 45 min at this landing, and its drc group, at 313 of 616 windows, needs about 3 h more on this machine.
+- CI from a fresh clone of 18fc937 with an empty HOME passed all 8 steps in 17 min 36 s, beside the top's sign-off run and the partition's ECO.
+- A whole `signoff` run of the top needs swap on this machine's 47 GB. T28's run (-j 8, with 24 GB of swap) had not ended at this landing; its groups that had reported are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -132,4 +128,4 @@ needs and does not contain.
 | `doc/design_review.rst`  | review findings and the run that covers each       |
 | `doc/reports.rst`        | the project's own reports and their targets        |
 | `runs/`                  | run table and the record of each run that decided something |
-| `runs/signoff.csv`       | figures written by `signoff run --record`, from P6 and T24 (T26's run had not ended) |
+| `runs/signoff.csv`       | figures written by `signoff run --record`, from P8 and T24 (T28's run had not ended) |
