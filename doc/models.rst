@@ -230,6 +230,8 @@ Before parking it reached 7,953,894 states in 236 s to 253 s. The run above,
 with parking, was made while two testbench runs loaded the machine, and is
 within 10% of the limit. Compiling its verifier takes about 30 s more. If it
 passes the limit, the fault budget is the first thing to cut.
+On the present machine, beside the partition's detailed route, ``make
+model`` found the same states in 123 s and 33 s.
 
 5. Decisions
 ============
