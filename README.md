@@ -58,7 +58,7 @@ database are estimates.
 | Top core_clk WNS at placement            | -50 ps at this stage      | -13.8 ps (20 endpoints, worst sw_tx5_valid into sublink 5) on P8's routed views; -14.2 ps on its global-route views (T27); lane clocks +273.4 ps or more, tx_clk +349.5 ps. Before the read select per 4 bits: -79.3 ps (T26), -86.4 ps (T24) | T28, T27; runs/marne_rpl_trial.rst sections 27 and 28 |
 | Top cells                                | 34,000 bar                | 50,328 synthesized, 72,619 placed with the tree | T21 |
 | Top global route                         | no overflow               | 3,287 overflows kept after five rounds (T26 3,402, T24 4,138) | T28 |
-| Insertion and skew across levels         | 600 ps, 100 ps            | core_clk insertion 1,533.4 ps and 225.3 ps across levels after the tree's balance, global-route parasitics (T24 215.9 ps, T22 374.3 ps); tx_clk 633.4 ps, 35.7 ps across partitions | T25, `stage_report.tcl` |
+| Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 1,436.4 to 1,760.0 ps at the registers of both levels, 323.6 ps across levels, extracted (T26 at global route: 1,533.4 ps, 225.3 ps); tx_clk 482.8 to 584.6 ps, 101.8 ps across partitions | T28 with P8, `scripts/clock_tree.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | not signed off, FAIL: 23 groups pass, among them drc, equiv, gatesim, mutants and faults (6 of 6); lvs passes in a run of its own once P6's stale row was removed; clocks (one pin at 73.6 ps), routing (3 markers), slack (-17.7 ps setup at one endpoint, -1.3 ps shift hold) and electrical (one slew pin) open | P8, whole run in 66 min; `--only lvs,clocks`; runs/rpl_sublink_full.rst section 25 |
 | Top detailed route, GDS                  | no violations             | 35,659 violations after one pass on 8 threads, GDS merged with P8 (T26 36,006); markers in the shared box north of the replay row and along the replay SRAMs' pin edges | T28, runs/marne_rpl_trial.rst section 28 |
