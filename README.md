@@ -62,8 +62,8 @@ database are estimates.
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | not signed off, FAIL: 23 groups pass, among them drc, equiv, gatesim, mutants and faults (6 of 6); lvs passes in a run of its own once P6's stale row was removed; clocks (one pin at 73.6 ps), routing (3 markers), slack (-17.7 ps setup at one endpoint, -1.3 ps shift hold) and electrical (one slew pin) open | P8, whole run in 66 min; `--only lvs,clocks`; runs/rpl_sublink_full.rst section 25 |
 | Top detailed route, GDS                  | no violations             | 35,659 violations after one pass on 8 threads, GDS merged with P8 (T26 36,006); markers in the shared box north of the replay row and along the replay SRAMs' pin edges | T28, runs/marne_rpl_trial.rst section 28 |
-| Top drc                                  | no violations             | 2,109 violations in 18 rules (most on M4 to M6 and their vias, in the shared box) on the 616 of 3,080 windows that the command draws, beside 257,820 markers in 20 rules that stock blocks break too; gds/wires and gds/cells pass | T24, `--only drc`, runs/marne_rpl_trial.rst section 23 |
-| Top `signoff` run, flat timing           | as specified              | drc left out, run in three parts after two stops for memory; lock, size, structure, placement, design, equiv, crossings, bench, coverage, grid, power, rtl, parasitics, corners, gatesim (24 runs), sdc and exceptions pass; slack (setup -683.5 ps, output setup -269.1 ps, hold -245.7 ps at SS), electrical (4,966 slew pins), lvs (2,317 shorts), routing (30,065 markers), ir (3.55%, 4.02%), clocks (tree slew 596.3 ps), constrained (shift-mode view items) and levels open; macros fails on the global-route abstract; goals not judged in the part that ran it; flat timing: func setup -683.5 ps, hold -168.6 ps (slow), shift hold -1,066.0 ps | T24, `signoff run`, `scripts/flat_timing.tcl`, runs/marne_rpl_trial.rst section 21 |
+| Top drc                                  | no violations             | at least 1,714 violations in 20 rules (most on M4 to M6, in the shared box above the replay SRAM row) on the 616 of 3,080 windows that the command draws, beside 255,972 markers in 22 rules that stock blocks break too (T24: 2,109 in 18 rules) | T28, whole `signoff` run |
+| Top `signoff` run, flat timing           | as specified              | flat timing of T28 with P8: func core_clk setup -778.6 ps (slow), hold -288.5 ps (slow) and -214.4 ps (fast); shift setup -305.1 ps (scan_en), shift hold -1,026.7 ps (slow); the maximum delays and tx_clk meet | T28, `scripts/flat_timing.tcl` |
 | Top `signoff` run in one piece            | SIGNOFF PASS              | still running at this landing, in drc (313 of 616 windows after 3 h 45 min), faults, levels and goals; 18 groups pass (lock, size, structure, design, placement, equiv, grid, bench, coverage, parasitics, corners, rtl, gatesim, crossings, power, exceptions, sdc, mutants); open: slack (setup -674.5 ps, output setup -210.6 ps at SS, hold -180.6 ps at FF, shift hold -1,027.3 ps), electrical (4,823 slew pins at SS), lvs (2,273 shorts), ir (4.31%, 3.58%), clocks (clock slew 532.3 ps, shift port skew 0.994 ns), constrained (shift-mode view items), routing (27,939 markers); macros failed only on its stale pending row, since removed | T26, `signoff run -j 4 --record` from 16:25, runs/marne_rpl_trial.rst section 26 |
 
 ## Open items
