@@ -64,7 +64,7 @@ database are estimates.
 | Top detailed route, GDS                  | no violations             | 35,659 violations after one pass on 8 threads, GDS merged with P8 (T26 36,006); markers in the shared box north of the replay row and along the replay SRAMs' pin edges | T28, runs/marne_rpl_trial.rst section 28 |
 | Top drc                                  | no violations             | at least 1,714 violations in 20 rules (most on M4 to M6, in the shared box above the replay SRAM row) on the 616 of 3,080 windows that the command draws, beside 255,972 markers in 22 rules that stock blocks break too (T24: 2,109 in 18 rules) | T28, whole `signoff` run |
 | Top `signoff` run, flat timing           | as specified              | flat timing of T28 with P8: func core_clk setup -778.6 ps (slow), hold -288.5 ps (slow) and -214.4 ps (fast); shift setup -305.1 ps (scan_en), shift hold -1,026.7 ps (slow); the maximum delays and tx_clk meet | T28, `scripts/flat_timing.tcl` |
-| Top `signoff` run in one piece            | SIGNOFF PASS              | still running at this landing, in drc (313 of 616 windows after 3 h 45 min), faults, levels and goals; 18 groups pass (lock, size, structure, design, placement, equiv, grid, bench, coverage, parasitics, corners, rtl, gatesim, crossings, power, exceptions, sdc, mutants); open: slack (setup -674.5 ps, output setup -210.6 ps at SS, hold -180.6 ps at FF, shift hold -1,027.3 ps), electrical (4,823 slew pins at SS), lvs (2,273 shorts), ir (4.31%, 3.58%), clocks (clock slew 532.3 ps, shift port skew 0.994 ns), constrained (shift-mode view items), routing (27,939 markers); macros failed only on its stale pending row, since removed | T26, `signoff run -j 4 --record` from 16:25, runs/marne_rpl_trial.rst section 26 |
+| Top `signoff` run in one piece            | SIGNOFF PASS              | still running at this landing (-j 8 from 00:43); 21 groups pass (lock, size, structure, design, equiv, placement, bench, coverage, crossings, grid, gatesim, rtl, parasitics, corners, power, mutants, macros with the routed abstract, exceptions, sdc); open: slack (setup -778.6 ps at SS), electrical (4,722 slew pins), lvs (2,326 shorts), ir (3.81%, 4.26%), drc (at least 1,714 in 20 rules), clocks (546.3 ps clock slew, shift port skew 1.008 ns), constrained (shift-mode view items); routing, faults, levels and goals had not reported | T28, `signoff run -j 8 --record`, runs/marne_rpl_trial.rst section 28 |
 
 ## Open items
 
