@@ -123,4 +123,4 @@ T28,marne_rpl,7c418a7,place,-13.8,-101.9,-55.1,,,12310.1,72021,"P8's routed view
 T28,marne_rpl,7c418a7,global_route,-748.0,,-187.8,3287,,,,"core_clk balance sinks 1,576.3 to 1,648.9 ps (3,815 cells), tx_clk 619.4 to 646.7 ps"
 T28,marne_rpl,7c418a7,gds,,,,3287,35659,,,"one detailed-route pass on 8 threads (23 min), GDS merged with P8, 71 minutes from 1_synth.odb to GDS"
 E14,rpl_sublink,7c418a7,eco,4.5,,,,1948,,,"make sublink_eco on P8 with sign-off's parasitics, 6 threads: 5 resized for setup, 361 new or resized cells, 14,047 nets rerouted; route passes 22,487 and 1,948 violations, still routing at this record"
-T28,marne_rpl,7c418a7,signoff,-778.6,,-165.8,3287,,,,"signoff run -j 8 --record from 00:43, still running at this record (routing, faults, levels, goals left): 21 groups pass; slack, electrical (4,722 slew pins), lvs (2,326 shorts), ir (3.81%, 4.26%), drc (at least 1,714), clocks (546.3 ps), constrained open"
+T28,marne_rpl,7c418a7,signoff,-778.6,,-165.8,3287,27593,,,"whole signoff run -j 8 --record from 00:43 in 2 h 15 min, SIGNOFF OPEN: 20 groups pass; routing (27,593 markers), levels and faults open besides; slack, electrical (4,722 slew pins), lvs (2,326 shorts), ir (3.81%, 4.26%), drc (at least 1,714), clocks (546.3 ps), constrained open"

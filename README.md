@@ -21,7 +21,8 @@ P8's `signoff` run, in one piece, passes 23 groups, among them drc, equiv,
 gatesim, mutants and faults, and its lvs is clean; it leaves 3 route
 markers, one slew pin, one setup endpoint (-17.7 ps), two shift-mode hold
 endpoints (-1.3 ps) and one clock pin's slew, each listed in
-`signoff/pending`. T28's `signoff` run was still running at this landing.
+`signoff/pending`. T28's `signoff` run, the first whole run of the top in
+one piece, ends SIGNOFF OPEN: 20 groups pass, and every miss is listed.
 RTL freeze is declared at commit b7616b5.
 
 ## Targets and results
@@ -64,7 +65,7 @@ database are estimates.
 | Top detailed route, GDS                  | no violations             | 35,659 violations after one pass on 8 threads, GDS merged with P8 (T26 36,006); markers in the shared box north of the replay row and along the replay SRAMs' pin edges | T28, runs/marne_rpl_trial.rst section 28 |
 | Top drc                                  | no violations             | at least 1,714 violations in 20 rules (most on M4 to M6, in the shared box above the replay SRAM row) on the 616 of 3,080 windows that the command draws, beside 255,972 markers in 22 rules that stock blocks break too (T24: 2,109 in 18 rules) | T28, whole `signoff` run |
 | Top `signoff` run, flat timing           | as specified              | flat timing of T28 with P8: func core_clk setup -778.6 ps (slow), hold -288.5 ps (slow) and -214.4 ps (fast); shift setup -305.1 ps (scan_en), shift hold -1,026.7 ps (slow); the maximum delays and tx_clk meet | T28, `scripts/flat_timing.tcl` |
-| Top `signoff` run in one piece            | SIGNOFF PASS              | still running at this landing (-j 8 from 00:43); 21 groups pass (lock, size, structure, design, equiv, placement, bench, coverage, crossings, grid, gatesim, rtl, parasitics, corners, power, mutants, macros with the routed abstract, exceptions, sdc); open: slack (setup -778.6 ps at SS), electrical (4,722 slew pins), lvs (2,326 shorts), ir (3.81%, 4.26%), drc (at least 1,714 in 20 rules), clocks (546.3 ps clock slew, shift port skew 1.008 ns), constrained (shift-mode view items); routing, faults, levels and goals had not reported | T28, `signoff run -j 8 --record`, runs/marne_rpl_trial.rst section 28 |
+| Top `signoff` run in one piece            | SIGNOFF PASS              | SIGNOFF OPEN, the first whole run of the top in one piece (2 h 15 min on -j 8): 20 groups pass (lock, size, structure, design, equiv, placement, bench, coverage, crossings, grid, gatesim, rtl, parasitics, corners, power, mutants, macros with the routed abstract, exceptions, sdc, goals); open: slack (setup -778.6 ps at SS), electrical (4,722 slew pins), lvs (2,326 shorts), ir (3.81%, 4.26%), drc (at least 1,714 in 20 rules), clocks (546.3 ps clock slew, shift port skew 1.008 ns), constrained (shift-mode view items), routing (27,593 markers), levels (the partition's report says FAIL) and faults (the slow SRAM return cannot be shown while flat timing fails) | T28, `signoff run -j 8 --record`, runs/marne_rpl_trial.rst section 28 |
 
 ## Open items
 
@@ -82,7 +83,7 @@ database are estimates.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
 - The top's drc group ran on T24 alone (107 minutes): 2,109 violations in 18 rules on the windows that it draws (runs/marne_rpl_trial.rst, section 23).
 - CI from a fresh clone of 18fc937 with an empty HOME passed all 8 steps in 17 min 36 s, beside the top's sign-off run and the partition's ECO.
-- A whole `signoff` run of the top needs swap on this machine's 47 GB. T28's run (-j 8, with 24 GB of swap) had not ended at this landing; its groups that had reported are listed in `signoff/pending`.
+- A whole `signoff` run of the top needs swap on this machine's 47 GB. T28's run (-j 8, with 24 GB of swap) took 2 h 15 min beside the partition's ECO and the project's reports.
 
 ## RTL freeze
 
@@ -128,4 +129,4 @@ needs and does not contain.
 | `doc/design_review.rst`  | review findings and the run that covers each       |
 | `doc/reports.rst`        | the project's own reports and their targets        |
 | `runs/`                  | run table and the record of each run that decided something |
-| `runs/signoff.csv`       | figures written by `signoff run --record`, from P8 and T24 (T28's run had not ended) |
+| `runs/signoff.csv`       | figures written by `signoff run --record`, from P8 and T28 |
