@@ -53,7 +53,7 @@ database are estimates.
 | Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 71.6% routed | R11, P8 (`scripts/clock_tree.tcl`) |
 | SLVT share                               | at most 32% of cells      | 1.3% (704 of 56,031, routed partition); 0.0% at the top; 1.1% over the port | P8 and T28, `scripts/slvt_share.tcl` |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
-| Scan shift through every chain           | every chain               | 32 of 32 on the routed P6 netlist and 288 of 288 on the routed T24 netlists, each scan_in reaching only its chain's first SI | P6, T24, `scripts/scan_shift.sh` |
+| Scan shift through every chain           | every chain               | 32 of 32 on the routed P8 netlist and 288 of 288 on the routed T28 netlists, each scan_in reaching only its chain's first SI | P8, T28, `scripts/scan_shift.sh` (`make reports`) |
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 330.3 ps worst delay, 85.0 ps worst spread, extracted (transmit FIFO words, 515.0 ps and 316.0 ps, are listed for information) | P8, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 64.4 ps slow, 54.3 ps fast (insertion 378.2 to 442.6 ps); lanes 12.4 and 25.9 ps, tx 8.6 ps, extracted | P8, `scripts/clock_tree.tcl` |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -13.8 ps (20 endpoints, worst sw_tx5_valid into sublink 5) on P8's routed views; -14.2 ps on its global-route views (T27); lane clocks +273.4 ps or more, tx_clk +349.5 ps. Before the read select per 4 bits: -79.3 ps (T26), -86.4 ps (T24) | T28, T27; runs/marne_rpl_trial.rst sections 27 and 28 |
