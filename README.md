@@ -40,9 +40,9 @@ database are estimates.
 | Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; the command noted no run time over the 40 s aim | CI from a fresh clone of 18fc937 |
 | Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 19 of 20 with one equivalent; survivors 3, 6, 10, 23 and 106 left, judged equivalent by reading or argument | CI from a fresh clone of 18fc937; P8 `signoff` run |
 | Mutants caught, top                      | 85% all, 70% control      | 93.3% (28 of 30), control 90% (18 of 20); survivors 6, 18, 90 and 91 left | CI from a fresh clone of 18fc937 |
-| Line and branch coverage, top bench      | 90%                       | 99.04% lines, 98.32% branches              | `--only coverage` in CI, commit d7ce934        |
-| Line and branch coverage, partition      | 90%                       | passes (3 of 3 items) | P6 `signoff` run, commit 5a18bf6 |
-| Partition size at synthesis              | 1.5 times the planned cells | 41,657 cells, passes                     | `--only size`, commit be46c31                  |
+| Line and branch coverage, top bench      | 90%                       | 99.06% lines, 98.34% branches | `--only coverage` in CI, fresh clone of 18fc937 |
+| Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.46% branches | `--only coverage` in CI, fresh clone of 18fc937 |
+| Partition size at synthesis              | 1.5 times the planned cells | 42,361 cells, passes | P8 `signoff` run, commit 7c418a7 |
 | Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh` in CI, commit 18fc937     |
 | Partition core_clk WNS at placement      | -50 ps at this stage      | +5.9 ps (R11: +20.6 ps)                    | P8, commit 5bd1788                             |
 | Partition lane and tx WNS at placement   | -60 ps at this stage      | +533.3 and +546.3 ps, +501.4 ps            | P8, commit 5bd1788                             |
@@ -57,7 +57,7 @@ database are estimates.
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 330.3 ps worst delay, 85.0 ps worst spread, extracted (transmit FIFO words, 515.0 ps and 316.0 ps, are listed for information) | P8, `scripts/gray_bus.tcl` |
 | Skew in a partition domain               | 80 ps                     | core_clk 64.4 ps slow, 54.3 ps fast (insertion 378.2 to 442.6 ps); lanes 12.4 and 25.9 ps, tx 8.6 ps, extracted | P8, `scripts/clock_tree.tcl` |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -13.8 ps (20 endpoints, worst sw_tx5_valid into sublink 5) on P8's routed views; -14.2 ps on its global-route views (T27); lane clocks +273.4 ps or more, tx_clk +349.5 ps. Before the read select per 4 bits: -79.3 ps (T26), -86.4 ps (T24) | T28, T27; runs/marne_rpl_trial.rst sections 27 and 28 |
-| Top cells                                | 34,000 bar                | 50,328 synthesized, 72,619 placed with the tree | T21 |
+| Top cells                                | 34,000 bar                | 50,328 synthesized (T21), 72,021 placed without the tree (T28) | T21, T28 |
 | Top global route                         | no overflow               | 3,287 overflows kept after five rounds (T26 3,402, T24 4,138) | T28 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 1,436.4 to 1,760.0 ps at the registers of both levels, 323.6 ps across levels, extracted (T26 at global route: 1,533.4 ps, 225.3 ps); tx_clk 482.8 to 584.6 ps, 101.8 ps across partitions | T28 with P8, `scripts/clock_tree.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
