@@ -238,7 +238,7 @@ module marne_rpl (
   logic [7:0][255:0]       read_data;
   logic [7:0]              copy_read;
   logic [7:0]              copy_addr;
-  logic [7:0]              bus_deliver;
+  logic [7:0]              bus_deliver_next;
   logic [255:0]            bus_data;
 
   // Tags and maps
@@ -990,7 +990,7 @@ module marne_rpl (
     .ram_addr     (ram_addr[0]),
     .copy_read    (copy_read[0]),
     .copy_addr    (copy_addr),
-    .bus_deliver  (bus_deliver[0]),
+    .bus_deliver_next (bus_deliver_next[0]),
     .bus_data     (bus_data),
     .sram_enable  (replay_enable[0]),
     .sram_write   (replay_write[0]),
@@ -1020,7 +1020,7 @@ module marne_rpl (
     .ram_addr     (ram_addr[1]),
     .copy_read    (copy_read[1]),
     .copy_addr    (copy_addr),
-    .bus_deliver  (bus_deliver[1]),
+    .bus_deliver_next (bus_deliver_next[1]),
     .bus_data     (bus_data),
     .sram_enable  (replay_enable[1]),
     .sram_write   (replay_write[1]),
@@ -1050,7 +1050,7 @@ module marne_rpl (
     .ram_addr     (ram_addr[2]),
     .copy_read    (copy_read[2]),
     .copy_addr    (copy_addr),
-    .bus_deliver  (bus_deliver[2]),
+    .bus_deliver_next (bus_deliver_next[2]),
     .bus_data     (bus_data),
     .sram_enable  (replay_enable[2]),
     .sram_write   (replay_write[2]),
@@ -1080,7 +1080,7 @@ module marne_rpl (
     .ram_addr     (ram_addr[3]),
     .copy_read    (copy_read[3]),
     .copy_addr    (copy_addr),
-    .bus_deliver  (bus_deliver[3]),
+    .bus_deliver_next (bus_deliver_next[3]),
     .bus_data     (bus_data),
     .sram_enable  (replay_enable[3]),
     .sram_write   (replay_write[3]),
@@ -1110,7 +1110,7 @@ module marne_rpl (
     .ram_addr     (ram_addr[4]),
     .copy_read    (copy_read[4]),
     .copy_addr    (copy_addr),
-    .bus_deliver  (bus_deliver[4]),
+    .bus_deliver_next (bus_deliver_next[4]),
     .bus_data     (bus_data),
     .sram_enable  (replay_enable[4]),
     .sram_write   (replay_write[4]),
@@ -1140,7 +1140,7 @@ module marne_rpl (
     .ram_addr     (ram_addr[5]),
     .copy_read    (copy_read[5]),
     .copy_addr    (copy_addr),
-    .bus_deliver  (bus_deliver[5]),
+    .bus_deliver_next (bus_deliver_next[5]),
     .bus_data     (bus_data),
     .sram_enable  (replay_enable[5]),
     .sram_write   (replay_write[5]),
@@ -1170,7 +1170,7 @@ module marne_rpl (
     .ram_addr     (ram_addr[6]),
     .copy_read    (copy_read[6]),
     .copy_addr    (copy_addr),
-    .bus_deliver  (bus_deliver[6]),
+    .bus_deliver_next (bus_deliver_next[6]),
     .bus_data     (bus_data),
     .sram_enable  (replay_enable[6]),
     .sram_write   (replay_write[6]),
@@ -1200,7 +1200,7 @@ module marne_rpl (
     .ram_addr     (ram_addr[7]),
     .copy_read    (copy_read[7]),
     .copy_addr    (copy_addr),
-    .bus_deliver  (bus_deliver[7]),
+    .bus_deliver_next (bus_deliver_next[7]),
     .bus_data     (bus_data),
     .sram_enable  (replay_enable[7]),
     .sram_write   (replay_write[7]),
@@ -1334,7 +1334,7 @@ module marne_rpl (
     .copy_read          (copy_read),
     .copy_addr          (copy_addr),
     .read_data          (read_data),
-    .bus_deliver        (bus_deliver),
+    .bus_deliver_next   (bus_deliver_next),
     .bus_data           (bus_data),
     .mig_target         (mig_target),
     .mig_hold           (mig_hold),

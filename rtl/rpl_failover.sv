@@ -46,7 +46,7 @@ module rpl_failover
   output logic [7:0]        copy_read,
   output logic [7:0]        copy_addr,
   input  logic [7:0][255:0] read_data,
-  output logic [7:0]        bus_deliver,
+  output logic [7:0]        bus_deliver_next,
   output logic [255:0]      bus_data,
 
   // Partition controls
@@ -181,6 +181,7 @@ module rpl_failover
   logic [7:0]        stage1_owner;
   logic [7:0]        stage1_target;
   logic              stage2_valid;
+  logic [7:0]        bus_deliver;
   logic              stage2_first;
   logic [7:0]        stage2_owner;
   logic [7:0]        stage2_target;
@@ -650,6 +651,10 @@ module rpl_failover
     stage2_owner  <= stage1_owner;
     stage2_target <= stage1_target;
   end
+
+  // The D input of bus_deliver. Each replay port registers its bit itself,
+  // beside its relay clock gate, and so holds a copy of bus_deliver.
+  assign bus_deliver_next = reset_n && stage2_valid ? stage2_target : 8'd0;
 
   assign copy_busy = copy_issue | (|copy_read) | stage1_valid | stage2_valid | (|bus_deliver) | enter_pending;
 

@@ -57,6 +57,7 @@ module rpl_psn_alloc
   logic                            reset_n;
   logic [7:0]                      link_up;
   logic [7:0]                      grant;
+  logic [7:0]                      grant_open;
   logic [7:0]                      slot_free;
   logic [7:0][12:0]                count;
   logic [7:0]                      count_clk;
@@ -135,6 +136,13 @@ module rpl_psn_alloc
     end
   end
 
+  // The count and owner clock gates open on this unit's own registers only.
+  // psn_req and link_state come from the partitions over long wires, too late
+  // for a gate enable, whose clock runs ahead of the registers behind it (run
+  // T28: sublink 6's psn_req into the owner gate, -562.8 ps at SS). The
+  // registers behind these gates still load only on a grant or an enter.
+  assign grant_open = ~psn_gnt & slot_free;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       psn_gnt <= '0;
@@ -159,7 +167,7 @@ module rpl_psn_alloc
 
     rpl_clock_gate u_count_gate (
       .clk       (clk),
-      .enable    (grant[stream] | ~reset_n),
+      .enable    (grant_open[stream] | ~reset_n),
       .scan_en   (scan_en),
       .gated_clk (count_clk[stream])
     );
@@ -167,7 +175,7 @@ module rpl_psn_alloc
     always_ff @(posedge count_clk[stream]) begin
       if (!reset_n) begin
         count[stream] <= '0;
-      end else begin
+      end else if (grant[stream]) begin
         count[stream]         <= count[stream] + 13'd1;
         psn_gnt_count[stream] <= count[stream];
       end
@@ -263,7 +271,7 @@ module rpl_psn_alloc
 
   always_comb begin
     for (int stream = 0; stream < 8; stream++) begin
-      owner_update[stream] = grant[stream];
+      owner_update[stream] = grant_open[stream];
       for (int part = 0; part < 8; part++) begin
         if (enter_valid[part] && enter_stream[part] == stream[2:0]) begin
           owner_update[stream] = 1'b1;

@@ -16,8 +16,9 @@ module rpl_replay_port (
   input  logic         copy_read,
   input  logic [7:0]   copy_addr,
 
-  // Migration bus word for this partition
-  input  logic         bus_deliver,
+  // Migration bus word for this partition, one cycle ahead: the D input of
+  // the failover unit's bus_deliver bit
+  input  logic         bus_deliver_next,
   input  logic [255:0] bus_data,
 
   // SRAM pins
@@ -40,6 +41,7 @@ module rpl_replay_port (
   logic copy_read_issued;
   logic own_read_ready;
   logic read_clk;
+  logic bus_deliver;
   logic relay_load;
   logic relay_clk;
 
@@ -64,17 +66,28 @@ module rpl_replay_port (
   assign sram_write  = ram_req & ram_write & ~copy_read;
   assign sram_addr   = copy_read ? copy_addr : ram_addr;
 
+  // bus_deliver is this port's copy of the failover unit's register of the
+  // same name: both load bus_deliver_next and reset with the same core reset,
+  // one cycle after the synchronizer. relay_load is registered as well, from
+  // the inputs of own_read_ready and bus_deliver, so that the relay clock
+  // gate's enable comes straight from a register beside it. Its clock runs
+  // ahead of the registers behind it, and the enable once came through the
+  // select's buffer tree from the failover unit (run T28: -778.6 ps at SS).
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       own_read_issued  <= 1'b0;
       copy_read_issued <= 1'b0;
       own_read_ready   <= 1'b0;
+      bus_deliver      <= 1'b0;
+      relay_load       <= 1'b0;
       ram_rvalid       <= 1'b0;
       mig_in_valid     <= 1'b0;
     end else begin
       own_read_issued  <= ram_req & ~ram_write & ~copy_read;
       copy_read_issued <= copy_read;
       own_read_ready   <= own_read_issued;
+      bus_deliver      <= bus_deliver_next;
+      relay_load       <= own_read_issued | bus_deliver_next;
       ram_rvalid       <= own_read_ready & ~bus_deliver;
       mig_in_valid     <= bus_deliver;
     end
@@ -99,8 +112,7 @@ module rpl_replay_port (
   // Relay register
   // ---------------------------------------------------------------------------
 
-  assign relay_load = own_read_ready | bus_deliver;
-
+  // relay_load equals own_read_ready | bus_deliver in every cycle
   rpl_clock_gate u_relay_gate (
     .clk       (clk),
     .enable    (relay_load),
