@@ -162,10 +162,17 @@ sublink_eco_route: $(RPL_SUBLINK_RESULTS)/6_final.gds
 	    RUN_LOG_NAME_STEM=eco_route SUBLINK_ECO_MODE=route
 	$(RPL_SUBLINK_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# The ECO repairs hold to a margin of its own: the flow's 15 ps made E14 add
+# 356 hold buffers on P8, whose neighbours' 14,047 nets did not route again
+# within a session.
+SUBLINK_ECO_HOLD_MARGIN ?= 5
+
 .PHONY: sublink_eco
 sublink_eco: $(RPL_SUBLINK_RESULTS)/6_final.gds
+	rm -rf $(RPL_SUBLINK_ECO)
 	$(RPL_SUBLINK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(RPL_SUBLINK_HOOKS)/eco.tcl \
-	    RUN_LOG_NAME_STEM=eco SUBLINK_ECO_SPEF_DIR=$(SUBLINK_ECO_SPEF_DIR) SUBLINK_ECO_MODE=func
+	    RUN_LOG_NAME_STEM=eco SUBLINK_ECO_SPEF_DIR=$(SUBLINK_ECO_SPEF_DIR) SUBLINK_ECO_MODE=func \
+	    SUBLINK_ECO_HOLD_MARGIN=$(SUBLINK_ECO_HOLD_MARGIN)
 	$(RPL_SUBLINK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(RPL_SUBLINK_HOOKS)/eco.tcl \
-	    RUN_LOG_NAME_STEM=eco_shift SUBLINK_ECO_MODE=shift
+	    RUN_LOG_NAME_STEM=eco_shift SUBLINK_ECO_MODE=shift SUBLINK_ECO_HOLD_MARGIN=$(SUBLINK_ECO_HOLD_MARGIN)
 	$(RPL_SUBLINK_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -88,6 +88,61 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 # The route mode repairs nothing
 if {$mode ne "route"} {
   if {$mode eq "func"} {
+    # A register far from its leaf buffer gets a long clock wire and a slow
+    # clock edge (P8: u_rx_buffer/head 85 um from clkbuf_leaf_46, 24 ps of
+    # wire and 73.6 ps of clock slew at TT against 60 ps). Its clock pin is
+    # moved to the nearest leaf buffer of the same tree, whose arrival is
+    # printed beside the old one.
+    set reach [ord::microns_to_dbu [expr {[info exists ::env(SUBLINK_ECO_CLOCK_REACH)] ? $::env(SUBLINK_ECO_CLOCK_REACH) : 40.0}]]
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] - tree]} {
+        dict lappend leaves $tree $inst
+      }
+    }
+    proc centre {inst} {
+      set box [$inst getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set rehung 0
+    foreach inst [$block getInsts] {
+      set clock_pin [$inst findITerm CLK]
+      # Clock gates stay: their arrival sets that of every register behind them
+      if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [$clock_pin getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [[$driver getInst] getName] - tree]} {
+        continue
+      }
+      lassign [centre $inst] x y
+      lassign [centre [$driver getInst]] dx dy
+      if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach leaf [dict get $leaves $tree] {
+        lassign [centre $leaf] lx ly
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      set pin_name "[$inst getName]/CLK"
+      set before [get_property [get_pins $pin_name] arrival_max_rise]
+      $clock_pin disconnect
+      $clock_pin connect [[$best findITerm Y] getNet]
+      incr rehung
+      puts "eco.tcl: $pin_name moved from [[$driver getInst] getName] ([format %.1f [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]]] um) to [$best getName] ([format %.1f [ord::dbu_to_microns $best_distance]] um), arrival at SS [format %.1f $before] ps before, [format %.1f [get_property [get_pins $pin_name] arrival_max_rise]] ps after"
+    }
+    puts "eco.tcl: $rehung register clock pins moved to a nearer leaf buffer"
+
     # test_mode is constant in both modes, so the timer gives its net no slew
     # unless its case analysis is lifted for the slew repair (0.420 ns at the
     # lane 1 clock multiplexer and reset synchronizer in run P2)
@@ -96,7 +151,12 @@ if {$mode ne "route"} {
     set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -setup_margin 2 -skip_pin_swap
   }
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  # The ECO's own hold margin. At the flow's 15 ps, run E14 found 390
+  # endpoints below it on P8 and added 356 hold buffers, whose neighbours'
+  # nets (14,047) the router could not close in one session. Against
+  # sign-off's parasitics P8 had 8 endpoints below 5 ps and none below 0.
+  set hold_margin [expr {[info exists ::env(SUBLINK_ECO_HOLD_MARGIN)] ? $::env(SUBLINK_ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+  repair_timing -hold -hold_margin $hold_margin
 
   # The resizer delays a path only at its endpoint. A hold miss from an input
   # port whose endpoint has no setup room to give (run P2: cfg_sublink_id into
