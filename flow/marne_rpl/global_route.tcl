@@ -6,7 +6,8 @@
 # that stops on any overflow, even when the main route was told to keep it,
 # and in T18 it stopped there with 15,013 overflows. This first pass routes
 # the top with its congestion, so that detailed route, GDS and sign-off can
-# count what it leaves. Repair is left out as in the tree stage (top.mk).
+# count what it leaves. Timing repair is left out as in the tree stage
+# (top.mk); slew and capacitance are repaired on the routes' parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
@@ -18,6 +19,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Slew and capacitance repair on the global routes, as in the flow's own
+# stage. Without it T28's sign-off counted 4,722 slew pins at SS, and nets
+# that global route had taken round the congestion reached the partitions'
+# inputs slowly: sw_tx3_data[165] arrived at sublink 3's pin with 422 ps of
+# slew after 140 ps of wire, -287.3 ps at SS.
+utl::info FLW 961 "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+utl::info FLW 962 "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
