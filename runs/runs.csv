@@ -124,3 +124,8 @@ T28,marne_rpl,7c418a7,global_route,-748.0,,-187.8,3287,,,,"core_clk balance sink
 T28,marne_rpl,7c418a7,gds,,,,3287,35659,,,"one detailed-route pass on 8 threads (23 min), GDS merged with P8, 71 minutes from 1_synth.odb to GDS"
 E14,rpl_sublink,7c418a7,eco,4.5,,,,1948,,,"make sublink_eco on P8 with sign-off's parasitics, 6 threads: 5 resized for setup, 361 new or resized cells, 14,047 nets rerouted; route passes 22,487 and 1,948 violations, still routing at this record"
 T28,marne_rpl,7c418a7,signoff,-778.6,,-165.8,3287,27593,,,"whole signoff run -j 8 --record from 00:43 in 2 h 15 min, SIGNOFF OPEN: 20 groups pass; routing (27,593 markers), levels and faults open besides; slack, electrical (4,722 slew pins), lvs (2,326 shorts), ir (3.81%, 4.26%), drc (at least 1,714), clocks (546.3 ps), constrained open"
+E15,rpl_sublink,e7ddaf5,eco,4.5,,,,1967,,,"make sublink_eco on P8 with sign-off's parasitics, 10 threads: u_rx_buffer/head's clock pin moved to a leaf 13.1 um away (setup -17.7 to -0.3 ps), 3 resized (+4.5 ps), hold margin 5 ps added nothing, 217 nets rerouted; route 1,974 and 996 violations, DRT-1231 at an untouched pin, retry 2,995 and 1,967, DRT-1231 again; stopped, nothing kept"
+T29,marne_rpl,ad80f6b,place,-11.3,-89.1,-55.1,,,12293.4,72122,"RTL f65f539 (gate enables from local registers), P8's routed views, 8 threads: 22 failing endpoints"
+T29,marne_rpl,ad80f6b,global_route,-366.0,,-183.6,3094,,,78026,"-344.3 ps before the new slew repair at global route (2,134 slew violations, 720 buffers, 133 resized, 835 left); overflow counted before the repair; core_clk balance sinks 1,540.0 to 1,616.4 ps"
+T29,marne_rpl,ad80f6b,gds,,,,3094,34849,,,"one detailed-route pass on 8 threads (23 min), GDS merged with P8, 93 minutes from the floorplan to GDS"
+T29,marne_rpl,ad80f6b,signoff,-348.8,,-138.3,3094,26903,,,"whole signoff run -j 8 --record from 05:33 in 2 h 16 min, SIGNOFF OPEN: 20 groups pass; open: slack (shift hold -1,228.9 ps besides), electrical (3,242 slew pins), lvs (2,287 shorts), ir (4.00%, 3.79%), drc (1,811 in 20 rules), clocks (505.2 ps), constrained, routing (26,903 markers), levels, faults"

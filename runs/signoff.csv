@@ -4,19 +4,19 @@ marne_rpl,bench_replay_read_cycles,4
 marne_rpl,bench_steady_end_ns,5926
 marne_rpl,bench_steady_start_ns,3426
 marne_rpl,bench_words_per_kcycle,829.2
-marne_rpl,cell_area_um2,13363.7
+marne_rpl,cell_area_um2,13368.4
 marne_rpl,core_area_um2,296177
 marne_rpl,die_area_um2,298598
 marne_rpl,excepted_endpoints,1226
 marne_rpl,exceptions,14
-marne_rpl,hold_slack_ns,-1.0267
+marne_rpl,hold_slack_ns,-1.2289
 marne_rpl,max_delays_ns,0.7
 marne_rpl,period_ns,1
-marne_rpl,power_mw,256.199
-marne_rpl,setup_slack_ns,-0.778562
-marne_rpl,synth_cells,50328
-marne_rpl,timed_endpoints,62861
-marne_rpl,wire_length_um,3.53377e+06
+marne_rpl,power_mw,258.857
+marne_rpl,setup_slack_ns,-0.348808
+marne_rpl,synth_cells,50535
+marne_rpl,timed_endpoints,62941
+marne_rpl,wire_length_um,3.52623e+06
 rpl_sublink,bench_ack_loop_ns,249.4
 rpl_sublink,bench_replay_read_cycles,4
 rpl_sublink,bench_steady_end_ns,5926
