@@ -86,7 +86,7 @@ database are estimates.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
 - The top's drc group ran on T24 alone (107 minutes): 2,109 violations in 18 rules on the windows that it draws (runs/marne_rpl_trial.rst, section 23).
 - CI from a fresh clone of ad80f6b with an empty HOME passed all 8 steps in 15 min 13 s, beside the top's detailed route.
-- A whole `signoff` run of the top needs swap on this machine's 47 GB. T29's run (-j 8, with 24 GB of swap) took 2 h 16 min beside the project's reports.
+- A whole `signoff` run of the top was once stopped for memory on this machine's 47 GB without swap (T25). T29's run (-j 8) took 2 h 16 min beside the project's reports with 24 GB of swap on, which the memory readings taken during it did not show in use.
 
 ## RTL freeze
 
