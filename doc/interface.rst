@@ -195,7 +195,7 @@ link_stream_held         in    1      an older flit of this stream is held by an
 link_force_down          in    1      take the sublink DOWN and empty the window
 link_restart_seen        out   1      pulse, an INIT with restart set was received
 link_restart_clear       out   1      pulse, an INIT with restart clear was received
-evt_flit_tx              out   1      pulse, a DATA flit was sent
+evt_flit_tx              out   1      pulse, a DATA flit left on the lanes
 evt_flit_rx              out   1      pulse, a DATA flit was accepted
 evt_replay               out   1      pulse, a replay started
 evt_crc_error            out   1      pulse, a flit failed its CRC
@@ -257,7 +257,7 @@ Address      Name        Type  Reset       Fields
 0x010        IRQ_STATUS  W1C   0x00000000  [7:0] sublink went DOWN, [15:8] sublink went UP
 0x014        IRQ_ENABLE  RW    0x00000000  [15:0] enables of IRQ_STATUS; irq is the OR of the enabled bits
 0x018        REPLAY_LAT  RO    0x00000000  [2:0] longest replay read time seen, in core cycles
-0x100 + 32S  FLITS_TX    RO    0x00000000  DATA flits sent by sublink S, new or resent
+0x100 + 32S  FLITS_TX    RO    0x00000000  DATA flits whose word 7 sublink S sent on its lanes, new or resent; a flit that a reset or underrun cuts is not counted
 0x104 + 32S  FLITS_RX    RO    0x00000000  DATA flits accepted by sublink S
 0x108 + 32S  REPLAYS     RO    0x00000000  replays started by sublink S
 0x10C + 32S  CRC_ERRORS  RO    0x00000000  flits with a bad CRC on sublink S

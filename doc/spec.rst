@@ -621,6 +621,13 @@ zero words. The markers are inserted as in section 3.1. An empty FIFO at a
 read is an underrun. The lane then sends zeros, the sublink goes DOWN, and
 the lane starts again as after reset.
 
+FLITS_TX counts a DATA flit when its word 7 goes to the PHY registers, so a
+flit that a reset or an underrun cuts is not counted, and a resent flit is
+counted again. The lane transmitter toggles a flag for each such flit, and
+the core domain takes the toggle through a two-stage synchronizer, about
+four core cycles later. The flag is cleared only while the transmit side
+sees a core reset, so a tx_clk reset cannot fake an edge.
+
 8. Top level
 ============
 

@@ -16,13 +16,17 @@ module rpl_lane_tx
   input  logic         lane1_ready,
   input  logic [3:0]   lane1_level,
   output logic         fifo_take,
+  input  logic         core_reset_seen,
 
   // PHY transmit
   output logic [127:0] phy_tx0_data,
   output logic [127:0] phy_tx1_data,
 
   // Link monitor, transmit clock
-  output logic         running
+  output logic         running,
+
+  // FLITS_TX, toggled by each DATA flit whose last word is sent
+  output logic         flit_toggle
 );
 
   // --------------------------------------------------------------------------
@@ -99,6 +103,41 @@ module rpl_lane_tx
     end else begin
       phy_tx0_data <= '0;
       phy_tx1_data <= '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // DATA flits sent
+  // --------------------------------------------------------------------------
+
+  // The lane starts at word 0 of a flit and sends whole flits between
+  // markers, so the words sent since the start give the word of the flit.
+  // Word 0 on lane 0 holds the header, whose type field is bits 2:0.
+  logic [2:0] word_index;
+  logic       data_flit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      word_index <= '0;
+    end else if (send) begin
+      word_index <= word_index + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send && word_index == 3'd0) begin
+      data_flit <= (lane0_word[2:0] == TYPE_DATA);
+    end
+  end
+
+  // A flit counts once its word 7 is in the PHY registers. The toggle is
+  // cleared only while the core reset is seen on this clock, so a tx_clk
+  // reset never changes it and no flit is counted that did not leave.
+  always_ff @(posedge clk) begin
+    if (core_reset_seen) begin
+      flit_toggle <= 1'b0;
+    end else if (send && word_index == 3'd7 && data_flit) begin
+      flit_toggle <= !flit_toggle;
     end
   end
 

@@ -535,7 +535,6 @@ module rpl_sublink
     .psn_enter_ssn     (psn_enter_ssn),
     .psn_release       (psn_release),
     .psn_release_psn   (psn_release_psn),
-    .evt_flit_tx       (evt_flit_tx),
     .evt_replay        (evt_replay),
     .evt_replay_cycles (evt_replay_cycles),
     .advance           (advance),
@@ -572,6 +571,9 @@ module rpl_sublink
   // Both FIFOs are written only when neither is full, so they stay in step.
   logic         lane0_full;
   logic         lane1_full;
+  logic         fifo_core_resetting;
+  logic         fifo_core_reset_seen;
+  logic         flit_toggle;
   logic         fifo_write;
   logic         fifo_take;
   logic [128:0] lane0_word;
@@ -590,12 +592,14 @@ module rpl_sublink
     .write_valid (fifo_write),
     .write_data  ({crc_start, crc_data[127:0]}),
     .write_full  (lane0_full),
+    .write_resetting (fifo_core_resetting),
     .read_clk    (tx_clock),
     .read_rst_n  (tx_reset_n),
     .read_take   (fifo_take),
     .read_data   (lane0_word),
     .read_ready  (lane0_ready),
     .read_level  (lane0_level),
+    .read_write_reset (fifo_core_reset_seen),
     .scan_en     (scan_en)
   );
 
@@ -605,12 +609,14 @@ module rpl_sublink
     .write_valid (fifo_write),
     .write_data  ({crc_start, crc_data[255:128]}),
     .write_full  (lane1_full),
+    .write_resetting (),
     .read_clk    (tx_clock),
     .read_rst_n  (tx_reset_n),
     .read_take   (fifo_take),
     .read_data   (lane1_word),
     .read_ready  (lane1_ready),
     .read_level  (lane1_level),
+    .read_write_reset (),
     .scan_en     (scan_en)
   );
 
@@ -628,9 +634,40 @@ module rpl_sublink
     .lane1_ready  (lane1_ready),
     .lane1_level  (lane1_level),
     .fifo_take    (fifo_take),
+    .core_reset_seen (fifo_core_reset_seen),
     .phy_tx0_data (phy_tx0_data),
     .phy_tx1_data (phy_tx1_data),
-    .running      (tx_running)
+    .running      (tx_running),
+    .flit_toggle  (flit_toggle)
   );
+
+  // --------------------------------------------------------------------------
+  // DATA flits sent, for FLITS_TX
+  // --------------------------------------------------------------------------
+
+  // The lane transmitter toggles flit_toggle when word 7 of a DATA flit goes
+  // to the PHY registers, at most once in eight tx_clk cycles. The edge is
+  // passed over while the FIFO's reset handshake of a core reset runs, which
+  // covers the toggle being cleared on the transmit side.
+  logic flit_toggle_seen;
+  logic flit_toggle_last;
+
+  rpl_sync u_flit_toggle_sync (
+    .clk      (core_clock),
+    .data_in  (flit_toggle),
+    .data_out (flit_toggle_seen)
+  );
+
+  always_ff @(posedge core_clock) begin
+    flit_toggle_last <= flit_toggle_seen;
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n || fifo_core_resetting) begin
+      evt_flit_tx <= 1'b0;
+    end else begin
+      evt_flit_tx <= flit_toggle_seen ^ flit_toggle_last;
+    end
+  end
 
 endmodule

@@ -9,6 +9,7 @@ module rpl_tx_fifo (
   input  logic         write_valid,
   input  logic [128:0] write_data,
   output logic         write_full,
+  output logic         write_resetting,
 
   // Read side, transmit clock
   input  logic         read_clk,
@@ -17,6 +18,7 @@ module rpl_tx_fifo (
   output logic [128:0] read_data,
   output logic         read_ready,
   output logic [3:0]   read_level,
+  output logic         read_write_reset,
 
   // Test
   input  logic         scan_en
@@ -64,6 +66,11 @@ module rpl_tx_fifo (
     .data_in  (read_request_seen),
     .data_out (read_acknowledge)
   );
+
+  // The write side's reset as each side sees it: up from the first write_clk
+  // edge in reset until the read side has seen the request fall.
+  assign write_resetting  = write_request | write_acknowledge;
+  assign read_write_reset = write_request_seen;
 
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin

@@ -65,7 +65,6 @@ module rpl_tx_pipe
   output logic [15:0]  psn_release_psn,
 
   // Events
-  output logic         evt_flit_tx,
   output logic         evt_replay,
   output logic [2:0]   evt_replay_cycles,
 
@@ -980,11 +979,9 @@ module rpl_tx_pipe
     if (!rst_n) begin
       psn_enter   <= 1'b0;
       psn_release <= 1'b0;
-      evt_flit_tx <= 1'b0;
     end else begin
       psn_enter   <= enter;
       psn_release <= drop_valid | (chase & !empty_window);
-      evt_flit_tx <= start_replay | start_new;
     end
   end
 
