@@ -291,6 +291,9 @@ module marne_rpl_tb;
   int    counter_last_clears [SUBLINKS][6];
   bit    marker_watch;
   int    tx_words            [SUBLINKS];
+  bit    tx_data_flit        [SUBLINKS];
+  int    tx_data_flits       [SUBLINKS];
+  int    tx_marker_misses    [SUBLINKS];
   real   first_marker_at     [LANES];
 
   // ==========================================================================
@@ -505,14 +508,28 @@ module marne_rpl_tb;
   end
 
   // Flit words sent on each sublink's lanes since its last marker, -1 while
-  // no marker has been seen since the transmit reset
+  // no marker has been seen since the transmit reset or a missed marker
   always @(negedge tx_clk) begin
     for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+      // A DATA flit counts when its word 7 is at the pins. The word is taken
+      // before a reset clears the marker count, because the lane registers
+      // still load at the first tx_clk edge after tx_rst_n falls.
+      if (tx_words[sublink] >= 0 && tx_words[sublink] < MARKER_WORDS) begin
+        if (tx_words[sublink] % FLIT_WORDS == 0) begin
+          tx_data_flit[sublink] = phy_tx_data[2*sublink][2:0] == KIND_DATA;
+        end else if (tx_words[sublink] % FLIT_WORDS == FLIT_WORDS - 1 && tx_data_flit[sublink]) begin
+          tx_data_flits[sublink]++;
+        end
+      end
+
       if (!tx_rst_n) begin
         tx_words[sublink] = -1;
       end else if (tx_words[sublink] < 0 || tx_words[sublink] == MARKER_WORDS) begin
         if (phy_tx_data[2*sublink] == MARKER_EVEN && phy_tx_data[2*sublink + 1] == MARKER_ODD) begin
           tx_words[sublink] = 0;
+        end else if (tx_words[sublink] == MARKER_WORDS) begin
+          tx_words[sublink] = -1;
+          tx_marker_misses[sublink]++;
         end
       end else begin
         tx_words[sublink]++;
@@ -2368,6 +2385,101 @@ module marne_rpl_tb;
     $display("INFO %0.3f ns: core_rst_n asserted while sw_rx streams %b were valid", $realtime, delivering);
   endtask
 
+  // FLITS_TX of every sublink and the DATA flits counted at its pins, read
+  // while no DATA flit is sent. A flit on the lanes during the reads would
+  // leave the two counts a flit apart, so the reads are checked to be quiet.
+  task automatic read_flits_tx(output int counted [SUBLINKS], output int sent [SUBLINKS]);
+    int earlier [SUBLINKS];
+    earlier = tx_data_flits;
+    #100;
+    for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+      read_counter(sublink, CNT_FLITS_TX, counted[sublink]);
+    end
+    sent = tx_data_flits;
+    for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+      if (sent[sublink] != earlier[sublink]) begin
+        report_error($sformatf("sublink %0d sent %0d DATA flits while FLITS_TX was read", sublink,
+                               sent[sublink] - earlier[sublink]));
+      end
+    end
+  endtask
+
+  // tx_rst_n in full traffic, a few times, each held for a different time
+  // and released when every sublink is UP again. Flits chosen before a reset
+  // and dropped before the lanes must not count, and the resent windows
+  // must. FLITS_TX must then move by exactly the DATA flits whose word 7
+  // reached the DUT's pins between two quiet reads.
+  task automatic flits_tx_over_tx_resets();
+    real        held [3] = '{400.0, 650.0, 900.0};
+    int         counted_before [SUBLINKS];
+    int         counted_after  [SUBLINKS];
+    int         sent_before    [SUBLINKS];
+    int         sent_after     [SUBLINKS];
+    int         sent_at_reset  [SUBLINKS];
+    int         misses         [SUBLINKS];
+    int         errors;
+    errors = error_count;
+
+    // Quiet start
+    stop_traffic();
+    wait_delivered(3000.0);
+    read_flits_tx(counted_before, sent_before);
+    misses = tx_marker_misses;
+    for (int stream = 0; stream < SUBLINKS; stream++) begin
+      source_on[stream]      = 1'b1;
+      peer.source_on[stream] = 1'b1;
+    end
+    #300;
+
+    // Resets
+    foreach (held[index]) begin
+      for (int stream = 0; stream < SUBLINKS; stream++) begin
+        peer.clean[stream] = 1'b0;
+      end
+      sent_at_reset = tx_data_flits;
+      #100;
+      repeat (3 * index) begin
+        @(negedge tx_clk);
+      end
+      for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+        if (tx_data_flits[sublink] == sent_at_reset[sublink]) begin
+          report_error($sformatf("sublink %0d sent no DATA flit in the last 100 ns before tx_rst_n", sublink));
+        end
+      end
+      @(negedge tx_clk);
+      step_off_edges();
+      tx_rst_n = 1'b0;
+      #(held[index]);
+      @(negedge tx_clk);
+      step_off_edges();
+      tx_rst_n = 1'b1;
+      wait_up(8'hFF, 15000.0, $sformatf("return after tx_rst_n held %0.0f ns", held[index]));
+      for (int stream = 0; stream < SUBLINKS; stream++) begin
+        peer.clean[stream] = 1'b1;
+      end
+      #300;
+    end
+
+    // Quiet end
+    stop_traffic();
+    wait_delivered(8000.0);
+    read_flits_tx(counted_after, sent_after);
+    for (int sublink = 0; sublink < SUBLINKS; sublink++) begin
+      if (tx_marker_misses[sublink] != misses[sublink]) begin
+        report_error($sformatf("the lanes of sublink %0d missed %0d markers, so their DATA flits were not all counted",
+                               sublink, tx_marker_misses[sublink] - misses[sublink]));
+      end
+      if (counted_after[sublink] - counted_before[sublink] != sent_after[sublink] - sent_before[sublink]) begin
+        report_error($sformatf("FLITS_TX of sublink %0d moved by %0d over %0d tx_rst_n pulses, %0d DATA flits left its lanes",
+                               sublink, counted_after[sublink] - counted_before[sublink], $size(held),
+                               sent_after[sublink] - sent_before[sublink]));
+      end
+    end
+    $display("INFO %0.1f ns: FLITS_TX over %0d tx_rst_n pulses, sublink 0 counted %0d and sent %0d DATA flits",
+             $realtime, $size(held), counted_after[0] - counted_before[0], sent_after[0] - sent_before[0]);
+    phase_verdict("flits_tx_over_tx_resets", errors);
+  endtask
+
   // Each reset alone in mid-traffic, with an access in the first cycle after
   // its release
   task automatic run_resets();
@@ -2383,7 +2495,7 @@ module marne_rpl_tb;
     int          errors;
     logic [7:0]  delivering;
     longint      cycles;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 50000.0;
 
     // The peer starts with a restart of its own, which the DUT must answer.
     // Sublink 7 joins after the others are UP, so its INIT flits carry
@@ -2579,6 +2691,7 @@ module marne_rpl_tb;
     if (peer.marker_moved_from_dut == 0 || peer.marker_moved_to_dut == 0) begin
       report_error("no flit with lane markers in its payload was moved in one of the directions");
     end
+    flits_tx_over_tx_resets();
     stop_traffic();
     drain_and_check(8000.0);
     finish_run();
