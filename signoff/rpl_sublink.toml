@@ -176,8 +176,8 @@ from   = ["u_lane0_buffer.write_count[3]", "u_lane0_buffer.write_gray",
           "u_lane0_fifo.u_read_request_sync.data_out", "u_lane0_fifo.u_write_request_sync.data_out",
           "u_lane1_fifo.read_request", "u_lane1_fifo.write_request",
           "u_lane1_fifo.u_read_request_sync.data_out", "u_lane1_fifo.u_write_request_sync.data_out",
-          "u_lane0_rx.locked", "u_lane1_rx.locked", "u_lane_tx.running"]
-reason = "Gray pointers of the elastic buffers and transmit FIFOs, the FIFOs' reset handshakes, and the lane lock and transmit running flags, each into a two-stage synchronizer"
+          "u_lane0_rx.locked", "u_lane1_rx.locked", "u_lane_tx.running", "u_lane_tx.flit_toggle"]
+reason = "Gray pointers of the elastic buffers and transmit FIFOs, the FIFOs' reset handshakes, the lane lock and transmit running flags and the sent-flit toggle, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
