@@ -93,7 +93,6 @@ database are estimates.
 - The scan ports of sublinks 1 to 7 (448 of 576) are not on the west edge as the floorplan requires: `flow/marne_rpl/pins.tcl` places those of sublinks 1 to 5 on the south edge between the lane pins, those of sublink 6 on the notch's west edge and those of sublink 7 on the notch's upper edge, beside their partitions. Moving them needs 448 more nets across the top, whose routing is already congested, and was not tried. `scripts/check_top_pins.tcl` holds them where they are as a listed departure, and every other die pin to its floorplan side.
 - A walk now passes over the newer flits of a stream while an older one waits with a sublink in INIT to return in place, so that sublink's return depends on the peer. Worked out on paper and not simulated: two Marne-RPL ports with crosswise, part-finished walks (ours from sublink X to 0, the peer's from 0 to X) that then lose every sublink can wait on each other, our sublink 0 in INIT for the peer's, the peer's stale sublink 0 for its walk, that walk for its sublink X in INIT, and our stale X for our walk. The RTL before the repair reordered the stream in this case instead; no escape from INIT is specified.
 - The bench phase `walk_during_send` provokes its hang only when the second walk starts while the survivor's replay read is part way through a flit, which DRAIN 106 reaches in the present timing; a later change of timing elsewhere can leave it passing without provoking the case. An APB reset during a walk and the lane-loss form of the cut walk have no phase of their own.
-- FLITS_TX counts a DATA flit when the source select starts it, so the flits that a tx_clk reset drops before they reach the lanes are counted though not sent.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
 - The top's drc group ran on T24 alone (107 minutes): 2,109 violations in 18 rules on the windows that it draws (runs/marne_rpl_trial.rst, section 23).
 - CI from a fresh clone of 3d9214d with an empty HOME passed all 9 steps in 22 min 48 s, beside the top's signoff run on 6 jobs, over the 20-minute aim (ba166bb: 23 min 9 s beside the partition's detailed route). Later commits touch only README and runs/. The ninth step builds the top's floorplan on CI's own placed partition and holds every die pin to its side (`scripts/check_top_pins.tcl`).
