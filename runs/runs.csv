@@ -136,3 +136,7 @@ P9,rpl_sublink,52b573d,signoff,-14.5,,-4.7,0,5,10519,42709,"whole signoff run -j
 T30,marne_rpl,ba166bb,place,-107.8,-70347.9,,,,,,"repaired RTL, P9's routed views, 10 threads; last line of the placement repair, worst u_apb_regs/core_rdata[28]"
 T30,marne_rpl,ba166bb,global_route,-405.6,,-165.0,2362,,159987,,"-321.1 ps before the slew repair (2,147 slew violations, 958 left); core_clk balance sinks 1,372.8 to 1,449.3 ps"
 T30,marne_rpl,ba166bb,gds,,,,2362,37465,159987,,"one detailed-route pass on 10 threads, GDS merged with P9, 93 minutes from synthesis to GDS beside P9's signoff run"
+P10,rpl_sublink,e8190d8,place,10.1,0.0,,,,9044,,"FLITS_TX counted at the lanes, flow unchanged, 12 threads throughout; synthesis 42,688 cells; 61% after placement"
+P10,rpl_sublink,e8190d8,global_route,0.19,0.0,,0,,10633,,"synthesis to global route in 22 min on 12 threads"
+P10,rpl_sublink,e8190d8,gds,-7.4,-14.6,,0,6,10633,,"detailed route on 12 threads in 1 h 20 min beside CI, six passes 20,196, 2,579, 1,654, 53, 7, 6 (one short VDD to net9347 on M3); 72.0% utilization; 108 min from synthesis to GDS"
+P10,rpl_sublink,e8190d8,signoff,-9.1,-23.1,-8.9,0,4,10568,42688,"whole signoff run -j 4 --record in 67 min beside T31's layout, FAIL: 23 groups pass (electrical now passes, its row removed); faults failed, gray_bus fails without the planted fault (elastic buffer data spread 363.2 ps against 120 ps); routing (4 markers), lvs (1 short), slack open"

@@ -9,9 +9,9 @@ levels: the hardened partition `rpl_sublink`, placed eight times, and the top
 `marne_rpl` with eight 256x256 replay SRAMs, two 256x34 map SRAMs and the
 port-wide logic.
 
-![Routed rpl_sublink partition, run P9](runs/rpl_sublink_routed.png)
+![Routed rpl_sublink partition, run P10](runs/rpl_sublink_routed.png)
 
-![Routed marne_rpl top, run T30](runs/marne_rpl_T30_routed.png)
+![Routed marne_rpl top, run T31](runs/marne_rpl_T31_routed.png)
 
 **Status: not signed off.** The RTL of commit ba166bb mends five faults of
 the failover walk and of the reset edges that were found after P8 and T29.
@@ -46,20 +46,20 @@ database are estimates.
 | Throughput, least sublink and direction  | at least 829 words / 1,000 cycles | 829.2                              | bench `workload`, commit 28e726d               |
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 256.8 ns, missed: two ports of the design joined through a pure delay hold the full rate up to 232.0 ns of channel and not at 233.0 ns, so both ends' logic is 75.8 to 76.8 ns | `scripts/ack_loop.sh` (`make reports`), commit ba166bb |
-| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels in 33.9 s (top) and 35.0 s (partition) of simulation, with a phase for each of the five repaired faults (runs/rpl_sublink_full.rst, section 27) | CI from a fresh clone of ba166bb |
-| Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 95% (19 of 20); survivors 3, 6, 10, 23 and 106 left, judged equivalent by reading or argument | CI from a fresh clone of ba166bb |
-| Mutants caught, top                      | 85% all, 70% control      | 93.3% (28 of 30), control 90% (18 of 20); survivors 6, 18, 90 and 91 left | CI from a fresh clone of ba166bb |
-| Line and branch coverage, top bench      | 90%                       | 99.41% lines, 98.80% branches | `--only coverage` in CI, fresh clone of ba166bb |
-| Line and branch coverage, partition      | 90%                       | 99.77% lines, 99.46% branches | `--only coverage` in CI, fresh clone of ba166bb |
-| Partition size at synthesis              | 1.5 times the planned cells | 42,709 cells, passes | P9 `signoff` run |
+| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels in 38.3 s (top) and 37.1 s (partition) of simulation time on the processor, with a phase for each of the five repaired faults and one for FLITS_TX over tx_clk resets (runs/rpl_sublink_full.rst, sections 27 and 28) | CI from a fresh clone of c208627 |
+| Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 95% (19 of 20); survivors 3, 6, 10, 23 and 108 left, judged equivalent by reading or argument | CI from a fresh clone of c208627 |
+| Mutants caught, top                      | 85% all, 70% control      | 93.3% (28 of 30), control 90% (18 of 20); survivors 6, 18, 90 and 91 left | CI from a fresh clone of c208627 |
+| Line and branch coverage, top bench      | 90%                       | 99.42% lines, 98.81% branches | `--only coverage` in CI, fresh clone of c208627 |
+| Line and branch coverage, partition      | 90%                       | 99.78% lines, 99.47% branches | `--only coverage` in CI, fresh clone of c208627 |
+| Partition size at synthesis              | 1.5 times the planned cells | 42,688 cells, passes | P10 `signoff` run |
 | Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh` in CI, commit 18fc937     |
-| Partition core_clk WNS at placement      | -50 ps at this stage      | +8.6 ps (P8: +5.9 ps)                      | P9, commit 52b573d                             |
+| Partition core_clk WNS at placement      | -50 ps at this stage      | +10.1 ps (P9: +8.6 ps)                     | P10, commit e8190d8                            |
 | Partition lane and tx WNS at placement   | -60 ps at this stage      | +533.3 and +546.3 ps, +501.4 ps            | P8, commit 5bd1788                             |
-| Partition core_clk WNS after the tree    | met at sign-off           | -14.5 ps setup at SS at 11 endpoints, worst `sw_tx_data[199]` into the staging ring against its port budget; output setup -1.9 ps at `evt_flit_rx`; func hold met at every corner; shift-mode output hold -4.7 ps at FF at 70 lane outputs (P8: -17.7 ps setup at one endpoint, shift hold -1.3 ps) | P9 `signoff` run |
-| Partition global route                   | no overflow               | 0 overflow, -0.03 ps (P8: -2.38 ps) | P9 |
-| Partition detailed route                 | no violations             | 9 after six passes (21,246, 2,734, 1,728, 101, 14, 9); sign-off counts 5 markers in and beside `u_tx_pipe`, one of them a short on M2; the ECO that reroutes them has not been run on P9 | P9 |
-| Partition cells                          | 56,000 planned, synthesis at most 1.5 times | 42,709 synthesized | P9 |
-| Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 72% routed (10,584 um2) | R11, P9 |
+| Partition core_clk WNS after the tree    | met at sign-off           | -9.1 ps setup at SS at 5 endpoints, worst `sw_tx_data[196]` into the staging ring against its port budget; func hold -3.2 ps at FF at one endpoint (`cfg_sublink_id[1]` into the link state); shift-mode output hold -8.9 ps at FF at 36 lane outputs (P9: -14.5 ps setup at 11 endpoints, output setup -1.9 ps, shift output hold -4.7 ps at 70) | P10 `signoff` run |
+| Partition global route                   | no overflow               | 0 overflow, +0.19 ps (P9: -0.03 ps) | P10 |
+| Partition detailed route                 | no violations             | 6 after six passes (20,196, 2,579, 1,654, 53, 7, 6); sign-off counts 4 markers on M3, one of them a short between VDD and a signal net; the ECO that reroutes them has not been run on P10 | P10 |
+| Partition cells                          | 56,000 planned, synthesis at most 1.5 times | 42,688 synthesized | P10 |
+| Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 72% routed (10,633 um2) | R11, P10 |
 | SLVT share                               | at most 32% of cells      | 1.3% (704 of 56,031, routed partition); 0.0% at the top (78,026 cells); 1.1% over the port | P8 and T29, `scripts/slvt_share.tcl` |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
 | Scan shift through every chain           | every chain               | 32 of 32 on the routed P8 netlist and 288 of 288 on the routed T29 netlists, each scan_in reaching only its chain's first SI | P8, T29, `scripts/scan_shift.sh` (`make reports`) |
@@ -70,7 +70,7 @@ database are estimates.
 | Top global route                         | no overflow               | 2,362 overflows, counted before the slew repair (T29 3,094, T28 3,287) | T30 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 1,404.7 to 1,701.5 ps at the registers of both levels, 296.8 ps across levels, extracted (T28: 1,436.4 to 1,760.0 ps, 323.6 ps); tx_clk 492.6 to 587.6 ps, 95.0 ps across partitions, which meets the skew and not the insertion | T29 with P8, `scripts/clock_tree.tcl` (`make reports`) |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
-| Partition `signoff` run                  | SIGNOFF PASS              | not signed off, FAIL: 22 groups pass, among them drc, equiv, ir, gatesim, mutants and faults (6 of 6); crossings failed on a stale chain-end name in the configuration, lvs on its short and clocks on a stale pending row, and in a run of the three apart after the entry and the rows were mended, see runs/rpl_sublink_full.rst section 27; routing (5 markers), slack and electrical (8 slew pins) open | P9, whole run in 90 min |
+| Partition `signoff` run                  | SIGNOFF PASS              | not signed off, FAIL: 23 groups pass, among them drc, equiv, electrical, crossings, clocks, ir, gatesim and mutants; faults failed because `scripts/gray_bus.tcl` fails on the clean P10 (elastic buffer data spread 363.2 ps against 120 ps), so the planted slow Gray bit cannot be shown; routing (4 markers), lvs (1 short) and slack open, see runs/rpl_sublink_full.rst section 28 | P10, whole run in 67 min |
 | Top detailed route, GDS                  | no violations             | 37,465 violations after one pass on 10 threads, GDS merged with P9 (T29 34,849); markers in the shared box north of the replay row | T30, runs/marne_rpl_trial.rst section 30 |
 | Top drc                                  | no violations             | 1,811 violations in 20 rules (most on M4 to M6 and their vias, in the shared box above the replay SRAM row) on the 616 of 3,080 windows that the command draws, beside 254,898 markers in 20 rules that stock blocks break too (T28: at least 1,714) | T29, whole `signoff` run |
 | Top `signoff` run, flat timing           | as specified              | flat timing of T29 with P8: func core_clk setup -348.8 ps (slow, 22,054 endpoints) and +27.0 ps (fast), hold -255.4 ps (slow) and -201.8 ps (fast); shift setup -385.8 ps, shift hold -1,228.9 ps (slow) and -787.1 ps (fast); apb_clk, the lane clocks, tx_clk and the maximum delays meet (T28: func setup -778.6 ps, shift hold -1,026.7 ps) | T29, `scripts/flat_timing.tcl` (`make reports`) |
@@ -78,7 +78,8 @@ database are estimates.
 
 ## Open items
 
-- The partition (P9) leaves small misses in its sign-off run: 5 route markers in and beside `u_tx_pipe` (one a short on M2, which lvs traces), 8 slew pins at SS (worst an input port buffer, 0.469 ns), setup -14.5 ps at 11 endpoints (worst `sw_tx_data[199]` against its 550 ps port budget), output setup -1.9 ps at `evt_flit_rx` and shift-mode output hold -4.7 ps at FF at 70 lane outputs. The scripted ECO (`make sublink_eco`, last run as E15 on P8 at commit e7ddaf5) has never finished and has not been run on P9 (runs/rpl_sublink_full.rst, sections 26 and 27).
+- The partition (P10) leaves small misses in its sign-off run: 4 route markers on M3 (one a short between VDD and net9347, which lvs traces), setup -9.1 ps at 5 endpoints (worst `sw_tx_data[196]` against its 550 ps port budget), func hold -3.2 ps at FF at `cfg_sublink_id[1]` into the link state, and shift-mode output hold -8.9 ps at FF at 36 lane outputs. The scripted ECO (`make sublink_eco`, last run as E15 on P8 at commit e7ddaf5) has never finished and has not been run on P10 (runs/rpl_sublink_full.rst, sections 26 and 28).
+- The elastic buffers' data buses of P10 spread 363.2 ps (lane 0) and 231.8 ps (lane 1) at slow, against the 120 ps of the specification (section 2.2), where P8 read 85.0 ps and P9's faults group passed. The flow bounds these paths by the 0.7 ns maximum delay alone and holds no spread. The same miss stops the partition's faults group, whose planted slow Gray bit can only be shown once the clean partition passes `scripts/gray_bus.tcl`.
 - The top's placement target is missed on P9's routed views (-107.8 ps in T30, worst `u_apb_regs/core_rdata[28]`), where T29 met it on P8's (-11.3 ps); the cause has not been traced. The partition's switch ports meet their 550 ps budgets with +138.9 ps (`sw_rx_data`) and +73.4 ps (`sw_rx_ready`) at P8's global route, where the top's port runs need about 138 ps on each side (runs/rpl_sublink_full.rst, section 24).
 - The top's clock tree misses the plan: core_clk sinks end 1,372.8 to 1,449.3 ps after the pin in T30 (T29: 1,540.0 to 1,616.4 ps) against 600 ps of insertion, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
 - The top's worst setup paths in T28 were clock gate enables: the failover bus into the replay ports' relay gates (`u_failover/bus_deliver`, -778.6 ps at SS) and `psn_req` into the allocator's owner and count gates (-562.8 ps). Commit f65f539 feeds those enables from registers of their own units, which took setup at global route from -748.0 to -344.3 ps in T29 (runs/marne_rpl_trial.rst, section 29); T29's sign-off reads -348.8 ps at SS, worst from the APB alive synchronizer into the event counters (`u_apb_regs/count_high[131]`), then the partition inputs and outputs that cross the top (`link_rx_streams`, `psn_req` into the allocator's registers, `sw_tx*_data`).
@@ -103,7 +104,7 @@ database are estimates.
 RTL freeze is declared at commit b7616b5, whose RTL both levels of P6 and
 T24 were built from and run through `signoff`. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit and
-in runs/. Three such changes have been made since. Commit 5bd1788 copies the
+in runs/. Four such changes have been made since. Commit 5bd1788 copies the
 receive buffer's read select for each 4 bits of `sw_rx_data`, for the top's
 placement miss on those outputs in T26 (runs/rpl_sublink_full.rst,
 section 24). Commit f65f539 gives each replay port its own registers for
@@ -115,7 +116,11 @@ The third mends five faults reported against P8 and T29 in the RTL
 (commits 9161d17, fa253d3 and b94a9f8 in the failover walk and the
 transmit pipe, 1dd895b, 0c7a6af and d0ddc67 at the reset edges), each with
 a bench phase that fails without its mend and passes with it
-(runs/rpl_sublink_full.rst, section 27).
+(runs/rpl_sublink_full.rst, section 27). The fourth, commit e8190d8, counts
+FLITS_TX where word 7 of a DATA flit leaves on the lanes instead of at the
+source select, since flits that a tx_clk reset dropped were counted; the
+resets run's phase `flits_tx_over_tx_resets` fails on the RTL before it
+(runs/rpl_sublink_full.rst, section 28).
 
 ## Use
 
@@ -152,4 +157,4 @@ needs and does not contain.
 | `doc/design_review.rst`  | review findings and the run that covers each       |
 | `doc/reports.rst`        | the project's own reports and their targets        |
 | `runs/`                  | run table and the record of each run that decided something |
-| `runs/signoff.csv`       | figures written by `signoff run --record`, from P9 and T29 |
+| `runs/signoff.csv`       | figures written by `signoff run --record`, from P10 and T31 |
