@@ -79,7 +79,7 @@ database are estimates.
 ## Open items
 
 - The partition (P10) leaves small misses in its sign-off run: 4 route markers on M3 (one a short between VDD and net9347, which lvs traces), setup -9.1 ps at 5 endpoints (worst `sw_tx_data[196]` against its 550 ps port budget), func hold -3.2 ps at FF at `cfg_sublink_id[1]` into the link state, and shift-mode output hold -8.9 ps at FF at 36 lane outputs. The scripted ECO (`make sublink_eco`, last run as E15 on P8 at commit e7ddaf5) has never finished and has not been run on P10 (runs/rpl_sublink_full.rst, sections 26 and 28).
-- The elastic buffers' data buses of P10 spread 363.2 ps (lane 0) and 231.8 ps (lane 1) at slow, against the 120 ps of the specification (section 2.2), where P8 read 85.0 ps and P9's faults group passed. The flow bounds these paths by the 0.7 ns maximum delay alone and holds no spread. The same miss stops the partition's faults group, whose planted slow Gray bit can only be shown once the clean partition passes `scripts/gray_bus.tcl`.
+- The elastic buffers' data buses of P10 spread 363.2 ps (lane 0) and 231.8 ps (lane 1) at slow, against the 120 ps of the specification (section 2.2), where P8 read 85.0 ps and P9's faults group passed. The shift-mode hold repair of the flow (`flow/rpl_sublink/shift_hold.tcl`) puts hold buffers on some of these paths, which in shift mode run from the lane branch of scan_clk to the core branch: `read_data[101]` of lane 0 takes 529.8 ps through three of them and `read_data[119]` 162.7 ps through none. The flow holds no spread on these buses, and no change has been tried. The same miss stops the partition's faults group, whose planted slow Gray bit can only be shown once the clean partition passes `scripts/gray_bus.tcl`.
 - The top's placement target is missed on P9's routed views (-107.8 ps in T30, worst `u_apb_regs/core_rdata[28]`), where T29 met it on P8's (-11.3 ps); the cause has not been traced. The partition's switch ports meet their 550 ps budgets with +138.9 ps (`sw_rx_data`) and +73.4 ps (`sw_rx_ready`) at P8's global route, where the top's port runs need about 138 ps on each side (runs/rpl_sublink_full.rst, section 24).
 - The top's clock tree misses the plan: core_clk sinks end 1,372.8 to 1,449.3 ps after the pin in T30 (T29: 1,540.0 to 1,616.4 ps) against 600 ps of insertion, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
 - The top's worst setup paths in T28 were clock gate enables: the failover bus into the replay ports' relay gates (`u_failover/bus_deliver`, -778.6 ps at SS) and `psn_req` into the allocator's owner and count gates (-562.8 ps). Commit f65f539 feeds those enables from registers of their own units, which took setup at global route from -748.0 to -344.3 ps in T29 (runs/marne_rpl_trial.rst, section 29); T29's sign-off reads -348.8 ps at SS, worst from the APB alive synchronizer into the event counters (`u_apb_regs/count_high[131]`), then the partition inputs and outputs that cross the top (`link_rx_streams`, `psn_req` into the allocator's registers, `sw_tx*_data`).
