@@ -45,7 +45,7 @@ database are estimates.
 |------------------------------------------|---------------------------|--------------------------------------------|------------------------------------------------|
 | Throughput, least sublink and direction  | at least 829 words / 1,000 cycles | 829.2                              | bench `workload`, commit 28e726d               |
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
-| ACK loop with 180 ns of channel          | 250 ns                    | 256.8 ns, missed: two ports of the design joined through a pure delay hold the full rate up to 232.0 ns of channel and not at 233.0 ns, so both ends' logic is 75.8 to 76.8 ns | `scripts/ack_loop.sh` (`make reports`), commit ba166bb |
+| ACK loop with 180 ns of channel          | 250 ns                    | 256.8 ns, missed: two ports of the design joined through a pure delay hold the full rate up to 232.0 ns of channel and not at 233.0 ns, so both ends' logic is 75.8 to 76.8 ns | `scripts/ack_loop.sh` (`make reports`), RTL of e8190d8 |
 | Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels in 38.3 s (top) and 37.1 s (partition) of simulation time on the processor, with a phase for each of the five repaired faults and one for FLITS_TX over tx_clk resets (runs/rpl_sublink_full.rst, sections 27 and 28) | CI from a fresh clone of c208627 |
 | Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 95% (19 of 20); survivors 3, 6, 10, 23 and 108 left, judged equivalent by reading or argument | CI from a fresh clone of c208627 |
 | Mutants caught, top                      | 85% all, 70% control      | 93.3% (28 of 30), control 90% (18 of 20); survivors 6, 18, 90 and 91 left | CI from a fresh clone of c208627 |
@@ -60,15 +60,15 @@ database are estimates.
 | Partition detailed route                 | no violations             | 6 after six passes (20,196, 2,579, 1,654, 53, 7, 6); sign-off counts 4 markers on M3, one of them a short between VDD and a signal net; the ECO that reroutes them has not been run on P10 | P10 |
 | Partition cells                          | 56,000 planned, synthesis at most 1.5 times | 42,688 synthesized | P10 |
 | Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 72% routed (10,633 um2) | R11, P10 |
-| SLVT share                               | at most 32% of cells      | 1.3% (704 of 56,031, routed partition); 0.0% at the top (78,026 cells); 1.1% over the port | P8 and T29, `scripts/slvt_share.tcl` |
+| SLVT share                               | at most 32% of cells      | 1.3% (726 of 56,825, routed partition); 0.0% at the top (79,874 cells); 1.1% over the port | P10 and T31, `scripts/slvt_share.tcl` (`make reports`) |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
 | Scan shift through every chain           | every chain               | 32 of 32 on the routed P8 netlist and 288 of 288 on the routed T29 netlists, each scan_in reaching only its chain's first SI | P8, T29, `scripts/scan_shift.sh` (`make reports`) |
-| Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | 330.3 ps worst delay, 85.0 ps worst spread, extracted (transmit FIFO words, 515.0 ps and 316.0 ps, are listed for information) | P8, `scripts/gray_bus.tcl` |
-| Skew in a partition domain               | 80 ps                     | core_clk 64.4 ps slow, 54.3 ps fast (insertion 378.2 to 442.6 ps); lanes 12.4 and 25.9 ps, tx 8.6 ps, extracted | P8, `scripts/clock_tree.tcl` |
+| Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | missed: the elastic buffers' data buses spread 363.2 ps (lane 0) and 231.8 ps (lane 1) at slow, 167.8 ps (lane 0) at fast, with delays up to 529.8 ps, through hold buffers of the shift-mode repair; the Gray pointers pass (336.7 ps worst delay, 39.9 ps worst spread), extracted (P8: 85.0 ps worst spread) | P10, `scripts/gray_bus.tcl` (`make reports`) |
+| Skew in a partition domain               | 80 ps                     | core_clk 63.9 ps slow, 51.7 ps fast (insertion 372.5 to 436.4 ps); lanes 17.6 and 25.0 ps, tx 7.7 ps, extracted | P10, `scripts/clock_tree.tcl` (`make reports`) |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -107.8 ps, missed, the last line of the placement repair (worst `u_apb_regs/core_rdata[28]`), on P9's routed views; T29 read -11.3 ps (22 endpoints) by the stage report, which was not run on T30 | T30, T29 |
 | Top cells                                | 34,000 bar                | 50,328 synthesized (T21), 72,122 placed without the tree, 78,026 after the tree and the slew repair at global route (T29) | T21, T29 |
 | Top global route                         | no overflow               | 2,362 overflows, counted before the slew repair (T29 3,094, T28 3,287) | T30 |
-| Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 1,404.7 to 1,701.5 ps at the registers of both levels, 296.8 ps across levels, extracted (T28: 1,436.4 to 1,760.0 ps, 323.6 ps); tx_clk 492.6 to 587.6 ps, 95.0 ps across partitions, which meets the skew and not the insertion | T29 with P8, `scripts/clock_tree.tcl` (`make reports`) |
+| Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 1,276.0 to 1,601.7 ps at the registers of both levels, 325.7 ps across levels, extracted (T29: 1,404.7 to 1,701.5 ps, 296.8 ps); tx_clk 486.0 to 582.2 ps, 96.2 ps across partitions, which now meets both; the lane clocks pass | T31 with P10, `scripts/clock_tree.tcl` (`make reports`) |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | not signed off, FAIL: 23 groups pass, among them drc, equiv, electrical, crossings, clocks, ir, gatesim and mutants; faults failed because `scripts/gray_bus.tcl` fails on the clean P10 (elastic buffer data spread 363.2 ps against 120 ps), so the planted slow Gray bit cannot be shown; routing (4 markers), lvs (1 short) and slack open, see runs/rpl_sublink_full.rst section 28 | P10, whole run in 67 min |
 | Top detailed route, GDS                  | no violations             | 37,465 violations after one pass on 10 threads, GDS merged with P9 (T29 34,849); markers in the shared box north of the replay row | T30, runs/marne_rpl_trial.rst section 30 |
