@@ -13,25 +13,24 @@ port-wide logic.
 
 ![Routed marne_rpl top, run T31](runs/marne_rpl_T31_routed.png)
 
-**Status: not signed off.** The RTL of commit ba166bb mends five faults of
-the failover walk and of the reset edges that were found after P8 and T29.
-The partition was built again from synthesis on it as run P9 and the top as
-run T30 on P9's routed views, both to GDS with the flow unchanged. P9's
-`signoff` run, in one piece, passes 22 groups, among them drc, equiv,
-gatesim, mutants, ir and faults. It leaves 5 route markers (one of them a
-short, which lvs traces), 8 slew pins and 11 setup endpoints (-14.5 ps),
-one output (-1.9 ps) and 70 lane outputs in shift-mode hold at FF
-(-4.7 ps), each listed in `signoff/pending`. Its crossings group failed on a
-configuration entry that named P8's last flip-flop of a scan chain; the
-entry is widened, and in a run of lvs, clocks and crossings apart,
-crossings and clocks pass and lvs is open on its listed short. T30
-misses the top's placement target (-107.8 ps against -50 ps) and leaves
-37,465 violations after one detailed-route pass. T30's `signoff` run had not
-finished at this landing, so the top's figures in `signoff/pending` and in
-the table below from `signoff`, `make reports` and the clock, Gray bus,
-SLVT and scan reports are still T29's and P8's, on the RTL before the
-repairs. The ACK loop of two ports (256.8 ns) misses its 250 ns, and the
-scan ports of sublinks 1 to 7 are not on the west edge; both are listed.
+**Status: not signed off.** Commit e8190d8 moves the FLITS_TX count to
+the lanes, on top of the five repairs of the failover walk and the reset
+edges (commit ba166bb). Both levels were built again from synthesis on it,
+the partition as run P10 and the top as run T31 on P10's routed views, both
+to GDS with the flow unchanged, and each went through a whole `signoff`
+run. P10 passes 23 groups, among them drc, equiv, electrical, crossings,
+clocks, gatesim and mutants. It leaves 4 route markers (one a short, which
+lvs traces), 5 setup endpoints (-9.1 ps), one hold endpoint (-3.2 ps) and
+36 lane outputs in shift-mode hold at FF (-8.9 ps). Its faults group fails
+because the project's Gray bus report fails on the clean partition: the
+elastic buffers' data buses spread 363.2 ps against 120 ps, through hold
+buffers that the flow's shift-mode repair put on some of their bits. T31
+misses the top's placement target (-109.4 ps against -50 ps), leaves
+37,636 violations after one detailed-route pass and is far from closing:
+at landing its `signoff` run had reported every group but faults, 20 of
+them passing. Every miss is listed in `signoff/pending`. The ACK loop of
+two ports (256.8 ns) misses its 250 ns, and the scan ports of sublinks 1
+to 7 are not on the west edge; both are listed.
 RTL freeze is declared at commit b7616b5.
 
 ## Targets and results
@@ -62,30 +61,30 @@ database are estimates.
 | Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 72% routed (10,633 um2) | R11, P10 |
 | SLVT share                               | at most 32% of cells      | 1.3% (726 of 56,825, routed partition); 0.0% at the top (79,874 cells); 1.1% over the port | P10 and T31, `scripts/slvt_share.tcl` (`make reports`) |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
-| Scan shift through every chain           | every chain               | 32 of 32 on the routed P8 netlist and 288 of 288 on the routed T29 netlists, each scan_in reaching only its chain's first SI | P8, T29, `scripts/scan_shift.sh` (`make reports`) |
+| Scan shift through every chain           | every chain               | 32 of 32 on the routed P10 netlist and 288 of 288 on the routed T31 netlists, each scan_in reaching only its chain's first SI | P10, T31, `scripts/scan_shift.sh` (`make reports`) |
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | missed: the elastic buffers' data buses spread 363.2 ps (lane 0) and 231.8 ps (lane 1) at slow, 167.8 ps (lane 0) at fast, with delays up to 529.8 ps, through hold buffers of the shift-mode repair; the Gray pointers pass (336.7 ps worst delay, 39.9 ps worst spread), extracted (P8: 85.0 ps worst spread) | P10, `scripts/gray_bus.tcl` (`make reports`) |
 | Skew in a partition domain               | 80 ps                     | core_clk 63.9 ps slow, 51.7 ps fast (insertion 372.5 to 436.4 ps); lanes 17.6 and 25.0 ps, tx 7.7 ps, extracted | P10, `scripts/clock_tree.tcl` (`make reports`) |
-| Top core_clk WNS at placement            | -50 ps at this stage      | -107.8 ps, missed, the last line of the placement repair (worst `u_apb_regs/core_rdata[28]`), on P9's routed views; T29 read -11.3 ps (22 endpoints) by the stage report, which was not run on T30 | T30, T29 |
-| Top cells                                | 34,000 bar                | 50,328 synthesized (T21), 72,122 placed without the tree, 78,026 after the tree and the slew repair at global route (T29) | T21, T29 |
-| Top global route                         | no overflow               | 2,362 overflows, counted before the slew repair (T29 3,094, T28 3,287) | T30 |
+| Top core_clk WNS at placement            | -50 ps at this stage      | -109.4 ps, missed, at 602 endpoints (worst `u_apb_regs/core_rdata[28]`, behind 15 buffers that the slew repair strung on the counter read select), on P10's routed views; T29 read -11.3 ps (22 endpoints) the same way | T31 (`make top_report TOP_STAGE=3_place`), T29 |
+| Top cells                                | 34,000 bar                | 50,594 synthesized, 79,874 after the tree and the slew repair at global route (T31; T29: 78,026) | T31, `scripts/slvt_share.tcl` |
+| Top global route                         | no overflow               | 2,100 overflows, counted before the slew repair (T30 2,362, T29 3,094) | T31 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 1,276.0 to 1,601.7 ps at the registers of both levels, 325.7 ps across levels, extracted (T29: 1,404.7 to 1,701.5 ps, 296.8 ps); tx_clk 486.0 to 582.2 ps, 96.2 ps across partitions, which now meets both; the lane clocks pass | T31 with P10, `scripts/clock_tree.tcl` (`make reports`) |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run                  | SIGNOFF PASS              | not signed off, FAIL: 23 groups pass, among them drc, equiv, electrical, crossings, clocks, ir, gatesim and mutants; faults failed because `scripts/gray_bus.tcl` fails on the clean P10 (elastic buffer data spread 363.2 ps against 120 ps), so the planted slow Gray bit cannot be shown; routing (4 markers), lvs (1 short) and slack open, see runs/rpl_sublink_full.rst section 28 | P10, whole run in 67 min |
-| Top detailed route, GDS                  | no violations             | 37,465 violations after one pass on 10 threads, GDS merged with P9 (T29 34,849); markers in the shared box north of the replay row | T30, runs/marne_rpl_trial.rst section 30 |
-| Top drc                                  | no violations             | 1,811 violations in 20 rules (most on M4 to M6 and their vias, in the shared box above the replay SRAM row) on the 616 of 3,080 windows that the command draws, beside 254,898 markers in 20 rules that stock blocks break too (T28: at least 1,714) | T29, whole `signoff` run |
-| Top `signoff` run, flat timing           | as specified              | flat timing of T29 with P8: func core_clk setup -348.8 ps (slow, 22,054 endpoints) and +27.0 ps (fast), hold -255.4 ps (slow) and -201.8 ps (fast); shift setup -385.8 ps, shift hold -1,228.9 ps (slow) and -787.1 ps (fast); apb_clk, the lane clocks, tx_clk and the maximum delays meet (T28: func setup -778.6 ps, shift hold -1,026.7 ps) | T29, `scripts/flat_timing.tcl` (`make reports`) |
-| Top `signoff` run in one piece            | SIGNOFF PASS              | SIGNOFF OPEN in 2 h 16 min on -j 8: 20 groups pass (lock, size, structure, design, equiv, placement, bench, coverage, crossings, grid, gatesim, rtl, parasitics, corners, power, mutants, macros, exceptions, sdc, goals); open: slack (setup -348.8 ps at SS, T28 -778.6 ps; hold -138.3 ps at FF; shift hold -1,228.9 ps), electrical (3,242 slew pins, T28 4,722), lvs (2,287 shorts), ir (4.00%, 3.79%), drc (1,811 in 20 rules), clocks (505.2 ps clock slew, shift port skew 1.179 ns), constrained (shift-mode view items), routing (26,903 markers, no open net), levels (the partition's report says FAIL) and faults (the slow SRAM return cannot be shown while flat timing fails) | T29, `signoff run -j 8 --record`, runs/marne_rpl_trial.rst section 29 |
+| Top detailed route, GDS                  | no violations             | 37,636 violations after one pass on 12 threads, GDS merged with P10 (T30 37,465); markers in the shared box north of the replay row | T31, runs/marne_rpl_trial.rst section 31 |
+| Top drc                                  | no violations             | 1,734 violations in 12 rules (most on M4 to M6, in the shared box above the replay SRAM row) on the 616 of 3,080 windows that the command draws, beside 258,864 markers in 21 rules that stock blocks break too (T29: 1,811 in 20 rules) | T31, whole `signoff` run |
+| Top `signoff` run, flat timing           | as specified              | flat timing of T31 with P10: func core_clk setup -378.0 ps (slow, 19,993 endpoints) and +30.6 ps (fast), hold -264.3 ps (slow) and -226.2 ps (fast); apb_clk hold -1.3 ps (slow) and -8.7 ps (fast) at `apb_pwdata[6]`; shift setup -941.6 ps (slow, `scan_en` into the partitions), shift hold -1,036.1 ps (slow) and -651.9 ps (fast); the lane clocks, tx_clk and the maximum delays meet (T29: func setup -348.8 ps, shift hold -1,228.9 ps) | T31, `scripts/flat_timing.tcl` (`make reports`) |
+| Top `signoff` run in one piece            | SIGNOFF PASS              | not signed off; at landing every group but faults had reported, after 1 h 47 min on -j 8: 20 pass (lock, size, structure, design, crossings, equiv, bench, placement, coverage, parasitics, corners, grid, rtl, gatesim, power, macros, mutants, exceptions, sdc, goals); open: slack (setup -393.0 ps at SS, hold -105.6 ps at FF, shift hold -1,036.1 ps), electrical (3,683 slew pins at SS), lvs (2,353 shorts), ir (4.37%, 4.05%), drc (1,734 in 12 rules), clocks (509.0 ps clock slew, shift port skew 0.995 ns), constrained (shift-mode view items), routing (29,611 markers) and levels (the partition's report says FAIL); faults had not finished, and its clean flat timing fails in `make reports` | T31, `signoff run -j 8 --record`, runs/marne_rpl_trial.rst section 31 |
 
 ## Open items
 
 - The partition (P10) leaves small misses in its sign-off run: 4 route markers on M3 (one a short between VDD and net9347, which lvs traces), setup -9.1 ps at 5 endpoints (worst `sw_tx_data[196]` against its 550 ps port budget), func hold -3.2 ps at FF at `cfg_sublink_id[1]` into the link state, and shift-mode output hold -8.9 ps at FF at 36 lane outputs. The scripted ECO (`make sublink_eco`, last run as E15 on P8 at commit e7ddaf5) has never finished and has not been run on P10 (runs/rpl_sublink_full.rst, sections 26 and 28).
 - The elastic buffers' data buses of P10 spread 363.2 ps (lane 0) and 231.8 ps (lane 1) at slow, against the 120 ps of the specification (section 2.2), where P8 read 85.0 ps and P9's faults group passed. The shift-mode hold repair of the flow (`flow/rpl_sublink/shift_hold.tcl`) puts hold buffers on some of these paths, which in shift mode run from the lane branch of scan_clk to the core branch: `read_data[101]` of lane 0 takes 529.8 ps through three of them and `read_data[119]` 162.7 ps through none. The flow holds no spread on these buses, and no change has been tried. The same miss stops the partition's faults group, whose planted slow Gray bit can only be shown once the clean partition passes `scripts/gray_bus.tcl`.
-- The top's placement target is missed on P9's routed views (-107.8 ps in T30, worst `u_apb_regs/core_rdata[28]`), where T29 met it on P8's (-11.3 ps); the cause has not been traced. The partition's switch ports meet their 550 ps budgets with +138.9 ps (`sw_rx_data`) and +73.4 ps (`sw_rx_ready`) at P8's global route, where the top's port runs need about 138 ps on each side (runs/rpl_sublink_full.rst, section 24).
-- The top's clock tree misses the plan: core_clk sinks end 1,372.8 to 1,449.3 ps after the pin in T30 (T29: 1,540.0 to 1,616.4 ps) against 600 ps of insertion, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
-- The top's worst setup paths in T28 were clock gate enables: the failover bus into the replay ports' relay gates (`u_failover/bus_deliver`, -778.6 ps at SS) and `psn_req` into the allocator's owner and count gates (-562.8 ps). Commit f65f539 feeds those enables from registers of their own units, which took setup at global route from -748.0 to -344.3 ps in T29 (runs/marne_rpl_trial.rst, section 29); T29's sign-off reads -348.8 ps at SS, worst from the APB alive synchronizer into the event counters (`u_apb_regs/count_high[131]`), then the partition inputs and outputs that cross the top (`link_rx_streams`, `psn_req` into the allocator's registers, `sw_tx*_data`).
-- The top's routing is congested: 3,094 global-route overflows and 34,849 violations after one detailed-route pass in T29, most in the shared box north of the replay row and along the replay SRAMs' pin edges; T29's lvs group traces 2,287 shorts (runs/marne_rpl_trial.rst, sections 26, 28 and 29).
-- The top's static drop at its bumps was 4.00% (VSS) and 3.79% (VDD) in T29's sign-off run (T28: 3.81% and 4.26%), against 1.5%, worst in the shared box among the tree's leaf buffers and the balance's delay chains.
-- In shift mode scan_clk reaches the APB registers through the APB clock multiplexer about 1.1 ns before it reaches the core registers through the core_clk tree, so the APB request registers into the core-side copies missed hold by up to 1,228.9 ps at SS in T29's sign-off run (T26: 1,027.3 ps).
+- The top's placement target is missed on P10's routed views (-109.4 ps at 602 endpoints in T31's stage report), where T29 met it on P8's (-11.3 ps, 22 endpoints). The worst path runs from the counter read select `u_apb_regs/select_index[0]` through 15 buffers of the slew repair (308 ps) into the read multiplexer of all 48 counters; why the chain is longer than in T29 has not been traced. The partition's switch ports meet their 550 ps budgets with +138.9 ps (`sw_rx_data`) and +73.4 ps (`sw_rx_ready`) at P8's global route, where the top's port runs need about 138 ps on each side (runs/rpl_sublink_full.rst, section 24).
+- The top's clock tree misses the plan: core_clk sinks end 1,420.6 to 1,495.5 ps after the pin in T31 (T30: 1,372.8 to 1,449.3 ps) against 600 ps of insertion, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
+- The top's worst setup paths in T28 were clock gate enables: the failover bus into the replay ports' relay gates (`u_failover/bus_deliver`, -778.6 ps at SS) and `psn_req` into the allocator's owner and count gates (-562.8 ps). Commit f65f539 feeds those enables from registers of their own units, which took setup at global route from -748.0 to -344.3 ps in T29 (runs/marne_rpl_trial.rst, section 29); T31's sign-off reads -393.0 ps at SS at 4,284 endpoints, worst from the switch input `sw_tx3_data[176]` into sublink 3, and flat timing reads -378.0 ps, worst from a replay port's `ram_rvalid` into a queue clock gate's enable in sublink 7's transmit pipe.
+- The top's routing is congested: 2,100 global-route overflows and 37,636 violations after one detailed-route pass in T31, most in the shared box north of the replay row and along the replay SRAMs' pin edges; T31's lvs group traces 2,353 shorts (runs/marne_rpl_trial.rst, sections 26, 29 and 31).
+- The top's static drop at its bumps was 4.37% (VSS) and 4.05% (VDD) in T31's sign-off run (T29: 4.00% and 3.79%), against 1.5%, worst in the shared box among the balance's delay chains and the tree's leaf buffers.
+- In shift mode scan_clk reaches the APB registers through the APB clock multiplexer about 1 ns before it reaches the core registers through the core_clk tree, so the APB request registers into the core-side copies miss hold by up to 1,036.1 ps at SS in T31's sign-off run (T29: 1,228.9 ps).
 - The top's configuration crossings from the APB registers (`ctrl`, `drain`, `irq_enable`) are reloaded in the first core cycle after a core reset with no synchronized qualifier, so an APB write in those cycles can be captured as it changes; the next toggle, two to three core cycles later, corrects it. The crossings check passes this group on the toggle synchronizer in the clock gate's enable, and no bench run provokes the case.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Partition survivors 3, 6, 10 and 23 are judged equivalent by reading or by argument, none by proof. Survivor 106 (the receive buffer's FILL term in `available`) is judged equivalent by argument, not by proof: a slot can be in FILL at a new flit's first word only after a break in alignment, which takes the link DOWN, and the INIT flit that must come before UP frees the slot.
@@ -95,9 +94,8 @@ database are estimates.
 - A walk now passes over the newer flits of a stream while an older one waits with a sublink in INIT to return in place, so that sublink's return depends on the peer. Worked out on paper and not simulated: two Marne-RPL ports with crosswise, part-finished walks (ours from sublink X to 0, the peer's from 0 to X) that then lose every sublink can wait on each other, our sublink 0 in INIT for the peer's, the peer's stale sublink 0 for its walk, that walk for its sublink X in INIT, and our stale X for our walk. The RTL before the repair reordered the stream in this case instead; no escape from INIT is specified.
 - The bench phase `walk_during_send` provokes its hang only when the second walk starts while the survivor's replay read is part way through a flit, which DRAIN 106 reaches in the present timing; a later change of timing elsewhere can leave it passing without provoking the case. An APB reset during a walk and the lane-loss form of the cut walk have no phase of their own.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
-- The top's drc group ran on T24 alone (107 minutes): 2,109 violations in 18 rules on the windows that it draws (runs/marne_rpl_trial.rst, section 23).
-- CI from a fresh clone of 3d9214d with an empty HOME passed all 9 steps in 22 min 48 s, beside the top's signoff run on 6 jobs, over the 20-minute aim (ba166bb: 23 min 9 s beside the partition's detailed route). Later commits touch only README and runs/. The ninth step builds the top's floorplan on CI's own placed partition and holds every die pin to its side (`scripts/check_top_pins.tcl`).
-- A whole `signoff` run of the top was once stopped for memory on this machine's 47 GB without swap (T25). T29's run (-j 8) took 2 h 16 min beside the project's reports with 24 GB of swap on, which the memory readings taken during it did not show in use.
+- CI from a fresh clone of d0f721d with an empty HOME passed all 9 steps in 20 min 13 s, beside the top's signoff run on 8 jobs (c208627: 25 min 55 s beside the partition's detailed route, over the 20-minute aim). Later commits touch only README, runs/ and the reasons in `signoff/pending`. The ninth step builds the top's floorplan on CI's own placed partition and holds every die pin to its side (`scripts/check_top_pins.tcl`).
+- A whole `signoff` run of the top was once stopped for memory on this machine's 47 GB without swap (T25). T31's run (-j 8) ran beside the project's reports and CI with 24 GB of swap on; its faults group, which times the whole port flat, had not finished at landing, so its figures are not in `runs/signoff.csv`.
 
 ## RTL freeze
 
@@ -157,4 +155,4 @@ needs and does not contain.
 | `doc/design_review.rst`  | review findings and the run that covers each       |
 | `doc/reports.rst`        | the project's own reports and their targets        |
 | `runs/`                  | run table and the record of each run that decided something |
-| `runs/signoff.csv`       | figures written by `signoff run --record`, from P10 and T31 |
+| `runs/signoff.csv`       | figures written by `signoff run --record`, from P10 (partition) and T29 (top) |
