@@ -143,4 +143,4 @@ P10,rpl_sublink,e8190d8,signoff,-9.1,-23.1,-8.9,0,4,10568,42688,"whole signoff r
 T31,marne_rpl,e8190d8,place,-109.4,-10926.1,-63.2,,,,50594,"P10's routed views, 12 threads; make top_report TOP_STAGE=3_place, 602 endpoints, worst u_apb_regs/core_rdata[28] behind 15 slew-repair buffers on select_index[0] (repair's own last line -107.8 ps)"
 T31,marne_rpl,e8190d8,global_route,-430.7,,-127.4,2100,,,,"-362.9 ps before the slew repair (2,013 slew violations, 907 left); core_clk balance sinks 1,420.6 to 1,495.5 ps"
 T31,marne_rpl,e8190d8,gds,,,,2100,37636,,,"one detailed-route pass on 12 threads, GDS merged with P10, 70 minutes from synthesis to GDS beside P10's signoff run"
-T31,marne_rpl,e8190d8,signoff,-393.0,,-105.6,2100,29611,,50594,"whole signoff run -j 8 --record beside make reports and CI; at landing every group but faults had reported after 1 h 47 min: 20 pass; slack, electrical, lvs, ir, drc, clocks, constrained, routing and levels open"
+T31,marne_rpl,e8190d8,signoff,-393.0,,-105.6,2100,29611,,50594,"whole signoff run -j 8 --record in 2 h 35 min beside make reports and CI, SIGNOFF OPEN: 20 pass; slack, electrical, lvs, ir, drc, clocks, constrained, routing, levels and faults open"

@@ -27,8 +27,7 @@ elastic buffers' data buses spread 363.2 ps against 120 ps, through hold
 buffers that the flow's shift-mode repair put on some of their bits. T31
 misses the top's placement target (-109.4 ps against -50 ps), leaves
 37,636 violations after one detailed-route pass and is far from closing:
-at landing its `signoff` run had reported every group but faults, 20 of
-them passing. Every miss is listed in `signoff/pending`. The ACK loop of
+its `signoff` run says SIGNOFF OPEN with 20 groups passing. Every miss is listed in `signoff/pending`. The ACK loop of
 two ports (256.8 ns) misses its 250 ns, and the scan ports of sublinks 1
 to 7 are not on the west edge; both are listed.
 RTL freeze is declared at commit b7616b5.
@@ -73,7 +72,7 @@ database are estimates.
 | Top detailed route, GDS                  | no violations             | 37,636 violations after one pass on 12 threads, GDS merged with P10 (T30 37,465); markers in the shared box north of the replay row | T31, runs/marne_rpl_trial.rst section 31 |
 | Top drc                                  | no violations             | 1,734 violations in 12 rules (most on M4 to M6, in the shared box above the replay SRAM row) on the 616 of 3,080 windows that the command draws, beside 258,864 markers in 21 rules that stock blocks break too (T29: 1,811 in 20 rules) | T31, whole `signoff` run |
 | Top `signoff` run, flat timing           | as specified              | flat timing of T31 with P10: func core_clk setup -378.0 ps (slow, 19,993 endpoints) and +30.6 ps (fast), hold -264.3 ps (slow) and -226.2 ps (fast); apb_clk hold -1.3 ps (slow) and -8.7 ps (fast) at `apb_pwdata[6]`; shift setup -941.6 ps (slow, `scan_en` into the partitions), shift hold -1,036.1 ps (slow) and -651.9 ps (fast); the lane clocks, tx_clk and the maximum delays meet (T29: func setup -348.8 ps, shift hold -1,228.9 ps) | T31, `scripts/flat_timing.tcl` (`make reports`) |
-| Top `signoff` run in one piece            | SIGNOFF PASS              | not signed off; at landing every group but faults had reported, after 1 h 47 min on -j 8: 20 pass (lock, size, structure, design, crossings, equiv, bench, placement, coverage, parasitics, corners, grid, rtl, gatesim, power, macros, mutants, exceptions, sdc, goals); open: slack (setup -393.0 ps at SS, hold -105.6 ps at FF, shift hold -1,036.1 ps), electrical (3,683 slew pins at SS), lvs (2,353 shorts), ir (4.37%, 4.05%), drc (1,734 in 12 rules), clocks (509.0 ps clock slew, shift port skew 0.995 ns), constrained (shift-mode view items), routing (29,611 markers) and levels (the partition's report says FAIL); faults had not finished, and its clean flat timing fails in `make reports` | T31, `signoff run -j 8 --record`, runs/marne_rpl_trial.rst section 31 |
+| Top `signoff` run in one piece            | SIGNOFF PASS              | not signed off, SIGNOFF OPEN in 2 h 35 min on -j 8: 20 pass (lock, size, structure, design, crossings, equiv, bench, placement, coverage, parasitics, corners, grid, rtl, gatesim, power, macros, mutants, exceptions, sdc, goals); open: slack (setup -393.0 ps at SS, hold -105.6 ps at FF, shift hold -1,036.1 ps), electrical (3,683 slew pins at SS), lvs (2,353 shorts), ir (4.37%, 4.05%), drc (1,734 in 12 rules), clocks (509.0 ps clock slew, shift port skew 0.995 ns), constrained (shift-mode view items), routing (29,611 markers) and levels (the partition's report says FAIL) and faults (the slow SRAM return cannot be shown while flat timing fails) | T31, `signoff run -j 8 --record`, runs/marne_rpl_trial.rst section 31 |
 
 ## Open items
 
@@ -95,7 +94,7 @@ database are estimates.
 - The bench phase `walk_during_send` provokes its hang only when the second walk starts while the survivor's replay read is part way through a flit, which DRAIN 106 reaches in the present timing; a later change of timing elsewhere can leave it passing without provoking the case. An APB reset during a walk and the lane-loss form of the cut walk have no phase of their own.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
 - CI from a fresh clone of d0f721d with an empty HOME passed all 9 steps in 20 min 13 s, beside the top's signoff run on 8 jobs (c208627: 25 min 55 s beside the partition's detailed route, over the 20-minute aim). Later commits touch only README, runs/ and the reasons in `signoff/pending`. The ninth step builds the top's floorplan on CI's own placed partition and holds every die pin to its side (`scripts/check_top_pins.tcl`).
-- A whole `signoff` run of the top was once stopped for memory on this machine's 47 GB without swap (T25). T31's run (-j 8) ran beside the project's reports and CI with 24 GB of swap on; its faults group, which times the whole port flat, had not finished at landing, so its figures are not in `runs/signoff.csv`.
+- A whole `signoff` run of the top was once stopped for memory on this machine's 47 GB without swap (T25). T31's run (-j 8) took 2 h 35 min beside the project's reports and CI with 24 GB of swap on.
 
 ## RTL freeze
 
@@ -155,4 +154,4 @@ needs and does not contain.
 | `doc/design_review.rst`  | review findings and the run that covers each       |
 | `doc/reports.rst`        | the project's own reports and their targets        |
 | `runs/`                  | run table and the record of each run that decided something |
-| `runs/signoff.csv`       | figures written by `signoff run --record`, from P10 (partition) and T29 (top) |
+| `runs/signoff.csv`       | figures written by `signoff run --record`, from P10 and T31 |
