@@ -140,7 +140,7 @@ P10,rpl_sublink,e8190d8,place,10.1,0.0,,,,9044,,"FLITS_TX counted at the lanes, 
 P10,rpl_sublink,e8190d8,global_route,0.19,0.0,,0,,10633,,"synthesis to global route in 22 min on 12 threads"
 P10,rpl_sublink,e8190d8,gds,-7.4,-14.6,,0,6,10633,,"detailed route on 12 threads in 1 h 20 min beside CI, six passes 20,196, 2,579, 1,654, 53, 7, 6 (one short VDD to net9347 on M3); 72.0% utilization; 108 min from synthesis to GDS"
 P10,rpl_sublink,e8190d8,signoff,-9.1,-23.1,-8.9,0,4,10568,42688,"whole signoff run -j 4 --record in 67 min beside T31's layout, FAIL: 23 groups pass (electrical now passes, its row removed); faults failed, gray_bus fails without the planted fault (elastic buffer data spread 363.2 ps against 120 ps); routing (4 markers), lvs (1 short), slack open"
-T31,marne_rpl,e8190d8,place,-109.4,-10926.1,-63.2,,,,50594,"P10's routed views, 12 threads; make top_report TOP_STAGE=3_place, 602 endpoints, worst u_apb_regs/core_rdata[28] behind 15 slew-repair buffers on select_index[0] (repair's own last line -107.8 ps)"
+T31,marne_rpl,e8190d8,place,-109.4,-10926.1,-63.2,,,,50576,"P10's routed views, 12 threads; make top_report TOP_STAGE=3_place, 602 endpoints, worst u_apb_regs/core_rdata[28] behind 15 slew-repair buffers on select_index[0] (repair's own last line -107.8 ps)"
 T31,marne_rpl,e8190d8,global_route,-430.7,,-127.4,2100,,,,"-362.9 ps before the slew repair (2,013 slew violations, 907 left); core_clk balance sinks 1,420.6 to 1,495.5 ps"
 T31,marne_rpl,e8190d8,gds,,,,2100,37636,,,"one detailed-route pass on 12 threads, GDS merged with P10, 70 minutes from synthesis to GDS beside P10's signoff run"
-T31,marne_rpl,e8190d8,signoff,-393.0,,-105.6,2100,29611,,50594,"whole signoff run -j 8 --record in 2 h 35 min beside make reports and CI, SIGNOFF OPEN: 20 pass; slack, electrical, lvs, ir, drc, clocks, constrained, routing, levels and faults open"
+T31,marne_rpl,e8190d8,signoff,-393.0,,-105.6,2100,29611,,50576,"whole signoff run -j 8 --record in 2 h 35 min beside make reports and CI, SIGNOFF OPEN: 20 pass; slack, electrical, lvs, ir, drc, clocks, constrained, routing, levels and faults open"

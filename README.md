@@ -27,9 +27,10 @@ elastic buffers' data buses spread 363.2 ps against 120 ps, through hold
 buffers that the flow's shift-mode repair put on some of their bits. T31
 misses the top's placement target (-109.4 ps against -50 ps), leaves
 37,636 violations after one detailed-route pass and is far from closing:
-its `signoff` run says SIGNOFF OPEN with 20 groups passing. Every miss is listed in `signoff/pending`. The ACK loop of
-two ports (256.8 ns) misses its 250 ns, and the scan ports of sublinks 1
-to 7 are not on the west edge; both are listed.
+its `signoff` run says SIGNOFF OPEN with 20 groups passing. Every miss is
+listed in `signoff/pending`. The ACK loop of two ports (256.8 ns) misses
+its 250 ns, and the scan ports of sublinks 1 to 7 are not on the west
+edge; both are listed.
 RTL freeze is declared at commit b7616b5.
 
 ## Targets and results
@@ -64,7 +65,7 @@ database are estimates.
 | Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | missed: the elastic buffers' data buses spread 363.2 ps (lane 0) and 231.8 ps (lane 1) at slow, 167.8 ps (lane 0) at fast, with delays up to 529.8 ps, through hold buffers of the shift-mode repair; the Gray pointers pass (336.7 ps worst delay, 39.9 ps worst spread), extracted (P8: 85.0 ps worst spread) | P10, `scripts/gray_bus.tcl` (`make reports`) |
 | Skew in a partition domain               | 80 ps                     | core_clk 63.9 ps slow, 51.7 ps fast (insertion 372.5 to 436.4 ps); lanes 17.6 and 25.0 ps, tx 7.7 ps, extracted | P10, `scripts/clock_tree.tcl` (`make reports`) |
 | Top core_clk WNS at placement            | -50 ps at this stage      | -109.4 ps, missed, at 602 endpoints (worst `u_apb_regs/core_rdata[28]`, behind 15 buffers that the slew repair strung on the counter read select), on P10's routed views; T29 read -11.3 ps (22 endpoints) the same way | T31 (`make top_report TOP_STAGE=3_place`), T29 |
-| Top cells                                | 34,000 bar                | 50,594 synthesized, 79,874 after the tree and the slew repair at global route (T31; T29: 78,026) | T31, `scripts/slvt_share.tcl` |
+| Top cells                                | 34,000 bar                | 50,576 synthesized (50,594 with the eight partitions and ten SRAMs), 79,874 after the tree and the slew repair at global route (T31; T29: 78,026) | T31 `signoff` run (size), `scripts/slvt_share.tcl` |
 | Top global route                         | no overflow               | 2,100 overflows, counted before the slew repair (T30 2,362, T29 3,094) | T31 |
 | Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 1,276.0 to 1,601.7 ps at the registers of both levels, 325.7 ps across levels, extracted (T29: 1,404.7 to 1,701.5 ps, 296.8 ps); tx_clk 486.0 to 582.2 ps, 96.2 ps across partitions, which now meets both; the lane clocks pass | T31 with P10, `scripts/clock_tree.tcl` (`make reports`) |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
