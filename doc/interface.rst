@@ -240,10 +240,11 @@ request and acknowledge handshake, so ``apb_pready`` is low for about eight
 apb_clk cycles. An access to them while the core domain is in reset completes
 with ``apb_pslverr`` set. The APB side sees the core domain leave reset
 through a two-stage synchronizer, so an access whose setup phase starts
-before the second apb_clk edge after the core domain leaves reset
-(Marne-RPL specification, section 2.3) also completes with ``apb_pslverr``
-set. Writes take effect in the core domain within ten core cycles of
-``apb_pready``. While ``apb_rst_n`` is asserted, ``apb_pready`` is 0. An
+before the second apb_clk edge after the core domain leaves reset (core_clk
+edge 3 of the Marne-RPL specification, section 2.3, at which the copy of the
+core reset in ``rpl_apb_regs`` is released) also completes with
+``apb_pslverr`` set. Writes take effect in the core domain within ten core
+cycles of ``apb_pready``. While ``apb_rst_n`` is asserted, ``apb_pready`` is 0. An
 access that the reset cuts is taken again from its access phase once the
 reset has ended, and completes then.
 
