@@ -105,7 +105,7 @@ set_output_delay {*}$core -max 700 $control_outputs
 set_output_delay {*}$core -min 0   $control_outputs
 
 set control_inputs [get_ports {
-    cfg_sublink_id[*] cfg_enable cfg_restart
+    cfg_enable cfg_restart
     mig_target mig_hold
     psn_gnt psn_gnt_count[*]
     map_lookup_done map_lookup_hit
@@ -142,6 +142,14 @@ set_false_path -hold -from $scan_inputs
 # The last flip-flop of each chain drives scan_out, which the tester captures
 # only in shift mode
 set_false_path -to $scan_outputs
+
+# cfg_sublink_id is tied at the top, so it is bounded like an asynchronous
+# input rather than given a share of the cycle
+set strap_inputs [get_ports {cfg_sublink_id[*]}]
+set_max_delay 700 -ignore_clock_latency -from $strap_inputs
+
+# No hold relation exists for a tied input
+set_false_path -hold -from $strap_inputs
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

@@ -4,8 +4,8 @@
 
 # Detailed route stops after this many passes (0 is the first), so that a
 # route that converges slowly still ends in a database, a GDS and sign-off
-# with its markers counted. Passes took 32 to 50 minutes on 12 threads in
-# run P1, which ended its fourth pass with 119 markers. A change here reruns
-# detailed route alone.
-RPL_SUBLINK_DRT_END_ITER ?= 5
+# with its markers counted. The first passes take 10 to 50 minutes on 12
+# threads, and the last, over a few markers, take minutes each. A change
+# here reruns detailed route alone.
+RPL_SUBLINK_DRT_END_ITER ?= 11
 RPL_SUBLINK_DRT_ARGS = DETAILED_ROUTE_END_ITERATION=$(RPL_SUBLINK_DRT_END_ITER)
