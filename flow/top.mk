@@ -27,7 +27,7 @@ TOP_SOURCES = $(TOP_RTL) designs/marne_rpl.json constraints/marne_rpl_func.sdc \
     flow/marne_rpl/config.mk
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/marne_rpl/,outline.tcl scan_swap.tcl macros.tcl pins.tcl channel_rows.tcl pdn.tcl) \
     flow/rpl_sublink/scan_swap.tcl flow/rpl_sublink/flow_constraints.tcl
-TOP_PLACE_SCRIPTS     = $(addprefix flow/marne_rpl/,unit_boxes.tcl outline.tcl switch_wires.tcl test_ports.tcl place_repair.tcl flow_constraints.tcl) \
+TOP_PLACE_SCRIPTS     = $(addprefix flow/marne_rpl/,unit_boxes.tcl outline.tcl switch_wires.tcl test_ports.tcl select_tree.tcl place_repair.tcl flow_constraints.tcl) \
     flow/rpl_sublink/scan_stitch.tcl
 TOP_CTS_SCRIPTS       = $(addprefix flow/marne_rpl/,pre_cts.tcl post_cts.tcl clock_balance.tcl flow_constraints.tcl) \
     constraints/marne_rpl_func.sdc
@@ -116,10 +116,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/marne_rpl/global_route
 
 # Detailed route stops after pass TOP_DRT_END_ITER (0 is the first), as the
 # partition's does (route.mk), so that a slow route still ends in a
-# database, a GDS and sign-off with its markers counted. This first pass of
-# the top allows one pass, which took 28 minutes on 14 threads in T19 and
-# left 54,203 violations over the global route's overflow.
-TOP_DRT_END_ITER ?= 0
+# database, a GDS and sign-off with its markers counted. The first pass took
+# 20 to 28 minutes in T19 to T31 and left 37,000 to 54,000 violations over
+# the global route's overflow, so a second pass works on them.
+TOP_DRT_END_ITER ?= 1
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITER) \

@@ -25,8 +25,16 @@ report_worst_slack -min -digits 1
 # that global route had taken round the congestion reached the partitions'
 # inputs slowly: sw_tx3_data[165] arrived at sublink 3's pin with 422 ps of
 # slew after 140 ps of wire, -287.3 ps at SS.
+# As at placement (place_repair.tcl), the case analysis of test_mode and
+# scan_en is lifted for the repair, because the timer gives held nets no
+# slew, and their routes taken round the congestion would keep the
+# buffering of placement.
+set held_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $held_ports
+estimate_parasitics -global_routing
 utl::info FLW 961 "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
 repair_design_helper
+set_case_analysis 0 $held_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

@@ -101,6 +101,66 @@ estimate_parasitics -placement
 if {$::env(MARNE_CTS_REPAIR)} {
   repair_timing_helper
 }
+
+# ----------------------------------------------------------------------------
+# Input port hold
+# ----------------------------------------------------------------------------
+
+# Input budgets count from the mean arrival at the port registers, so a
+# register clocked late on a short path from its port misses hold (the APB
+# write data). With the tree's repair left out, such a port is delayed
+# here, one hold buffer beside its first load at a time, while its setup
+# slack is at least four times what it lacks. Only paths that end at the top's own cells count,
+# since a partition's input hold is held inside the partition.
+set hold_cell   [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+proc worst_from {port side} {
+  set paths [find_timing_paths -path_delay $side -from $port -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set short_ports {}
+foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
+                -group_path_count 100000 -slack_max $hold_margin] {
+  set start [get_full_name [get_property $path startpoint]]
+  if {![llength [get_ports -quiet $start]]} {
+    continue
+  }
+  set end [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$end ne "NULL" && ![[[$end getInst] getMaster] isBlock]} {
+    lappend short_ports $start
+  }
+}
+set short_ports [lsort -unique $short_ports]
+
+set port_holds 0
+foreach name $short_ports {
+  set port [get_ports $name]
+  for {set added 0} {$added < 4} {incr added} {
+    set hold [worst_from $port min]
+    if {$hold eq "" || $hold >= $hold_margin} {
+      break
+    }
+    set setup [worst_from $port max]
+    if {$setup eq "" || $setup < 4 * ($hold_margin - $hold)} {
+      utl::warn FLW 947 [format "%s hold %.1f ps, setup %.1f ps too little to delay it." $name $hold $setup]
+      break
+    }
+    set net      [[sta::sta_to_db_port $port] getNet]
+    set load_box [[[lindex [$net getITerms] 0] getInst] getBBox]
+    incr port_holds
+    insert_buffer -buffer_cell $hold_cell -net [get_nets [$net getName]] \
+      -buffer_name port_hold_$port_holds -net_name port_hold_net_$port_holds \
+      -location [list [ord::dbu_to_microns [$load_box xMin]] [ord::dbu_to_microns [$load_box yMin]]]
+    utl::info FLW 948 [format "%s hold %.1f ps, setup %.1f ps: hold buffer %d." $name $hold $setup [expr {$added + 1}]]
+  }
+}
+utl::info FLW 949 "$port_holds hold buffers at [llength $short_ports] input ports under the hold margin."
+
 global_connect
 
 # Tree and repair buffers on nets down the channels land in the keep-outs,

@@ -125,3 +125,9 @@ utl::info FLW 973 "$ports switch port buffers placed, $repeaters repeaters acros
 
 # One buffer for each partition pin of scan_en, scan_clk and test_mode
 source $::env(MARNE_FLOW_DIR)/test_ports.tcl
+
+# ----------------------------------------------------------------------------
+# Counter read select
+# ----------------------------------------------------------------------------
+
+source $::env(MARNE_FLOW_DIR)/select_tree.tcl

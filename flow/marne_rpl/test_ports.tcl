@@ -1,5 +1,5 @@
 # ============================================================================
-# test_ports.tcl : one buffer for each partition pin of the shared test ports
+# test_ports.tcl : test port buffers and port buffers at die pins
 # ============================================================================
 
 # scan_en, scan_clk and test_mode reach all eight partitions at the middle
@@ -90,3 +90,71 @@ if {$placed != $wanted} {
   utl::error FLW 984 "$placed test port buffers placed, $wanted wanted."
 }
 utl::info FLW 985 "$placed test port buffers placed, one for each partition pin of [join $test_ports {, }]."
+
+# ----------------------------------------------------------------------------
+# Scan chain port buffers at their pins
+# ----------------------------------------------------------------------------
+
+# The stitch puts the buffer of each of the top's own scan_in and scan_out
+# ports beside its chain's first or last flip-flop, so that the run to the
+# die pin is the port's own net, which the resizer does not repair (2.3 ns
+# of slew at SS on scan_out). Each buffer is taken to its die pin, so that
+# the run lies between it and the flip-flop and is repaired with the rest.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_chain[0-9]+_(input|output)$} [$inst getName]]} {
+    continue
+  }
+  set port_net ""
+  foreach terminal {A Y} {
+    set net [[$inst findITerm $terminal] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      set port_net $net
+    }
+  }
+  if {$port_net eq ""} {
+    utl::error FLW 988 "[$inst getName] is not on a die pin's net."
+  }
+  set pin  [[lindex [$port_net getBTerms] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $gap), [$core xMax] - $gap)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $gap), [$core yMax] - $gap)}]
+  place_at $inst $x $y
+  incr moved
+}
+utl::info FLW 989 "$moved scan chain port buffers moved to their die pins."
+
+# ----------------------------------------------------------------------------
+# Port buffers at their pins
+# ----------------------------------------------------------------------------
+
+# Global placement leaves the flow's port buffers where wire length pulls
+# them, up to 230 um from their die pins, with the same unrepaired run
+# (580 ps of slew at SS on the partitions' scan_out). Every port buffer
+# more than 12 um from its pin is placed beside it, except those of the
+# switch ports, which switch_wires.tcl has placed.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[string match sw_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set pin  [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $gap), [$core xMax] - $gap)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $gap), [$core yMax] - $gap)}]
+  set box [$inst getBBox]
+  if {abs([$box xMin] - $x) + abs([$box yMin] - $y) <= $gap} {
+    continue
+  }
+  place_at $inst $x $y
+  incr port_buffers
+}
+utl::info FLW 990 "$port_buffers port buffers moved to their die pins."
