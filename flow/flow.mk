@@ -52,6 +52,7 @@ SUBLINK_INPUTS_place     = $(addprefix $(RPL_SUBLINK_HOOKS)/,place_repair.tcl ro
 SUBLINK_INPUTS_cts       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_cts.tcl post_cts.tcl shift_hold.tcl flow_constraints.tcl routability.mk) constraints/rpl_sublink_shift.sdc
 SUBLINK_INPUTS_grt       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_global_route.tcl routability.mk)
 SUBLINK_INPUTS_route     = $(RPL_SUBLINK_HOOKS)/route.mk
+SUBLINK_INPUTS_final     = $(RPL_SUBLINK_HOOKS)/bus_balance.tcl
 
 .PHONY: FORCE
 $(SUBLINK_STAMPS)/%.sha: FORCE
@@ -82,8 +83,11 @@ $(RPL_SUBLINK_RESULTS)/5_1_grt.odb: $(RPL_SUBLINK_RESULTS)/4_cts.odb $(SUBLINK_S
 $(RPL_SUBLINK_RESULTS)/5_route.odb: $(RPL_SUBLINK_RESULTS)/5_1_grt.odb $(SUBLINK_STAMPS)/route.sha
 	$(RPL_SUBLINK_ORFS) $(RPL_SUBLINK_DRT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RPL_SUBLINK_RESULTS)/6_final.gds: $(RPL_SUBLINK_RESULTS)/5_route.odb
-	$(RPL_SUBLINK_ORFS) do-finish do-gds
+# The elastic buffers' data buses are measured on extracted parasitics
+# ahead of the final report, and their spread is held by swapping pad cells
+# to SLVT (bus_balance.tcl)
+$(RPL_SUBLINK_RESULTS)/6_final.gds: $(RPL_SUBLINK_RESULTS)/5_route.odb $(SUBLINK_STAMPS)/final.sha
+	$(RPL_SUBLINK_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/$(RPL_SUBLINK_HOOKS)/bus_balance.tcl do-finish do-gds
 
 sublink_synth: $(RPL_SUBLINK_RESULTS)/1_synth.odb
 
