@@ -116,10 +116,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/marne_rpl/global_route
 
 # Detailed route stops after pass TOP_DRT_END_ITER (0 is the first), as the
 # partition's does (route.mk), so that a slow route still ends in a
-# database, a GDS and sign-off with its markers counted. The first pass took
-# 20 to 28 minutes in T19 to T31 and left 37,000 to 54,000 violations over
-# the global route's overflow, so a second pass works on them.
-TOP_DRT_END_ITER ?= 1
+# database, a GDS and sign-off with its markers counted. One pass took 20 to
+# 28 minutes in T19 to T31 and left 37,000 to 54,000 violations over the
+# global route's overflow.
+TOP_DRT_END_ITER ?= 0
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITER) \
