@@ -52,7 +52,7 @@ SUBLINK_INPUTS_place     = $(addprefix $(RPL_SUBLINK_HOOKS)/,place_repair.tcl ro
 SUBLINK_INPUTS_cts       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_cts.tcl post_cts.tcl shift_hold.tcl flow_constraints.tcl routability.mk) constraints/rpl_sublink_shift.sdc
 SUBLINK_INPUTS_grt       = $(addprefix $(RPL_SUBLINK_HOOKS)/,pre_global_route.tcl routability.mk)
 SUBLINK_INPUTS_route     = $(RPL_SUBLINK_HOOKS)/route.mk
-SUBLINK_INPUTS_final     = $(RPL_SUBLINK_HOOKS)/bus_balance.tcl
+SUBLINK_INPUTS_final     = $(addprefix $(RPL_SUBLINK_HOOKS)/,bus_balance.tcl bus_measure.tcl)
 
 .PHONY: FORCE
 $(SUBLINK_STAMPS)/%.sha: FORCE

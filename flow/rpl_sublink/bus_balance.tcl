@@ -5,79 +5,21 @@
 # The tree stage pads the elastic buffers' data buses to a 40 ps spread on
 # placement parasitics (shift_hold.tcl), but the routed wires spread them
 # again, by up to 135 ps at slow against the 120 ps of the specification.
-# Here the bus is measured on extracted parasitics as the Gray bus report
-# measures it, and the pad cells of the latest bit are swapped to their
-# SLVT twin, one at a time, until the bus spreads at most 100 ps. A swap
-# keeps the footprint and the pins, so no wire changes. Only bits later than
-# the earliest one are made faster, and no bit ends earlier than it, so the
-# shift-mode hold of the earliest bit still bounds the bus.
+# bus_measure.tcl finds the pad cells to swap to SLVT on extracted
+# parasitics, in a session of its own, and they are swapped here. A swap
+# keeps the footprint and the pins, so no wire changes. Only bits later
+# than the earliest one are made faster, and none ends earlier than it, so
+# the shift-mode hold of the earliest bit still bounds the bus.
+set measure [file join [file dirname [info script]] bus_measure.tcl]
+exec openroad -exit -no_init -threads $::env(NUM_CORES) $measure >@ stdout 2>@ stderr
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set balance_spef $::env(RESULTS_DIR)/6_bus_balance.spef
-write_spef $balance_spef
-read_spef $balance_spef
-set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
-# Swaps
-# ----------------------------------------------------------------------------
-
-set spread_target 100.0
-set pad_master    HB1xp67_ASAP7_75t_R
-set fast_master   HB1xp67_ASAP7_75t_SL
+set fast_master HB1xp67_ASAP7_75t_SL
 unset_dont_use [get_lib_cells */$fast_master]
-
-# Each bit's arrival against the edge that samples it, with its cells
-proc bus_bits {pins} {
-  set bits {}
-  foreach pin $pins {
-    set end [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
-    set data    [sta::time_sta_ui [$end data_arrival_time]]
-    set arrival [get_property [lindex [get_property $end points] end] arrival]
-    set capture [sta::time_sta_ui [$end target_clk_delay]]
-    set cells {}
-    foreach point [get_property $end points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {[llength $cell]} {
-        lappend cells [get_full_name $cell]
-      }
-    }
-    lappend bits [list [get_full_name $pin] [expr {$arrival - $capture}] [lsort -unique $cells]]
-  }
-  return [lsort -real -index 1 $bits]
+set list [open $::env(RESULTS_DIR)/6_bus_balance.txt r]
+set swapped 0
+foreach name [split [string trim [read $list]] "\n"] {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$fast_master] 0]
+  incr swapped
 }
-
-set swaps 0
-foreach bus {u_lane0_buffer u_lane1_buffer} {
-  set pins [get_pins $bus/read_data*/D]
-  if {[llength $pins] != 129} {
-    utl::error FLW 931 "$bus has [llength $pins] read data pins, not 129."
-  }
-  set bits [bus_bits $pins]
-  set first_spread [expr {[lindex $bits end 1] - [lindex $bits 0 1]}]
-  while {[lindex $bits end 1] - [lindex $bits 0 1] > $spread_target} {
-    set pad ""
-    foreach cell [lindex $bits end 2] {
-      if {[get_property [get_property [get_cells $cell] liberty_cell] name] eq $pad_master} {
-        set pad $cell
-        break
-      }
-    }
-    if {$pad eq ""} {
-      utl::warn FLW 932 "$bus: [lindex $bits end 0] has no pad cell left to swap."
-      break
-    }
-    replace_cell [get_cells $pad] [lindex [get_lib_cells */$fast_master] 0]
-    incr swaps
-    set bits [bus_bits $pins]
-  }
-  utl::info FLW 933 [format "%s: spread %.1f ps at slow before the swaps, %.1f ps after." $bus \
-    $first_spread [expr {[lindex $bits end 1] - [lindex $bits 0 1]}]]
-}
-utl::info FLW 934 "$swaps bus pad cells swapped to $fast_master."
-file delete $balance_spef
+close $list
+utl::info FLW 935 "$swapped bus pad cells swapped to $fast_master."
