@@ -162,7 +162,7 @@ load_ff   = 4
 [[crossing]]
 scheme = "static"
 from   = ["u_lane0_buffer.g_entry[*].entry_word", "u_lane1_buffer.g_entry[*].entry_word",
-          "u_lane*_fifo.read_select[*]"]
+          "u_lane1_fifo.g_write_sync[0].u_write_pointer_sync.data_out"]
 to     = ["scan_out"]
 reason = "scan_out is read only in shift mode, where scan_clk clocks every chain"
 
@@ -184,6 +184,11 @@ scheme = "qualified"
 from   = ["u_lane0_buffer.g_entry[*].entry_word", "u_lane1_buffer.g_entry[*].entry_word",
           "u_lane0_fifo.g_entry[*].entry_word", "u_lane1_fifo.g_entry[*].entry_word"]
 reason = "buffer and FIFO words, read only where the synchronized Gray pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from   = ["cfg_sublink_id"]
+reason = "the top ties each partition's index to a constant, so it never changes while the clocks run"
 
 [[crossing]]
 scheme = "reset"
