@@ -144,3 +144,11 @@ T31,marne_rpl,e8190d8,place,-109.4,-10926.1,-63.2,,,,50576,"P10's routed views, 
 T31,marne_rpl,e8190d8,global_route,-430.7,,-127.4,2100,,,,"-362.9 ps before the slew repair (2,013 slew violations, 907 left); core_clk balance sinks 1,420.6 to 1,495.5 ps"
 T31,marne_rpl,e8190d8,gds,,,,2100,37636,,,"one detailed-route pass on 12 threads, GDS merged with P10, 70 minutes from synthesis to GDS beside P10's signoff run"
 T31,marne_rpl,e8190d8,signoff,-393.0,,-105.6,2100,29611,,50576,"whole signoff run -j 8 --record in 2 h 35 min beside make reports and CI, SIGNOFF OPEN: 20 pass; slack, electrical, lvs, ir, drc, clocks, constrained, routing, levels and faults open"
+P11,rpl_sublink,88491b9,place,48.3,0.0,,,,9057,,"P10's RTL, strap SDC and scan_en tree (place_repair.tcl), 11 threads; synthesis 42,688 cells; 61% after placement"
+P11,rpl_sublink,88491b9,global_route,2.65,0.0,,0,,10631,,"shift-mode hold with bus pads (261 pads, 443 hold buffers, lane buses 45.6 and 89.4 ps on placement parasitics)"
+P11,rpl_sublink,88491b9,gds,15.1,0.0,,0,0,10631,,"detailed route 95 min on 11 threads, ten passes 21,157, 2,748, 1,827, 86, 14, 12, 12, 1, 1, 0; finish swapped 6 bus pad cells to SLVT (lane 1 data spread 134.8 to 92.8 ps); 72% utilization"
+T32,marne_rpl,88491b9,place,-22.5,-100.1,-53.6,,,12573.7,50576,"P11's routed views, 11 threads; make top_report TOP_STAGE=3_place, 13 endpoints, worst u_psn_alloc/reset_n into psn_gnt_count[70]; select trees (288 buffers), 925 port buffers at their die pins"
+T32,marne_rpl,6885801,global_route,-389.7,,-133.5,2296,,,,"-376.7 ps before the slew repair, which now sees scan_en and test_mode (2,088 slew violations, 935 left); overflow counted before the repair; core_clk balance 3,605 cells, sinks 1,381.9 to 1,455.7 ps; tree and global route beside P11's sign-off run and CI"
+T32,marne_rpl,6885801,gds,,,,2296,37728,,,"one detailed-route pass on 11 threads (22 min), restarted from T32's global route after make had begun the top again from the floorplan on P11's views written anew; GDS merged again with P11's final partition"
+P11,rpl_sublink,a977b89,signoff,,,,0,0,10631,42688,"whole signoff run -j 5 --record stopped at the end of the session after 22 groups, 18 pass (drc, equiv, crossings, clocks, ir among them); lvs and routing clean, failing only on stale pending rows; electrical (1 slew pin, 0.336 ns) and slack (shift hold -1.2 ps at TT, 1 endpoint) open; faults, gatesim and mutants not reported; gray_bus.tcl passes (57.0 and 92.8 ps)"
+T32,marne_rpl,6885801,signoff,-333.2,,-123.0,2296,37728,,,"whole signoff run -j 10 --record stopped at the end of the session after 20 groups, 16 pass; slack, electrical (3,425 slew pins), lvs (2,450 shorts) and ir (4.13%, 3.97%) open; drc, routing, clocks and others not reported; flat timing func slow and fast only"

@@ -9,28 +9,26 @@ levels: the hardened partition `rpl_sublink`, placed eight times, and the top
 `marne_rpl` with eight 256x256 replay SRAMs, two 256x34 map SRAMs and the
 port-wide logic.
 
-![Routed rpl_sublink partition, run P10](runs/rpl_sublink_routed.png)
+![Routed rpl_sublink partition, run P11](runs/rpl_sublink_routed.png)
 
-![Routed marne_rpl top, run T31](runs/marne_rpl_T31_routed.png)
+![Routed marne_rpl top, run T32](runs/marne_rpl_T32_routed.png)
 
-**Status: not signed off.** Commit e8190d8 moves the FLITS_TX count to
-the lanes, on top of the five repairs of the failover walk and the reset
-edges (commit ba166bb). Both levels were built again from synthesis on it,
-the partition as run P10 and the top as run T31 on P10's routed views, both
-to GDS with the flow unchanged, and each went through a whole `signoff`
-run. P10 passes 23 groups, among them drc, equiv, electrical, crossings,
-clocks, gatesim and mutants. It leaves 4 route markers (one a short, which
-lvs traces), 5 setup endpoints (-9.1 ps), one hold endpoint (-3.2 ps) and
-36 lane outputs in shift-mode hold at FF (-8.9 ps). Its faults group fails
-because the project's Gray bus report fails on the clean partition: the
-elastic buffers' data buses spread 363.2 ps against 120 ps, through hold
-buffers that the flow's shift-mode repair put on some of their bits. T31
-misses the top's placement target (-109.4 ps against -50 ps), leaves
-37,636 violations after one detailed-route pass and is far from closing:
-its `signoff` run says SIGNOFF OPEN with 20 groups passing. Every miss is
-listed in `signoff/pending`. The ACK loop of two ports (256.8 ns) misses
-its 250 ns, and the scan ports of sublinks 1 to 7 are not on the west
-edge; both are listed.
+**Status: not signed off.** Both levels were laid out once more on the
+RTL of commit e8190d8, with the flow's mends of the misses of P10 and T31:
+the partition as run P11 and the top as run T32 on P11's routed views
+(runs/rpl_sublink_full.rst section 29, runs/marne_rpl_trial.rst section
+32). P11 routes with no violation, is lvs clean, and its elastic buffer
+data buses spread 57.0 and 92.8 ps at slow against 120 ps, held by the
+flow at the tree and at the finish stage. T32 meets the top's placement
+target again (-22.5 ps against -50 ps) and leaves 37,728 violations after
+one detailed-route pass. Each level went through a `signoff` run that
+the end of the session stopped before it finished: P11 had passed 18
+groups, among them drc, equiv, crossings, clocks and ir, and T32 16.
+Func setup of the top (-333.2 ps at SS) is better than T29's, while its
+slew pins, lvs shorts, static drop and core_clk spread remain worse. Every miss is listed in
+`signoff/pending`. The ACK loop of two ports (256.8 ns) misses its 250 ns,
+and the scan ports of sublinks 1 to 7 are not on the west edge; both are
+listed.
 RTL freeze is declared at commit b7616b5.
 
 ## Targets and results
@@ -52,37 +50,37 @@ database are estimates.
 | Line and branch coverage, partition      | 90%                       | 99.78% lines, 99.47% branches | `--only coverage` in CI, fresh clone of c208627 |
 | Partition size at synthesis              | 1.5 times the planned cells | 42,688 cells, passes | P10 `signoff` run |
 | Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh` in CI, commit 18fc937     |
-| Partition core_clk WNS at placement      | -50 ps at this stage      | +10.1 ps (P9: +8.6 ps)                     | P10, commit e8190d8                            |
+| Partition core_clk WNS at placement | -50 ps at this stage | +48.3 ps (P10: +10.1 ps) | P11, commit 88491b9 |
 | Partition lane and tx WNS at placement   | -60 ps at this stage      | +533.3 and +546.3 ps, +501.4 ps            | P8, commit 5bd1788                             |
-| Partition core_clk WNS after the tree    | met at sign-off           | -9.1 ps setup at SS at 5 endpoints, worst `sw_tx_data[196]` into the staging ring against its port budget; func hold -3.2 ps at FF at one endpoint (`cfg_sublink_id[1]` into the link state); shift-mode output hold -8.9 ps at FF at 36 lane outputs (P9: -14.5 ps setup at 11 endpoints, output setup -1.9 ps, shift output hold -4.7 ps at 70) | P10 `signoff` run |
-| Partition global route                   | no overflow               | 0 overflow, +0.19 ps (P9: -0.03 ps) | P10 |
-| Partition detailed route                 | no violations             | 6 after six passes (20,196, 2,579, 1,654, 53, 7, 6); sign-off counts 4 markers on M3, one of them a short between VDD and a signal net; the ECO that reroutes them has not been run on P10 | P10 |
+| Partition core_clk WNS after the tree | met at sign-off | met at every corner in func mode (setup, hold, output setup and hold); shift-mode hold -1.2 ps at TT at one endpoint (`scan_in[2]` into a lane 1 read register's SI) (P10: -9.1 ps setup at 5 endpoints, func hold -3.2 ps at FF, shift output hold -8.9 ps at FF at 36) | P11 `signoff` run |
+| Partition global route | no overflow | 0 overflow, +2.65 ps (P10: +0.19 ps) | P11 |
+| Partition detailed route | no violations | no violation after ten passes (21,157, 2,748, 1,827, 86, 14, 12, 12, 1, 1, 0); sign-off's routing and lvs groups find nothing (P10: 4 markers, one a short) | P11 |
 | Partition cells                          | 56,000 planned, synthesis at most 1.5 times | 42,688 synthesized | P10 |
-| Partition outline, utilization           | 58% at start              | 76.464 x 200.88 um, 58% floorplan, 72% routed (10,633 um2) | R11, P10 |
+| Partition outline, utilization | 58% at start | 76.464 x 200.88 um, 58% floorplan, 72% routed (10,631 um2) | R11, P11 |
 | SLVT share                               | at most 32% of cells      | 1.3% (726 of 56,825, routed partition); 0.0% at the top (79,874 cells); 1.1% over the port | P10 and T31, `scripts/slvt_share.tcl` (`make reports`) |
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
 | Scan shift through every chain           | every chain               | 32 of 32 on the routed P10 netlist and 288 of 288 on the routed T31 netlists, each scan_in reaching only its chain's first SI | P10, T31, `scripts/scan_shift.sh` (`make reports`) |
-| Gray pointer and buffer data buses       | 700 ps, 120 ps spread     | missed: the elastic buffers' data buses spread 363.2 ps (lane 0) and 231.8 ps (lane 1) at slow, 167.8 ps (lane 0) at fast, with delays up to 529.8 ps, through hold buffers of the shift-mode repair; the Gray pointers pass (336.7 ps worst delay, 39.9 ps worst spread), extracted (P8: 85.0 ps worst spread) | P10, `scripts/gray_bus.tcl` (`make reports`) |
+| Gray pointer and buffer data buses | 700 ps, 120 ps spread | the elastic buffers' data buses spread 57.0 ps (lane 0) and 92.8 ps (lane 1) at slow, 26.0 and 52.7 ps at fast, with delays up to 294.5 ps; the Gray pointers pass (332.2 ps worst delay, 40.5 ps worst spread), extracted. The finish stage swapped 6 pad cells of lane 1 to SLVT, which read 134.8 ps before (P10: 363.2 ps; P8: 85.0 ps) | P11, `scripts/gray_bus.tcl` (`make reports`) |
 | Skew in a partition domain               | 80 ps                     | core_clk 63.9 ps slow, 51.7 ps fast (insertion 372.5 to 436.4 ps); lanes 17.6 and 25.0 ps, tx 7.7 ps, extracted | P10, `scripts/clock_tree.tcl` (`make reports`) |
-| Top core_clk WNS at placement            | -50 ps at this stage      | -109.4 ps, missed, at 602 endpoints (worst `u_apb_regs/core_rdata[28]`, behind 15 buffers that the slew repair strung on the counter read select), on P10's routed views; T29 read -11.3 ps (22 endpoints) the same way | T31 (`make top_report TOP_STAGE=3_place`), T29 |
+| Top core_clk WNS at placement | -50 ps at this stage | -22.5 ps at 13 endpoints (worst `u_psn_alloc/reset_n` into `psn_gnt_count[70]`), on P11's routed views; T31 read -109.4 ps (602 endpoints) and T29 -11.3 ps (22) the same way | T32 (`make top_report TOP_STAGE=3_place`), T31, T29 |
 | Top cells                                | 34,000 bar                | 50,576 synthesized (50,594 with the eight partitions and ten SRAMs), 79,874 after the tree and the slew repair at global route (T31; T29: 78,026) | T31 `signoff` run (size), `scripts/slvt_share.tcl` |
-| Top global route                         | no overflow               | 2,100 overflows, counted before the slew repair (T30 2,362, T29 3,094) | T31 |
-| Insertion and skew across levels         | 600 ps, 100 ps            | core_clk 1,276.0 to 1,601.7 ps at the registers of both levels, 325.7 ps across levels, extracted (T29: 1,404.7 to 1,701.5 ps, 296.8 ps); tx_clk 486.0 to 582.2 ps, 96.2 ps across partitions, which now meets both; the lane clocks pass | T31 with P10, `scripts/clock_tree.tcl` (`make reports`) |
+| Top global route | no overflow | 2,296 overflows, counted before the slew repair (T31 2,100, T29 3,094) | T32 |
+| Insertion and skew across levels | 600 ps, 100 ps | core_clk 1,251.6 to 1,623.4 ps at the registers of both levels, 371.8 ps across levels, all of it among the top's own registers (T31: 325.7 ps; T29: 296.8 ps); tx_clk 479.8 to 580.8 ps, 100.9 ps across partitions (T31: 96.2 ps); the lane clocks pass; extracted | T32 with P11, `scripts/clock_tree.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
-| Partition `signoff` run                  | SIGNOFF PASS              | not signed off, FAIL: 23 groups pass, among them drc, equiv, electrical, crossings, clocks, ir, gatesim and mutants; faults failed because `scripts/gray_bus.tcl` fails on the clean P10 (elastic buffer data spread 363.2 ps against 120 ps), so the planted slow Gray bit cannot be shown; routing (4 markers), lvs (1 short) and slack open, see runs/rpl_sublink_full.rst section 28 | P10, whole run in 67 min |
-| Top detailed route, GDS                  | no violations             | 37,636 violations after one pass on 12 threads, GDS merged with P10 (T30 37,465); markers in the shared box north of the replay row | T31, runs/marne_rpl_trial.rst section 31 |
+| Partition `signoff` run | SIGNOFF PASS | not signed off; the whole run was stopped at the end of the session with 18 groups passing (placement, size, structure, grid, design, equiv, crossings, parasitics, corners, bench, coverage, power, ir, constrained, exceptions, clocks, sdc, drc); lvs and routing find nothing and failed only on pending rows that no longer covered a miss (removed); electrical (one slew pin) and slack (one shift-mode hold endpoint) open; faults (with the planted slow Gray bit), gatesim, mutants and the remaining groups had not reported | P11, `signoff run -j 5 --record`, runs/rpl_sublink_full.rst section 29 |
+| Top detailed route, GDS | no violations | 37,728 violations after one pass on 11 threads, GDS merged with P11 (T31 37,636); markers in the shared box north of the replay row | T32, runs/marne_rpl_trial.rst section 32 |
 | Top drc                                  | no violations             | 1,734 violations in 12 rules (most on M4 to M6, in the shared box above the replay SRAM row) on the 616 of 3,080 windows that the command draws, beside 258,864 markers in 21 rules that stock blocks break too (T29: 1,811 in 20 rules) | T31, whole `signoff` run |
-| Top `signoff` run, flat timing           | as specified              | flat timing of T31 with P10: func core_clk setup -378.0 ps (slow, 19,993 endpoints) and +30.6 ps (fast), hold -264.3 ps (slow) and -226.2 ps (fast); apb_clk hold -1.3 ps (slow) and -8.7 ps (fast) at `apb_pwdata[6]`; shift setup -941.6 ps (slow, `scan_en` into the partitions), shift hold -1,036.1 ps (slow) and -651.9 ps (fast); the lane clocks, tx_clk and the maximum delays meet (T29: func setup -348.8 ps, shift hold -1,228.9 ps) | T31, `scripts/flat_timing.tcl` (`make reports`) |
-| Top `signoff` run in one piece            | SIGNOFF PASS              | not signed off, SIGNOFF OPEN in 2 h 35 min on -j 8: 20 pass (lock, size, structure, design, crossings, equiv, bench, placement, coverage, parasitics, corners, grid, rtl, gatesim, power, macros, mutants, exceptions, sdc, goals); open: slack (setup -393.0 ps at SS, hold -105.6 ps at FF, shift hold -1,036.1 ps), electrical (3,683 slew pins at SS), lvs (2,353 shorts), ir (4.37%, 4.05%), drc (1,734 in 12 rules), clocks (509.0 ps clock slew, shift port skew 0.995 ns), constrained (shift-mode view items), routing (29,611 markers) and levels (the partition's report says FAIL) and faults (the slow SRAM return cannot be shown while flat timing fails) | T31, `signoff run -j 8 --record`, runs/marne_rpl_trial.rst section 31 |
+| Top `signoff` run, flat timing | as specified | func core_clk setup -324.8 ps (slow, 19,256 endpoints), hold -239.4 ps (slow) and -188.3 ps (fast); apb_clk hold +23.2 ps (slow) and +3.8 ps (fast), met; the lane clocks, tx_clk and the maximum delays meet; the shift-mode sessions had not finished when the session ended (T31: func setup -378.0 ps, shift setup -941.6 ps) | T32, `scripts/flat_timing.tcl` |
+| Top `signoff` run in one piece | SIGNOFF PASS | not signed off; the whole run on -j 10 was stopped at the end of the session after 20 groups had reported: 16 pass (size, structure, design, crossings, equiv, placement, bench, coverage, gatesim, rtl, grid, power, parasitics, corners, macros, mutants); open: slack (setup -333.2 ps at SS, hold -130.8 ps at SS), electrical (3,425 slew pins at SS), lvs (2,450 shorts) and ir (4.13%, 3.97%); drc, routing, clocks and the rest had not reported, and their rows keep T31's figures | T32, `signoff run -j 10 --record`, runs/marne_rpl_trial.rst section 32 |
 
 ## Open items
 
-- The partition (P10) leaves small misses in its sign-off run: 4 route markers on M3 (one a short between VDD and net9347, which lvs traces), setup -9.1 ps at 5 endpoints (worst `sw_tx_data[196]` against its 550 ps port budget), func hold -3.2 ps at FF at `cfg_sublink_id[1]` into the link state, and shift-mode output hold -8.9 ps at FF at 36 lane outputs. The scripted ECO (`make sublink_eco`, last run as E15 on P8 at commit e7ddaf5) has never finished and has not been run on P10 (runs/rpl_sublink_full.rst, sections 26 and 28).
-- The elastic buffers' data buses of P10 spread 363.2 ps (lane 0) and 231.8 ps (lane 1) at slow, against the 120 ps of the specification (section 2.2), where P8 read 85.0 ps and P9's faults group passed. The shift-mode hold repair of the flow (`flow/rpl_sublink/shift_hold.tcl`) puts hold buffers on some of these paths, which in shift mode run from the lane branch of scan_clk to the core branch: `read_data[101]` of lane 0 takes 529.8 ps through three of them and `read_data[119]` 162.7 ps through none. The flow holds no spread on these buses, and no change has been tried. The same miss stops the partition's faults group, whose planted slow Gray bit can only be shown once the clean partition passes `scripts/gray_bus.tcl`.
-- The top's placement target is missed on P10's routed views (-109.4 ps at 602 endpoints in T31's stage report), where T29 met it on P8's (-11.3 ps, 22 endpoints). The worst path runs from the counter read select `u_apb_regs/select_index[0]` through 15 buffers of the slew repair (308 ps) into the read multiplexer of all 48 counters; why the chain is longer than in T29 has not been traced. The partition's switch ports meet their 550 ps budgets with +138.9 ps (`sw_rx_data`) and +73.4 ps (`sw_rx_ready`) at P8's global route, where the top's port runs need about 138 ps on each side (runs/rpl_sublink_full.rst, section 24).
-- The top's clock tree misses the plan: core_clk sinks end 1,420.6 to 1,495.5 ps after the pin in T31 (T30: 1,372.8 to 1,449.3 ps) against 600 ps of insertion, after the balance of `flow/marne_rpl/clock_balance.tcl`, which delays every branch to the replay ports on the ledge, the last that the tree reaches.
-- The top's worst setup paths in T28 were clock gate enables: the failover bus into the replay ports' relay gates (`u_failover/bus_deliver`, -778.6 ps at SS) and `psn_req` into the allocator's owner and count gates (-562.8 ps). Commit f65f539 feeds those enables from registers of their own units, which took setup at global route from -748.0 to -344.3 ps in T29 (runs/marne_rpl_trial.rst, section 29); T31's sign-off reads -393.0 ps at SS at 4,284 endpoints, worst from the switch input `sw_tx3_data[176]` into sublink 3, and flat timing reads -378.0 ps, worst from a replay port's `ram_rvalid` into a queue clock gate's enable in sublink 7's transmit pipe.
-- The top's routing is congested: 2,100 global-route overflows and 37,636 violations after one detailed-route pass in T31, most in the shared box north of the replay row and along the replay SRAMs' pin edges; T31's lvs group traces 2,353 shorts (runs/marne_rpl_trial.rst, sections 26, 29 and 31).
+- P11 leaves two small misses in its sign-off run: one slew pin at SS (`scan_chain29_output/Y`, 0.336 ns against 0.32 ns), on the run from a chain's last flip-flop to its scan_out pin, and shift-mode hold -1.2 ps at TT at one endpoint (`scan_in[2]` into a lane 1 read register's SI). The scripted ECO (`make sublink_eco`) is not used by this layout; it runs at commit e7ddaf5 on P8 and has never finished (runs/rpl_sublink_full.rst, sections 26 and 29).
+- The elastic buffers' data spread is held twice by the partition's flow: on placement parasitics at the tree (`shift_hold.tcl`) and on extracted parasitics at the finish stage (`bus_balance.tcl`, which swaps pad cells to SLVT). The finish stage holds only what a swap can take off the latest bits; a routed bus whose latest bit has no pad cell left is reported and not mended.
+- The top's placement target is met again (-22.5 ps at 13 endpoints in T32) since the counter read select is buffered as fan-out trees (`flow/marne_rpl/select_tree.tcl`). The partition's switch ports meet their 550 ps budgets with +138.9 ps (`sw_rx_data`) and +73.4 ps (`sw_rx_ready`) at P8's global route, where the top's port runs need about 138 ps on each side (runs/rpl_sublink_full.rst, section 24).
+- The top's clock tree misses the plan: core_clk sinks end 1,381.9 to 1,455.7 ps after the pin at T32's tree stage against 600 ps of insertion, after the balance of `flow/marne_rpl/clock_balance.tcl` (3,605 delay cells), and extracted the top's own registers spread 371.8 ps (T31: 325.7 ps across levels); the cause of the wider spread was not traced.
+- The top's worst setup paths in T28 were clock gate enables: the failover bus into the replay ports' relay gates (`u_failover/bus_deliver`, -778.6 ps at SS) and `psn_req` into the allocator's owner and count gates (-562.8 ps). Commit f65f539 feeds those enables from registers of their own units, which took setup at global route from -748.0 to -344.3 ps in T29 (runs/marne_rpl_trial.rst, section 29); T32's sign-off reads -333.2 ps at SS at 4,097 endpoints, worst from the switch input `sw_tx3_data[141]` into sublink 3, and flat timing reads -324.8 ps at slow.
+- The top's routing is congested: 2,296 global-route overflows and 37,728 violations after one detailed-route pass in T32, most in the shared box north of the replay row and along the replay SRAMs' pin edges (runs/marne_rpl_trial.rst, sections 26, 29, 31 and 32).
 - The top's static drop at its bumps was 4.37% (VSS) and 4.05% (VDD) in T31's sign-off run (T29: 4.00% and 3.79%), against 1.5%, worst in the shared box among the balance's delay chains and the tree's leaf buffers.
 - In shift mode scan_clk reaches the APB registers through the APB clock multiplexer about 1 ns before it reaches the core registers through the core_clk tree, so the APB request registers into the core-side copies miss hold by up to 1,036.1 ps at SS in T31's sign-off run (T29: 1,228.9 ps).
 - The top's configuration crossings from the APB registers (`ctrl`, `drain`, `irq_enable`) are reloaded in the first core cycle after a core reset with no synchronized qualifier, so an APB write in those cycles can be captured as it changes; the next toggle, two to three core cycles later, corrects it. The crossings check passes this group on the toggle synchronizer in the clock gate's enable, and no bench run provokes the case.
@@ -94,7 +92,7 @@ database are estimates.
 - A walk now passes over the newer flits of a stream while an older one waits with a sublink in INIT to return in place, so that sublink's return depends on the peer. Worked out on paper and not simulated: two Marne-RPL ports with crosswise, part-finished walks (ours from sublink X to 0, the peer's from 0 to X) that then lose every sublink can wait on each other, our sublink 0 in INIT for the peer's, the peer's stale sublink 0 for its walk, that walk for its sublink X in INIT, and our stale X for our walk. The RTL before the repair reordered the stream in this case instead; no escape from INIT is specified.
 - The bench phase `walk_during_send` provokes its hang only when the second walk starts while the survivor's replay read is part way through a flit, which DRAIN 106 reaches in the present timing; a later change of timing elsewhere can leave it passing without provoking the case. An APB reset during a walk and the lane-loss form of the cut walk have no phase of their own.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
-- CI from a fresh clone of d0f721d with an empty HOME passed all 9 steps in 20 min 13 s, beside the top's signoff run on 8 jobs (c208627: 25 min 55 s beside the partition's detailed route, over the 20-minute aim). Later commits touch only README, runs/ and the reasons in `signoff/pending`. The ninth step builds the top's floorplan on CI's own placed partition and holds every die pin to its side (`scripts/check_top_pins.tcl`).
+- CI from a fresh clone of 88491b9 with an empty HOME passed all 9 steps in 26 min 56 s, beside the top's layout and the partition's sign-off run, over the 20-minute aim. Later commits change the partition's finish stage, one crossing entry and the top's detailed-route passes, none of which CI runs, and the records.
 - A whole `signoff` run of the top was once stopped for memory on this machine's 47 GB without swap (T25). T31's run (-j 8) took 2 h 35 min beside the project's reports and CI with 24 GB of swap on.
 
 ## RTL freeze
@@ -130,8 +128,8 @@ resets run's phase `flits_tx_over_tx_resets` fails on the RTL before it
 | `make sublink_final`   | the partition through its clock tree, routing and GDS            |
 | `make sublink_views`   | the partition's LEF and Liberty views, one corner a session      |
 | `make sublink_picture` | the layout picture of the routed partition                       |
-| `make sublink_eco`     | setup, hold and slew repair on the routed partition, from sign-off's parasitics, then hold in shift mode (no run has finished, runs E8 to E15) |
-| `make sublink_eco_route` | the last detailed route's marker nets routed again, without repair (run E11 was stopped for memory) |
+| `make sublink_eco`     | setup, hold and slew repair on the routed partition, from sign-off's parasitics, then hold in shift mode; not used by the present layout, it runs at commit e7ddaf5 on P8 (last run E15, which did not finish) |
+| `make sublink_eco_route` | the last detailed route's marker nets routed again, without repair; not used by the present layout, it runs at commit e7ddaf5 on P8 (run E11 was stopped for memory) |
 | `make top_place`       | the top level from synthesis through placement                   |
 | `make top_gds`         | the top level through its clock tree, routing and GDS            |
 | `make top_bumps`       | the bump feed points of sign-off's grid and ir, from the top's floorplan (`top_bumps_check` compares them) |
