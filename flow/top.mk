@@ -40,9 +40,13 @@ TOP_FINAL_SCRIPTS     = flow/marne_rpl/final_report.tcl
 # Run-time copies of the partition's timing views
 TOP_VIEW_COPIES = $(addprefix $(TOP_WORK)/views/,rpl_sublink_slow.lib rpl_sublink_fast.lib)
 
+# A copy is replaced only when its content changes, and the floorplan follows
+# the copies' content through its stamp, so that views written again with
+# the same content do not start the top again from its floorplan.
 $(TOP_WORK)/views/%.lib: $(MARNE_SUBLINK_VIEWS)/%.lib flow/marne_rpl/flow_view.tcl
 	mkdir -p $(TOP_WORK)/views
-	tclsh flow/marne_rpl/flow_view.tcl $< $@
+	tclsh flow/marne_rpl/flow_view.tcl $< $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each stage runs again whenever the content of a file it reads has changed,
 # as in the partition's flow. Yosys reads the partition's view for its ports
@@ -56,7 +60,7 @@ TOP_STAMPS = $(TOP_WORK)/stamps
 
 TOP_INPUTS_synth     = $(TOP_SOURCES)
 TOP_INPUTS_abstract  = $(MARNE_SUBLINK_VIEWS)/rpl_sublink.lef
-TOP_INPUTS_floorplan = $(TOP_FLOORPLAN_SCRIPTS) $(MARNE_SUBLINK_VIEWS)/rpl_sublink.lef
+TOP_INPUTS_floorplan = $(TOP_FLOORPLAN_SCRIPTS) $(MARNE_SUBLINK_VIEWS)/rpl_sublink.lef $(TOP_VIEW_COPIES)
 TOP_INPUTS_place     = $(TOP_PLACE_SCRIPTS)
 TOP_INPUTS_trial     = flow/marne_rpl/trial_route.tcl
 TOP_INPUTS_cts       = $(TOP_CTS_SCRIPTS)
@@ -65,6 +69,8 @@ TOP_INPUTS_final     = $(TOP_FINAL_SCRIPTS)
 $(TOP_STAMPS)/%.sha: FORCE
 	@scripts/stamp.sh $@ $(TOP_INPUTS_$*)
 
+$(TOP_STAMPS)/floorplan.sha: $(TOP_VIEW_COPIES)
+
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha | $(TOP_VIEW_COPIES)
 	mkdir -p $(TOP_WORK)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
@@ -72,7 +78,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha | $(TOP_VIEW_COPIES)
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/abstract.sha | $(TOP_VIEW_COPIES)
 	$(TOP_ORFS) do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha $(TOP_VIEW_COPIES)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha | $(TOP_VIEW_COPIES)
 	$(TOP_ORFS) do-floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha
@@ -116,10 +122,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/marne_rpl/global_route
 
 # Detailed route stops after pass TOP_DRT_END_ITER (0 is the first), as the
 # partition's does (route.mk), so that a slow route still ends in a
-# database, a GDS and sign-off with its markers counted. One pass took 20 to
-# 28 minutes in T19 to T31 and left 37,000 to 54,000 violations over the
-# global route's overflow.
-TOP_DRT_END_ITER ?= 0
+# database, a GDS and sign-off with its markers counted. One pass took 17 to
+# 28 minutes in T19 to T32 and left 37,000 to 54,000 violations over the
+# global route's overflow, and sign-off traced 2,287 to 2,450 shorts in the
+# GDS of those single-pass routes (T29 to T32). Three passes are run.
+TOP_DRT_END_ITER ?= 2
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITER) \

@@ -33,7 +33,13 @@ set held_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $held_ports
 estimate_parasitics -global_routing
 utl::info FLW 961 "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
-repair_design_helper
+# The repair aims 20% under the limit, as the partition's flow does
+# (SLEW_MARGIN there). Aimed at the limit itself, it left T32 with 935 slew
+# pins on global-route parasitics and sign-off counted 3,425 at SS on the
+# extracted routes, 1,964 of them in the PSN allocator at a mean of
+# 0.342 ns against 0.32 ns, where detailed route had taken the congested
+# wires longer than global route had.
+repair_design -verbose -slew_margin 20
 set_case_analysis 0 $held_ports
 global_route -start_incremental
 detailed_placement

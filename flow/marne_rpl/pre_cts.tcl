@@ -81,5 +81,52 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr moved_gates
 }
 utl::info FLW 945 "$moved_gates clock gates moved to the median of their registers."
+
+# ----------------------------------------------------------------------------
+# Clock gates sized for their branches
+# ----------------------------------------------------------------------------
+
+# The RTL's clock gate is an ICGx1 (rtl/rpl_clock_gate.sv), and the platform
+# bars every ICG from the resizer. The tree builder hangs each gated branch
+# on one root buffer below the gate, a BUFx24 for the 256 registers of a
+# replay port's read and relay gates, which the ICGx1 drove at over 0.32 ns
+# of slew at SS in T32. Those branches then ended late at their registers
+# (their clock pins held 490 of T32's slew pins), and the balance below
+# delayed every other branch of core_clk to meet them. A gate whose branch
+# has more than 8 registers is given the ICGx4 of the same family, which
+# has the same pins and function.
+set gate_cells [dict create ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R \
+                            ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+                            ICGx1_ASAP7_75t_SL ICGx4_ASAP7_75t_SL]
+set db [ord::get_db]
+set sized_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $gate_cells $master_name]} {
+    continue
+  }
+  set gated [$inst findITerm GCLK]
+  if {[$gated getNet] eq "NULL"} {
+    continue
+  }
+  set registers 0
+  foreach iterm [[$gated getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers <= 8} {
+    continue
+  }
+  set stronger [$db findMaster [dict get $gate_cells $master_name]]
+  if {$stronger eq "NULL"} {
+    utl::error FLW 946 "No master [dict get $gate_cells $master_name] for [$inst getName]."
+  }
+  if {![$inst swapMaster $stronger]} {
+    utl::error FLW 947 "[$inst getName] could not take [$stronger getName]."
+  }
+  incr sized_gates
+}
+utl::info FLW 948 "$sized_gates clock gates with more than 8 registers sized to ICGx4."
 detailed_placement -max_displacement {110 110}
 check_placement
