@@ -120,13 +120,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set stronger [$db findMaster [dict get $gate_cells $master_name]]
   if {$stronger eq "NULL"} {
-    utl::error FLW 946 "No master [dict get $gate_cells $master_name] for [$inst getName]."
+    utl::error FLW 991 "No master [dict get $gate_cells $master_name] for [$inst getName]."
   }
   if {![$inst swapMaster $stronger]} {
-    utl::error FLW 947 "[$inst getName] could not take [$stronger getName]."
+    utl::error FLW 992 "[$inst getName] could not take [$stronger getName]."
   }
   incr sized_gates
 }
-utl::info FLW 948 "$sized_gates clock gates with more than 8 registers sized to ICGx4."
+utl::info FLW 993 "$sized_gates clock gates with more than 8 registers sized to ICGx4."
 detailed_placement -max_displacement {110 110}
 check_placement
