@@ -33,18 +33,31 @@ set held_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $held_ports
 estimate_parasitics -global_routing
 utl::info FLW 961 "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
-# The repair aims 20% under the limit, as the partition's flow does
-# (SLEW_MARGIN there). Aimed at the limit itself, it left T32 with 935 slew
-# pins on global-route parasitics and sign-off counted 3,425 at SS on the
-# extracted routes, 1,964 of them in the PSN allocator at a mean of
-# 0.342 ns against 0.32 ns, where detailed route had taken the congested
-# wires longer than global route had.
-repair_design -verbose -slew_margin 20
-set_case_analysis 0 $held_ports
+
+# First a repair aimed 20% under the limit, as the partition's flow aims
+# (SLEW_MARGIN there), on placement parasitics. Aimed at the limit alone,
+# the repair left T32 with 935 slew pins on global-route parasitics, and
+# sign-off counted 3,425 at SS on the extracted routes, 1,964 of them in
+# the PSN allocator at a mean of 0.342 ns against 0.32 ns, where detailed
+# route had taken the congested wires longer than global route had. The
+# same margin on global-route parasitics had repaired 61,000 of the 93,000
+# nets after an hour when it was stopped, so the margin is taken on the
+# placement's estimate, and the repair at the limit on the global routes
+# follows it, as before.
 global_route -start_incremental
+estimate_parasitics -placement
+repair_design -verbose -slew_margin 20
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+utl::info FLW 963 "After the repair with margin: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
+
+global_route -start_incremental
+repair_design -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+set_case_analysis 0 $held_ports
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
