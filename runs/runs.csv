@@ -152,3 +152,4 @@ T32,marne_rpl,6885801,global_route,-389.7,,-133.5,2296,,,,"-376.7 ps before the 
 T32,marne_rpl,6885801,gds,,,,2296,37728,,,"one detailed-route pass on 11 threads (22 min), restarted from T32's global route after make had begun the top again from the floorplan on P11's views written anew; GDS merged again with P11's final partition"
 P11,rpl_sublink,a977b89,signoff,,,,0,0,10631,42688,"whole signoff run -j 5 --record stopped at the end of the session after 22 groups, 18 pass (drc, equiv, crossings, clocks, ir among them); lvs and routing clean, failing only on stale pending rows; electrical (1 slew pin, 0.336 ns) and slack (shift hold -1.2 ps at TT, 1 endpoint) open; faults, gatesim and mutants not reported; gray_bus.tcl passes (57.0 and 92.8 ps)"
 T32,marne_rpl,6885801,signoff,-333.2,,-123.0,2296,37728,,,"whole signoff run -j 10 --record stopped at the end of the session after 20 groups, 16 pass; slack, electrical (3,425 slew pins), lvs (2,450 shorts) and ir (4.13%, 3.97%) open; drc, routing, clocks and others not reported; flat timing func slow and fast only"
+P11,rpl_sublink,da9b1f9,signoff,15.8,,-1.2,0,0,10566.9,42688,"whole signoff run -j 4 --record in 81 min beside T33's tree and global route, SIGNOFF OPEN: 26 groups pass (drc, lvs, routing, clocks, crossings, gatesim, mutants, faults 6 of 6 with the planted slow Gray bit failing gray_bus); slack (shift hold -1.2 ps at TT, 1 endpoint) and electrical (1 slew pin, 0.336 ns) open"

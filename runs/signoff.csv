@@ -20,16 +20,16 @@ rpl_sublink,bench_replay_read_cycles,4
 rpl_sublink,bench_steady_end_ns,5926
 rpl_sublink,bench_steady_start_ns,3426
 rpl_sublink,bench_words_per_kcycle,829.2
-rpl_sublink,cell_area_um2,10568.2
+rpl_sublink,cell_area_um2,10566.9
 rpl_sublink,core_area_um2,14765.7
 rpl_sublink,die_area_um2,15360.1
-rpl_sublink,excepted_endpoints,1344
-rpl_sublink,exceptions,22
-rpl_sublink,hold_slack_ns,-0.008906
+rpl_sublink,excepted_endpoints,1580
+rpl_sublink,exceptions,24
+rpl_sublink,hold_slack_ns,-0.001197
 rpl_sublink,max_delays_ns,0.7
 rpl_sublink,period_ns,1
-rpl_sublink,power_mw,20.2425
-rpl_sublink,setup_slack_ns,-0.009075
+rpl_sublink,power_mw,20.1503
+rpl_sublink,setup_slack_ns,0.015801
 rpl_sublink,synth_cells,42688
 rpl_sublink,timed_endpoints,84508
-rpl_sublink,wire_length_um,447828
+rpl_sublink,wire_length_um,446590
