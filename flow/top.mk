@@ -125,8 +125,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/marne_rpl/global_route
 # database, a GDS and sign-off with its markers counted. One pass took 17 to
 # 28 minutes in T19 to T32 and left 37,000 to 54,000 violations over the
 # global route's overflow, and sign-off traced 2,287 to 2,450 shorts in the
-# GDS of those single-pass routes (T29 to T32). Three passes are run.
-TOP_DRT_END_ITER ?= 2
+# GDS of those single-pass routes (T29 to T32). Two passes are run.
+TOP_DRT_END_ITER ?= 1
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITER) \

@@ -43,7 +43,8 @@ utl::info FLW 961 "Before repair: [sta::max_slew_violation_count] slew and [sta:
 # same margin on global-route parasitics had repaired 61,000 of the 93,000
 # nets after an hour when it was stopped, so the margin is taken on the
 # placement's estimate, and the repair at the limit on the global routes
-# follows it, as before.
+# follows it, as before. That one runs outside an incremental route, as the
+# stock stage runs it: inside one it stopped at 7,000 nets for ten minutes.
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design -verbose -slew_margin 20
@@ -52,8 +53,8 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 utl::info FLW 963 "After the repair with margin: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
 
-global_route -start_incremental
 repair_design -verbose
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
