@@ -34,17 +34,14 @@ unset_case_analysis $held_ports
 estimate_parasitics -global_routing
 utl::info FLW 961 "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
 
-# First a repair aimed 20% under the limit, as the partition's flow aims
-# (SLEW_MARGIN there), on placement parasitics. Aimed at the limit alone,
-# the repair left T32 with 935 slew pins on global-route parasitics, and
-# sign-off counted 3,425 at SS on the extracted routes, 1,964 of them in
-# the PSN allocator at a mean of 0.342 ns against 0.32 ns, where detailed
-# route had taken the congested wires longer than global route had. The
-# same margin on global-route parasitics had repaired 61,000 of the 93,000
-# nets after an hour when it was stopped, so the margin is taken on the
-# placement's estimate, and the repair at the limit on the global routes
-# follows it, as before. That one runs outside an incremental route, as the
-# stock stage runs it: inside one it stopped at 7,000 nets for ten minutes.
+# First a repair aimed 20% under the limit on placement parasitics, as the
+# partition's flow aims (SLEW_MARGIN there). A repair aimed at the limit on
+# the global routes alone leaves the congested nets just over it once
+# detailed route has lengthened them (T32: 1,964 pins of the PSN allocator
+# at a mean of 0.342 ns at sign-off), and the margin on global-route
+# parasitics takes over an hour at this size. The repair at the limit on
+# the global routes follows, outside an incremental route as in the stock
+# stage, where it is much faster than inside one.
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design -verbose -slew_margin 20

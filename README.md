@@ -61,13 +61,13 @@ database are estimates.
 | Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
 | Scan shift through every chain           | every chain               | 32 of 32 on the routed P10 netlist and 288 of 288 on the routed T31 netlists, each scan_in reaching only its chain's first SI | P10, T31, `scripts/scan_shift.sh` (`make reports`) |
 | Gray pointer and buffer data buses | 700 ps, 120 ps spread | the elastic buffers' data buses spread 57.0 ps (lane 0) and 92.8 ps (lane 1) at slow, 26.0 and 52.7 ps at fast, with delays up to 294.5 ps; the Gray pointers pass (332.2 ps worst delay, 40.5 ps worst spread), extracted. The finish stage swapped 6 pad cells of lane 1 to SLVT, which read 134.8 ps before (P10: 363.2 ps; P8: 85.0 ps) | P11, `scripts/gray_bus.tcl` (`make reports`) |
-| Skew in a partition domain               | 80 ps                     | core_clk 63.9 ps slow, 51.7 ps fast (insertion 372.5 to 436.4 ps); lanes 17.6 and 25.0 ps, tx 7.7 ps, extracted | P10, `scripts/clock_tree.tcl` (`make reports`) |
+| Skew in a partition domain               | 80 ps                     | core_clk 53.4 ps slow, 45.3 ps fast (insertion 352.4 to 405.8 ps at slow); lanes 12.8 and 23.5 ps, tx 8.4 ps, extracted (P10: core_clk 63.9 ps) | P11, `scripts/clock_tree.tcl` (`make reports`) |
 | Top core_clk WNS at placement | -50 ps at this stage | -22.5 ps at 13 endpoints (worst `u_psn_alloc/reset_n` into `psn_gnt_count[70]`), on P11's routed views; T31 read -109.4 ps (602 endpoints) and T29 -11.3 ps (22) the same way | T32 (`make top_report TOP_STAGE=3_place`), T31, T29 |
 | Top cells                                | 34,000 bar                | 50,576 synthesized (50,594 with the eight partitions and ten SRAMs), 79,874 after the tree and the slew repair at global route (T31; T29: 78,026) | T31 `signoff` run (size), `scripts/slvt_share.tcl` |
 | Top global route | no overflow | 2,296 overflows, counted before the slew repair (T31 2,100, T29 3,094) | T32 |
 | Insertion and skew across levels | 600 ps, 100 ps | core_clk 1,251.6 to 1,623.4 ps at the registers of both levels, 371.8 ps across levels, all of it among the top's own registers (T31: 325.7 ps; T29: 296.8 ps); tx_clk 479.8 to 580.8 ps, 100.9 ps across partitions (T31: 96.2 ps); the lane clocks pass; extracted | T32 with P11, `scripts/clock_tree.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
-| Partition `signoff` run | SIGNOFF PASS | not signed off; the whole run was stopped at the end of the session with 18 groups passing (placement, size, structure, grid, design, equiv, crossings, parasitics, corners, bench, coverage, power, ir, constrained, exceptions, clocks, sdc, drc); lvs and routing find nothing and failed only on pending rows that no longer covered a miss (removed); electrical (one slew pin) and slack (one shift-mode hold endpoint) open; faults (with the planted slow Gray bit), gatesim, mutants and the remaining groups had not reported | P11, `signoff run -j 5 --record`, runs/rpl_sublink_full.rst section 29 |
+| Partition `signoff` run | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 26 groups passing (drc, lvs, routing, clocks, crossings, equiv, gatesim, mutants and faults among them, the planted slow Gray bit failing the Gray bus report as it must); open: slack (shift-mode hold -1.2 ps at TT at one endpoint) and electrical (one slew pin at 0.336 ns), both listed | P11, `signoff run -j 4 --record` (81 min), runs/rpl_sublink_full.rst section 29 |
 | Top detailed route, GDS | no violations | 37,728 violations after one pass on 11 threads, GDS merged with P11 (T31 37,636); markers in the shared box north of the replay row | T32, runs/marne_rpl_trial.rst section 32 |
 | Top drc                                  | no violations             | 1,734 violations in 12 rules (most on M4 to M6, in the shared box above the replay SRAM row) on the 616 of 3,080 windows that the command draws, beside 258,864 markers in 21 rules that stock blocks break too (T29: 1,811 in 20 rules) | T31, whole `signoff` run |
 | Top `signoff` run, flat timing | as specified | func core_clk setup -324.8 ps (slow, 19,256 endpoints), hold -239.4 ps (slow) and -188.3 ps (fast); apb_clk hold +23.2 ps (slow) and +3.8 ps (fast), met; the lane clocks, tx_clk and the maximum delays meet; the shift-mode sessions had not finished when the session ended (T31: func setup -378.0 ps, shift setup -941.6 ps) | T32, `scripts/flat_timing.tcl` |
