@@ -153,3 +153,7 @@ T32,marne_rpl,6885801,gds,,,,2296,37728,,,"one detailed-route pass on 11 threads
 P11,rpl_sublink,a977b89,signoff,,,,0,0,10631,42688,"whole signoff run -j 5 --record stopped at the end of the session after 22 groups, 18 pass (drc, equiv, crossings, clocks, ir among them); lvs and routing clean, failing only on stale pending rows; electrical (1 slew pin, 0.336 ns) and slack (shift hold -1.2 ps at TT, 1 endpoint) open; faults, gatesim and mutants not reported; gray_bus.tcl passes (57.0 and 92.8 ps)"
 T32,marne_rpl,6885801,signoff,-333.2,,-123.0,2296,37728,,,"whole signoff run -j 10 --record stopped at the end of the session after 20 groups, 16 pass; slack, electrical (3,425 slew pins), lvs (2,450 shorts) and ir (4.13%, 3.97%) open; drc, routing, clocks and others not reported; flat timing func slow and fast only"
 P11,rpl_sublink,da9b1f9,signoff,15.8,,-1.2,0,0,10566.9,42688,"whole signoff run -j 4 --record in 81 min beside T33's tree and global route, SIGNOFF OPEN: 26 groups pass (drc, lvs, routing, clocks, crossings, gatesim, mutants, faults 6 of 6 with the planted slow Gray bit failing gray_bus); slack (shift hold -1.2 ps at TT, 1 endpoint) and electrical (1 slew pin, 0.336 ns) open"
+T33,marne_rpl,5b4c5b7,cts,,,,,,,,"T32's placement kept (make -o, its inputs unchanged), P11's routed views, 12 threads; 147 clock gates of more than 8 registers sized to ICGx4; core_clk balance 3,702 cells, sinks 1,200.6 to 1,273.4 ps (T32 1,381.9 to 1,455.7); tx_clk 23 cells, 618.1 to 647.0 ps; 30 hold buffers at 18 input ports"
+T33,marne_rpl,e213572,global_route,-376.7,,-151.5,2153,,,,"slew repair with a 20% margin on placement parasitics (1,641 buffers in 1,026 nets, 618 resized; 1,182 slew pins left on global-route parasitics), then at the limit on the global routes (163 buffers, 12 resized; 913 left); two earlier tries stopped: the margin on global-route parasitics (61,000 of 93,000 nets in an hour) and the repair inside an incremental route (7,000 nets for ten minutes)"
+T33,marne_rpl,e213572,gds,,,,2153,9076,,81033,"two detailed-route passes on 12 threads in 28.5 min (39,182 and 9,076 violations), GDS merged with P11's final partition"
+T33,marne_rpl,70feb5a,signoff,-341.0,,-113.7,2153,8731,,81033,"whole signoff run -j 10 --record beside flat timing, the clock tree report and scan shift, stopped at the end of the session in its faults group after 29 groups, 20 pass; slack (pulse width -192.3 ps), electrical (1,118 slew pins, 1 capacitance pin), lvs (652 shorts), ir (4.22%, 3.38%), drc (727 in 12 rules), clocks (603.1 ps), constrained, routing (8,731 markers) and levels open; no figures recorded"

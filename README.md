@@ -11,24 +11,28 @@ port-wide logic.
 
 ![Routed rpl_sublink partition, run P11](runs/rpl_sublink_routed.png)
 
-![Routed marne_rpl top, run T32](runs/marne_rpl_T32_routed.png)
+![Routed marne_rpl top, run T33](runs/marne_rpl_T33_routed.png)
 
-**Status: not signed off.** Both levels were laid out once more on the
-RTL of commit e8190d8, with the flow's mends of the misses of P10 and T31:
-the partition as run P11 and the top as run T32 on P11's routed views
-(runs/rpl_sublink_full.rst section 29, runs/marne_rpl_trial.rst section
-32). P11 routes with no violation, is lvs clean, and its elastic buffer
-data buses spread 57.0 and 92.8 ps at slow against 120 ps, held by the
-flow at the tree and at the finish stage. T32 meets the top's placement
-target again (-22.5 ps against -50 ps) and leaves 37,728 violations after
-one detailed-route pass. Each level went through a `signoff` run that
-the end of the session stopped before it finished: P11 had passed 18
-groups, among them drc, equiv, crossings, clocks and ir, and T32 16.
-Func setup of the top (-333.2 ps at SS) is better than T29's, while its
-slew pins, lvs shorts, static drop and core_clk spread remain worse. Every miss is listed in
-`signoff/pending`. The ACK loop of two ports (256.8 ns) misses its 250 ns,
-and the scan ports of sublinks 1 to 7 are not on the west edge; both are
-listed.
+**Status: not signed off.** Both levels were laid out once more on the RTL
+of commit e8190d8, with the flow's mends of the misses of P10, T31 and T32:
+the partition as run P11 and the top as run T33 on P11's routed views
+(runs/rpl_sublink_full.rst section 29, runs/marne_rpl_trial.rst sections 32
+and 33). P11 routes with no violation, is lvs clean, and its elastic buffer
+data buses spread 57.0 and 92.8 ps at slow against 120 ps, held by the flow
+at the tree and at the finish stage; its `signoff` run ends SIGNOFF OPEN
+with 26 groups passing, faults among them, and two listed misses (one slew
+pin, and shift-mode hold -1.2 ps at TT at one endpoint). T33 meets the
+top's placement target (-22.5 ps against -50 ps), and against T29 its func
+setup (-341.0 ps at SS), func hold, slew pins (1,118), lvs shorts (652),
+route markers (8,731), drc and shift-mode setup at flat timing (now met)
+are better, while its static drop on VSS (4.22%), clock slew at the
+registers (603.1 ps), core_clk spread across levels (303.3 ps), tx_clk
+spread (100.7 ps against 100 ps), pulse width (-192.3 ps) and one
+capacitance pin are worse. Its `signoff` run was stopped at the end of the
+session in its faults group, after 29 groups had reported, 20 of them
+passing. Every miss is listed in `signoff/pending`. The ACK loop of two
+ports (256.8 ns) misses its 250 ns, and the scan ports of sublinks 1 to 7
+are not on the west edge; both are listed.
 RTL freeze is declared at commit b7616b5.
 
 ## Targets and results
@@ -57,32 +61,32 @@ database are estimates.
 | Partition detailed route | no violations | no violation after ten passes (21,157, 2,748, 1,827, 86, 14, 12, 12, 1, 1, 0); sign-off's routing and lvs groups find nothing (P10: 4 markers, one a short) | P11 |
 | Partition cells                          | 56,000 planned, synthesis at most 1.5 times | 42,688 synthesized | P10 |
 | Partition outline, utilization | 58% at start | 76.464 x 200.88 um, 58% floorplan, 72% routed (10,631 um2) | R11, P11 |
-| SLVT share                               | at most 32% of cells      | 1.3% (726 of 56,825, routed partition); 0.0% at the top (79,874 cells); 1.1% over the port | P10 and T31, `scripts/slvt_share.tcl` (`make reports`) |
-| Scan chains                              | at most 600 flip-flops    | 32 chains, up to 538 (partition); 32 of up to 307 (top, global placement) | P2; top scratch run |
-| Scan shift through every chain           | every chain               | 32 of 32 on the routed P10 netlist and 288 of 288 on the routed T31 netlists, each scan_in reaching only its chain's first SI | P10, T31, `scripts/scan_shift.sh` (`make reports`) |
+| SLVT share                               | at most 32% of cells      | 1.3% (714 of 56,769, routed partition); 0.0% at the top (81,033 cells); 1.1% over the port | P11 and T33, `scripts/slvt_share.tcl` (`make reports`) |
+| Scan chains                              | at most 600 flip-flops    | 32 chains of 332 to 540 (partition); 288 over the port with the top's own 32, longest 540 | P11, T33, `scripts/scan_shift.sh` |
+| Scan shift through every chain           | every chain               | 32 of 32 on the routed P11 netlist and 288 of 288 on the routed T33 netlists, each scan_in reaching only its chain's first SI | P11, T33, `scripts/scan_shift.sh` (`make reports`) |
 | Gray pointer and buffer data buses | 700 ps, 120 ps spread | the elastic buffers' data buses spread 57.0 ps (lane 0) and 92.8 ps (lane 1) at slow, 26.0 and 52.7 ps at fast, with delays up to 294.5 ps; the Gray pointers pass (332.2 ps worst delay, 40.5 ps worst spread), extracted. The finish stage swapped 6 pad cells of lane 1 to SLVT, which read 134.8 ps before (P10: 363.2 ps; P8: 85.0 ps) | P11, `scripts/gray_bus.tcl` (`make reports`) |
 | Skew in a partition domain               | 80 ps                     | core_clk 53.4 ps slow, 45.3 ps fast (insertion 352.4 to 405.8 ps at slow); lanes 12.8 and 23.5 ps, tx 8.4 ps, extracted (P10: core_clk 63.9 ps) | P11, `scripts/clock_tree.tcl` (`make reports`) |
 | Top core_clk WNS at placement | -50 ps at this stage | -22.5 ps at 13 endpoints (worst `u_psn_alloc/reset_n` into `psn_gnt_count[70]`), on P11's routed views; T31 read -109.4 ps (602 endpoints) and T29 -11.3 ps (22) the same way | T32 (`make top_report TOP_STAGE=3_place`), T31, T29 |
-| Top cells                                | 34,000 bar                | 50,576 synthesized (50,594 with the eight partitions and ten SRAMs), 79,874 after the tree and the slew repair at global route (T31; T29: 78,026) | T31 `signoff` run (size), `scripts/slvt_share.tcl` |
-| Top global route | no overflow | 2,296 overflows, counted before the slew repair (T31 2,100, T29 3,094) | T32 |
-| Insertion and skew across levels | 600 ps, 100 ps | core_clk 1,251.6 to 1,623.4 ps at the registers of both levels, 371.8 ps across levels, all of it among the top's own registers (T31: 325.7 ps; T29: 296.8 ps); tx_clk 479.8 to 580.8 ps, 100.9 ps across partitions (T31: 96.2 ps); the lane clocks pass; extracted | T32 with P11, `scripts/clock_tree.tcl` |
+| Top cells                                | 34,000 bar                | 50,576 synthesized (50,594 with the eight partitions and ten SRAMs), 81,033 after the tree and the slew repairs at global route (T31: 79,874) | T33 `signoff` run (size), `scripts/slvt_share.tcl` |
+| Top global route | no overflow | 2,153 overflows, counted before the slew repairs (T32 2,296, T29 3,094) | T33 |
+| Insertion and skew across levels | 600 ps, 100 ps | core_clk 1,092.3 to 1,395.6 ps at the registers of both levels at slow, 303.3 ps across levels, 274.1 ps among the top's own registers (T32: 371.8 ps; T29: 296.8 ps); tx_clk 480.7 to 581.5 ps, 100.7 ps across partitions (T32: 100.9 ps); the lane clocks pass; extracted | T33 with P11, `scripts/clock_tree.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 26 groups passing (drc, lvs, routing, clocks, crossings, equiv, gatesim, mutants and faults among them, the planted slow Gray bit failing the Gray bus report as it must); open: slack (shift-mode hold -1.2 ps at TT at one endpoint) and electrical (one slew pin at 0.336 ns), both listed | P11, `signoff run -j 4 --record` (81 min), runs/rpl_sublink_full.rst section 29 |
-| Top detailed route, GDS | no violations | 37,728 violations after one pass on 11 threads, GDS merged with P11 (T31 37,636); markers in the shared box north of the replay row | T32, runs/marne_rpl_trial.rst section 32 |
-| Top drc                                  | no violations             | 1,734 violations in 12 rules (most on M4 to M6, in the shared box above the replay SRAM row) on the 616 of 3,080 windows that the command draws, beside 258,864 markers in 21 rules that stock blocks break too (T29: 1,811 in 20 rules) | T31, whole `signoff` run |
-| Top `signoff` run, flat timing | as specified | func core_clk setup -324.8 ps (slow, 19,256 endpoints), hold -239.4 ps (slow) and -188.3 ps (fast); apb_clk hold +23.2 ps (slow) and +3.8 ps (fast), met; the lane clocks, tx_clk and the maximum delays meet; the shift-mode sessions had not finished when the session ended (T31: func setup -378.0 ps, shift setup -941.6 ps) | T32, `scripts/flat_timing.tcl` |
-| Top `signoff` run in one piece | SIGNOFF PASS | not signed off; the whole run on -j 10 was stopped at the end of the session after 20 groups had reported: 16 pass (size, structure, design, crossings, equiv, placement, bench, coverage, gatesim, rtl, grid, power, parasitics, corners, macros, mutants); open: slack (setup -333.2 ps at SS, hold -130.8 ps at SS), electrical (3,425 slew pins at SS), lvs (2,450 shorts) and ir (4.13%, 3.97%); drc, routing, clocks and the rest had not reported, and their rows keep T31's figures | T32, `signoff run -j 10 --record`, runs/marne_rpl_trial.rst section 32 |
+| Top detailed route, GDS | no violations | 9,076 violations after two passes on 12 threads (39,182 after the first; T32 37,728 after its one), GDS merged with P11; markers in the shared box north of the replay row | T33, runs/marne_rpl_trial.rst section 33 |
+| Top drc                                  | no violations             | 727 violations in 12 rules (most M4.S.2 254, M4.AUX.3 141, V4.S.1-2-3 133 and M4.S.1 110, in the shared box; 6 V6 spacing markers near x = 194 um, not traced) on the 616 of 3,080 windows that the command draws, beside 263,259 markers in 20 rules that stock blocks break too (T31: 1,734 in 12 rules; T29: 1,811 in 20) | T33, whole `signoff` run |
+| Top `signoff` run, flat timing | as specified | func core_clk setup -341.0 ps (slow, 16,201 endpoints), hold -220.2 ps (slow) and -176.1 ps (fast); shift-mode setup met (+1,634.7 ps at slow), shift-mode hold -886.5 ps (slow) and -562.0 ps (fast); apb_clk hold +24.0 ps (slow) and +10.3 ps (fast), the lane clocks, tx_clk and the maximum delays meet (T32: func setup -324.8 ps; T31: shift setup -941.6 ps) | T33, `scripts/flat_timing.tcl`, one session a mode and corner |
+| Top `signoff` run in one piece | SIGNOFF PASS | not signed off; the whole run on -j 10 was stopped at the end of the session in its faults group: 29 groups reported and 20 pass (lock, size, structure, placement, design, equiv, crossings, bench, grid, coverage, parasitics, corners, rtl, macros, gatesim, power, mutants, exceptions, sdc, goals); open: slack (setup -341.0 ps and pulse width -192.3 ps at SS), electrical (1,118 slew pins and one capacitance pin at SS), lvs (652 shorts), ir (4.22%, 3.38%), drc (727 in 12 rules), clocks (603.1 ps of clock slew at TT), constrained (shift mode), routing (8,731 markers) and levels; faults had not reported, and its row keeps T31's figure | T33, `signoff run -j 10 --record`, runs/marne_rpl_trial.rst section 33 |
 
 ## Open items
 
 - P11 leaves two small misses in its sign-off run: one slew pin at SS (`scan_chain29_output/Y`, 0.336 ns against 0.32 ns), on the run from a chain's last flip-flop to its scan_out pin, and shift-mode hold -1.2 ps at TT at one endpoint (`scan_in[2]` into a lane 1 read register's SI). The scripted ECO (`make sublink_eco`) is not used by this layout; it runs at commit e7ddaf5 on P8 and has never finished (runs/rpl_sublink_full.rst, sections 26 and 29).
 - The elastic buffers' data spread is held twice by the partition's flow: on placement parasitics at the tree (`shift_hold.tcl`) and on extracted parasitics at the finish stage (`bus_balance.tcl`, which swaps pad cells to SLVT). The finish stage holds only what a swap can take off the latest bits; a routed bus whose latest bit has no pad cell left is reported and not mended.
-- The top's placement target is met again (-22.5 ps at 13 endpoints in T32) since the counter read select is buffered as fan-out trees (`flow/marne_rpl/select_tree.tcl`). The partition's switch ports meet their 550 ps budgets with +138.9 ps (`sw_rx_data`) and +73.4 ps (`sw_rx_ready`) at P8's global route, where the top's port runs need about 138 ps on each side (runs/rpl_sublink_full.rst, section 24).
-- The top's clock tree misses the plan: core_clk sinks end 1,381.9 to 1,455.7 ps after the pin at T32's tree stage against 600 ps of insertion, after the balance of `flow/marne_rpl/clock_balance.tcl` (3,605 delay cells), and extracted the top's own registers spread 371.8 ps (T31: 325.7 ps across levels); the cause of the wider spread was not traced.
-- The top's worst setup paths in T28 were clock gate enables: the failover bus into the replay ports' relay gates (`u_failover/bus_deliver`, -778.6 ps at SS) and `psn_req` into the allocator's owner and count gates (-562.8 ps). Commit f65f539 feeds those enables from registers of their own units, which took setup at global route from -748.0 to -344.3 ps in T29 (runs/marne_rpl_trial.rst, section 29); T32's sign-off reads -333.2 ps at SS at 4,097 endpoints, worst from the switch input `sw_tx3_data[141]` into sublink 3, and flat timing reads -324.8 ps at slow.
-- The top's routing is congested: 2,296 global-route overflows and 37,728 violations after one detailed-route pass in T32, most in the shared box north of the replay row and along the replay SRAMs' pin edges (runs/marne_rpl_trial.rst, sections 26, 29, 31 and 32).
-- The top's static drop at its bumps was 4.37% (VSS) and 4.05% (VDD) in T31's sign-off run (T29: 4.00% and 3.79%), against 1.5%, worst in the shared box among the balance's delay chains and the tree's leaf buffers.
-- In shift mode scan_clk reaches the APB registers through the APB clock multiplexer about 1 ns before it reaches the core registers through the core_clk tree, so the APB request registers into the core-side copies miss hold by up to 1,036.1 ps at SS in T31's sign-off run (T29: 1,228.9 ps).
+- The top's placement target is met (-22.5 ps at 13 endpoints, T32's placement, which T33 keeps) since the counter read select is buffered as fan-out trees (`flow/marne_rpl/select_tree.tcl`). The partition's switch ports meet their 550 ps budgets with +138.9 ps (`sw_rx_data`) and +73.4 ps (`sw_rx_ready`) at P8's global route, where the top's port runs need about 138 ps on each side (runs/rpl_sublink_full.rst, section 24).
+- The top's clock tree misses the plan: core_clk sinks end 1,200.6 to 1,273.4 ps after the pin at T33's tree stage against 600 ps of insertion, after the balance of `flow/marne_rpl/clock_balance.tcl` (3,702 delay cells), and extracted they span 303.3 ps across levels at slow, 274.1 ps among the top's own registers. The clock gates of more than 8 registers are ICGx4 since T33 (`pre_cts.tcl`), which took about 180 ps off the tree stage's latest sinks; the gated branches of the replay ports now take balance cells, and their register clock pins carry 539 of the slew pins and the pulse-width miss (-192.3 ps at SS, T29: -128.8 ps).
+- The top's worst setup paths in T28 were clock gate enables: the failover bus into the replay ports' relay gates (`u_failover/bus_deliver`, -778.6 ps at SS) and `psn_req` into the allocator's owner and count gates (-562.8 ps). Commit f65f539 feeds those enables from registers of their own units, which took setup at global route from -748.0 to -344.3 ps in T29 (runs/marne_rpl_trial.rst, section 29); T33's sign-off reads -341.0 ps at SS at 3,606 endpoints, worst from a failover register into the enable of a drain clock gate, and flat timing reads -341.0 ps at slow.
+- The top's routing is congested: 2,153 global-route overflows and 9,076 violations after two detailed-route passes in T33 (39,182 after the first), most in the shared box north of the replay row and along the replay SRAMs' pin edges (runs/marne_rpl_trial.rst, sections 26, 29, 31 to 33).
+- The top's static drop at its bumps is 4.22% (VSS) and 3.38% (VDD) in T33's sign-off run (T29: 4.00% and 3.79%), against 1.5%. The worst node lies in the shared box where 22 of the tree's BUFx24 and 36 of the clock balance's cells stand within 10 um, all toggling with core_clk.
+- In shift mode scan_clk reaches the APB registers through the APB clock multiplexer ahead of the core registers through the core_clk tree, so the APB request registers into the core-side copies miss hold by up to 886.5 ps at SS in T33's sign-off run (T29: 1,228.9 ps).
 - The top's configuration crossings from the APB registers (`ctrl`, `drain`, `irq_enable`) are reloaded in the first core cycle after a core reset with no synchronized qualifier, so an APB write in those cycles can be captured as it changes; the next toggle, two to three core cycles later, corrects it. The crossings check passes this group on the toggle synchronizer in the clock gate's enable, and no bench run provokes the case.
 - In shift mode the top cannot time the partitions, because their views carry only the functional clocks.
 - Partition survivors 3, 6, 10 and 23 are judged equivalent by reading or by argument, none by proof. Survivor 106 (the receive buffer's FILL term in `available`) is judged equivalent by argument, not by proof: a slot can be in FILL at a new flit's first word only after a break in alignment, which takes the link DOWN, and the INIT flit that must come before UP frees the slot.
@@ -92,8 +96,8 @@ database are estimates.
 - A walk now passes over the newer flits of a stream while an older one waits with a sublink in INIT to return in place, so that sublink's return depends on the peer. Worked out on paper and not simulated: two Marne-RPL ports with crosswise, part-finished walks (ours from sublink X to 0, the peer's from 0 to X) that then lose every sublink can wait on each other, our sublink 0 in INIT for the peer's, the peer's stale sublink 0 for its walk, that walk for its sublink X in INIT, and our stale X for our walk. The RTL before the repair reordered the stream in this case instead; no escape from INIT is specified.
 - The bench phase `walk_during_send` provokes its hang only when the second walk starts while the survivor's replay read is part way through a flit, which DRAIN 106 reaches in the present timing; a later change of timing elsewhere can leave it passing without provoking the case. An APB reset during a walk and the lane-loss form of the cut walk have no phase of their own.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
-- CI from a fresh clone of 88491b9 with an empty HOME passed all 9 steps in 26 min 56 s, beside the top's layout and the partition's sign-off run, over the 20-minute aim. Later commits change the partition's finish stage, one crossing entry and the top's detailed-route passes, none of which CI runs, and the records.
-- A whole `signoff` run of the top was once stopped for memory on this machine's 47 GB without swap (T25). T31's run (-j 8) took 2 h 35 min beside the project's reports and CI with 24 GB of swap on.
+- CI from a fresh clone of e213572 with an empty HOME passed all 9 steps in 22 min 56 s, beside the top's global route, over the 20-minute aim. Later commits change only a comment of the top's global route, the README and the records, none of which CI runs.
+- A whole `signoff` run of the top was once stopped for memory on this machine's 47 GB without swap (T25). T33's run (-j 10) ran beside flat timing and the clock tree report with 24 GB of swap on.
 
 ## RTL freeze
 
@@ -153,4 +157,4 @@ needs and does not contain.
 | `doc/design_review.rst`  | review findings and the run that covers each       |
 | `doc/reports.rst`        | the project's own reports and their targets        |
 | `runs/`                  | run table and the record of each run that decided something |
-| `runs/signoff.csv`       | figures written by `signoff run --record`, from P10 and T31 |
+| `runs/signoff.csv`       | figures written by `signoff run --record`, from P11 and T31 |
