@@ -50,7 +50,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 utl::info FLW 963 "After the repair with margin: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations."
 
-repair_design -verbose
+repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

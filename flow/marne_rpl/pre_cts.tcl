@@ -90,11 +90,10 @@ utl::info FLW 945 "$moved_gates clock gates moved to the median of their registe
 # bars every ICG from the resizer. The tree builder hangs each gated branch
 # on one root buffer below the gate, a BUFx24 for the 256 registers of a
 # replay port's read and relay gates, which the ICGx1 drove at over 0.32 ns
-# of slew at SS in T32. Those branches then ended late at their registers
-# (their clock pins held 490 of T32's slew pins), and the balance below
-# delayed every other branch of core_clk to meet them. A gate whose branch
-# has more than 8 registers is given the ICGx4 of the same family, which
-# has the same pins and function.
+# of slew at SS in T32, and their registers' clock pins held 490 of T32's
+# slew pins. A gate whose branch has more than 8 registers is given the
+# ICGx4 of the same family, which has the same pins and function; in T33
+# this took about 180 ps off the latest sinks at the tree stage.
 set gate_cells [dict create ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R \
                             ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L \
                             ICGx1_ASAP7_75t_SL ICGx4_ASAP7_75t_SL]

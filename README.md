@@ -67,7 +67,7 @@ database are estimates.
 | Gray pointer and buffer data buses | 700 ps, 120 ps spread | the elastic buffers' data buses spread 57.0 ps (lane 0) and 92.8 ps (lane 1) at slow, 26.0 and 52.7 ps at fast, with delays up to 294.5 ps; the Gray pointers pass (332.2 ps worst delay, 40.5 ps worst spread), extracted. The finish stage swapped 6 pad cells of lane 1 to SLVT, which read 134.8 ps before (P10: 363.2 ps; P8: 85.0 ps) | P11, `scripts/gray_bus.tcl` (`make reports`) |
 | Skew in a partition domain               | 80 ps                     | core_clk 53.4 ps slow, 45.3 ps fast (insertion 352.4 to 405.8 ps at slow); lanes 12.8 and 23.5 ps, tx 8.4 ps, extracted (P10: core_clk 63.9 ps) | P11, `scripts/clock_tree.tcl` (`make reports`) |
 | Top core_clk WNS at placement | -50 ps at this stage | -22.5 ps at 13 endpoints (worst `u_psn_alloc/reset_n` into `psn_gnt_count[70]`), on P11's routed views; T31 read -109.4 ps (602 endpoints) and T29 -11.3 ps (22) the same way | T32 (`make top_report TOP_STAGE=3_place`), T31, T29 |
-| Top cells                                | 34,000 bar                | 50,576 synthesized (50,594 with the eight partitions and ten SRAMs), 81,033 after the tree and the slew repairs at global route (T31: 79,874) | T33 `signoff` run (size), `scripts/slvt_share.tcl` |
+| Top cells                                | 34,000 bar                | 50,576 synthesized (50,594 with the eight partitions and ten SRAMs), 81,033 after the tree and the slew repairs at global route (T31: 79,874) | T31 `signoff` run (size), T33 `scripts/slvt_share.tcl` |
 | Top global route | no overflow | 2,153 overflows, counted before the slew repairs (T32 2,296, T29 3,094) | T33 |
 | Insertion and skew across levels | 600 ps, 100 ps | core_clk 1,092.3 to 1,395.6 ps at the registers of both levels at slow, 303.3 ps across levels, 274.1 ps among the top's own registers (T32: 371.8 ps; T29: 296.8 ps); tx_clk 480.7 to 581.5 ps, 100.7 ps across partitions (T32: 100.9 ps); the lane clocks pass; extracted | T33 with P11, `scripts/clock_tree.tcl` |
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
