@@ -96,7 +96,7 @@ database are estimates.
 - A walk now passes over the newer flits of a stream while an older one waits with a sublink in INIT to return in place, so that sublink's return depends on the peer. Worked out on paper and not simulated: two Marne-RPL ports with crosswise, part-finished walks (ours from sublink X to 0, the peer's from 0 to X) that then lose every sublink can wait on each other, our sublink 0 in INIT for the peer's, the peer's stale sublink 0 for its walk, that walk for its sublink X in INIT, and our stale X for our walk. The RTL before the repair reordered the stream in this case instead; no escape from INIT is specified.
 - The bench phase `walk_during_send` provokes its hang only when the second walk starts while the survivor's replay read is part way through a flit, which DRAIN 106 reaches in the present timing; a later change of timing elsewhere can leave it passing without provoking the case. An APB reset during a walk and the lane-loss form of the cut walk have no phase of their own.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
-- CI from a fresh clone of e213572 with an empty HOME passed all 9 steps in 22 min 56 s, beside the top's global route, over the 20-minute aim. Later commits change only a comment of the top's global route, the README and the records, none of which CI runs.
+- CI from a fresh clone of 866e84b with an empty HOME passed all 9 steps in 21 min 21 s, over the 20-minute aim (e213572, beside the top's global route: 22 min 56 s). CI runs none of the top's tree, global-route or detailed-route stages.
 - A whole `signoff` run of the top was once stopped for memory on this machine's 47 GB without swap (T25). T33's run (-j 10) ran beside flat timing and the clock tree report with 24 GB of swap on.
 
 ## RTL freeze
