@@ -239,7 +239,7 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=replay",
+   "+test=replay +verilator+rand+reset+2 +verilator+seed+1",
    "+test=acceptance",
    "+test=second_failure",
    "+test=backpressure",

@@ -90,7 +90,7 @@
   "instance": "dut.u_sublink0",
   "plusargs": [
    "+test=workload",
-   "+test=replay",
+   "+test=replay +verilator+rand+reset+2 +verilator+seed+1",
    "+test=acceptance",
    "+test=second_failure",
    "+test=backpressure",

@@ -163,6 +163,13 @@ reason = "the registers' writable fields lie in bits 15:0 of the 32-bit APB3 wri
 # Faults planted to show the project's own checks fail
 # ----------------------------------------------------------------------------
 
+# Only a run from a random power-up state shows a replay limit flag that
+# keeps its power-up value, since the flag clears itself while UP
+[[fault]]
+name  = "replay_fail_hold"
+patch = "tests/faults/replay_fail_hold.patch"
+fails = "bench"
+
 [[fault]]
 patch   = "tests/faults/reset_x_last.patch"
 command = "scripts/reset_x.sh"

@@ -224,6 +224,13 @@ reason = "scan flip-flops are swapped in and stitched after placement"
 # Faults planted to show the project's own checks fail
 # ----------------------------------------------------------------------------
 
+# Only a run from a random power-up state shows a replay limit flag that
+# keeps its power-up value, since the flag clears itself while UP
+[[fault]]
+name  = "replay_fail_hold"
+patch = "tests/faults/replay_fail_hold.patch"
+fails = "bench"
+
 [[fault]]
 name    = "scan_moved_si"
 build   = "python3 tests/faults/scan_moved_si.py"

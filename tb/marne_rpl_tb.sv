@@ -1635,8 +1635,124 @@ module marne_rpl_tb;
     finish_run();
   endtask
 
+  // Every DATA flit from sublink 0 is spoiled at the peer, so the DUT gets
+  // one NAK and then ACK timeouts with base held, and its fourth replay takes
+  // the sublink DOWN. Once the damage stops, the sublink must return clean
+  // and carry its stream again. The NAK returns within an ACK loop, three
+  // timeouts follow, and a second loop covers the STATUS poll. The return
+  // waits for the drain time, the walk of a full window into survivor 1 once
+  // it has freed its own slots, the survivor's replay of the moved flits and
+  // their ACK, and the INIT exchange of two ACK loops.
+  //
+  // The peer's stream 0 pauses meanwhile, so that the peer's own window on
+  // sublink 0 is empty at the DOWN. Otherwise the peer moves flits that the
+  // DUT has already taken, and under full load the DUT takes them back only
+  // a few per NAK, which the return bound does not cover.
+  task automatic replay_limit_return();
+    real         ack_loop;
+    real         down_least;
+    real         down_bound;
+    real         walk_time;
+    real         resend_time;
+    real         up_bound;
+    real         started;
+    real         down_at;
+    real         limit;
+    real         rate_in;
+    real         rate_out;
+    int          replays_before;
+    int          downs_before;
+    int          moved_before;
+    int          replays;
+    int          downs;
+    int          moved;
+    logic [31:0] status;
+    ack_loop    = 250.0;
+    down_least  = real'(3 * ACK_TIMEOUT) * core_period;
+    down_bound  = 2.0 * ack_loop + down_least;
+    walk_time   = real'(WINDOW * (FLIT_WORDS + 2)) * core_period;
+    resend_time = real'(WINDOW * FLIT_WORDS) / LANE_RATE * 1000.0;
+    up_bound    = 300.0 * core_period + walk_time + resend_time + 4.0 * ack_loop;
+
+    // Damage on
+    peer.stay_up[0]   = 1'b0;
+    peer.source_on[0] = 1'b0;
+    read_counter(0, CNT_REPLAYS, replays_before);
+    read_counter(0, CNT_DOWNS, downs_before);
+    moved_before         = board.delivered[0][0] - board.port_count[0][0][0];
+    peer.damage_until[0] = 1.0e12;
+    started              = $realtime;
+
+    // DOWN by the replay limit. Each poll waits before its read, because
+    // back-to-back reads would starve the APB accesses of the stream 4 pause.
+    limit  = started + down_bound;
+    status = '1;
+    while (link_of(status, 0) != LINK_DOWN && $realtime < limit) begin
+      #(up_poll_ns);
+      read_register(REG_STATUS, status);
+    end
+    down_at              = $realtime;
+    peer.damage_until[0] = -1.0;
+    peer.source_on[0]    = 1'b1;
+    if (link_of(status, 0) != LINK_DOWN) begin
+      report_error($sformatf("sublink 0 still in state %0d %0.0f ns after the peer began to spoil its DATA flits, not DOWN by the replay limit",
+                             link_of(status, 0), down_bound));
+      return;
+    end
+    if (down_at - started < down_least) begin
+      report_error($sformatf("sublink 0 went DOWN %0.1f ns after the peer began to spoil its DATA flits, before three ACK timeouts",
+                             down_at - started));
+    end
+    read_counter(0, CNT_REPLAYS, replays);
+    if (replays - replays_before != REPLAY_LIMIT) begin
+      report_error($sformatf("REPLAYS of sublink 0 rose by %0d up to the replay limit, expected %0d",
+                             replays - replays_before, REPLAY_LIMIT));
+    end
+    $display("INFO %0.1f ns: sublink 0 DOWN %0.1f ns after the damage began, after %0d replays", down_at,
+             down_at - started, replays - replays_before);
+
+    // Return
+    limit = down_at + up_bound;
+    while (!up_at_both_ends(8'h01, status) && $realtime < limit) begin
+      #(up_poll_ns);
+      read_register(REG_STATUS, status);
+    end
+    read_counter(0, CNT_DOWNS, downs);
+    if (!up_at_both_ends(8'h01, status)) begin
+      report_error($sformatf("sublink 0 not UP %0.0f ns after the replay limit took it DOWN (state %0d at the DUT, %0d at the peer, DOWNS up by %0d)",
+                             up_bound, link_of(status, 0), peer.link[0], downs - downs_before));
+      return;
+    end
+    $display("INFO %0.1f ns: sublink 0 UP %0.1f ns after its DOWN by the replay limit, bound %0.1f ns", $realtime,
+             $realtime - down_at, up_bound);
+    if (downs - downs_before != 1) begin
+      report_error($sformatf("DOWNS of sublink 0 rose by %0d over the replay limit and the return, expected 1",
+                             downs - downs_before));
+    end
+    moved = board.delivered[0][0] - board.port_count[0][0][0] - moved_before;
+    if (moved < WINDOW) begin
+      report_error($sformatf("%0d flits of stream 0 reached the peer through a survivor after the replay limit, expected the full window of %0d",
+                             moved, WINDOW));
+    end
+    peer.stay_up[0] = 1'b1;
+
+    // Traffic after the return
+    tx_meter[0].window($realtime + 200.0, $realtime + 500.0);
+    rx_meter[0].window($realtime + 200.0, $realtime + 500.0);
+    #500;
+    rate_in  = tx_meter[0].per_kcycle(core_period);
+    rate_out = rx_meter[0].per_kcycle(core_period);
+    if (rate_in < 0.99 * LANE_RATE || rate_out < 0.99 * LANE_RATE) begin
+      report_error($sformatf("sublink 0 after its return from the replay limit: %0.2f words per kcycle taken from sw_tx0, %0.2f delivered on sw_rx0",
+                             rate_in, rate_out));
+    end
+    $display("INFO sublink 0 back from the replay limit: %0d flits moved, %0.2f and %0.2f words per kcycle", moved,
+             rate_in, rate_out);
+  endtask
+
   // Corrupted and lost flits both ways, and an ACK timeout. On sublink 0
-  // further NAKs reach the DUT while it is still resending.
+  // further NAKs reach the DUT while it is still resending, and the replay
+  // limit later takes it DOWN.
   task automatic run_replay();
     logic [31:0] latency;
     int          replays [SUBLINKS];
@@ -1731,26 +1847,33 @@ module marne_rpl_tb;
     expect_counter(0, CNT_CRC_ERRORS, 1, "CRC_ERRORS after the lone bad flit");
     peer.source_budget[0] = -1;
 
-    // Stream 4 paused for longer than ACK_TIMEOUT after the replays above.
-    // The peer acknowledges every flit, so no timeout may start a replay,
-    // and an ACK of the flit that sublink 4 is yet to send lies outside its
-    // window and must be ignored.
-    source_on[4] = 1'b0;
-    read_counter(4, CNT_REPLAYS, replays[4]);
-    #400;
-    peer.ack_ahead[4] = 1;
-    #900;
-    if (peer.ack_ahead[4] != 0) begin
-      report_error("the peer sent no ACK ahead of the window of sublink 4");
-    end
-    taken        = board.sent[0][4];
-    source_on[4] = 1'b1;
-    #400;
-    if (board.sent[0][4] - taken < 16) begin
-      report_error($sformatf("sw_tx4 took %0d flits in 400 ns after an ACK ahead of the window of sublink 4",
-                             board.sent[0][4] - taken));
-    end
-    expect_counter(4, CNT_REPLAYS, replays[4], "REPLAYS after a pause and an ACK ahead of the window");
+    // Sublink 0 meets the replay limit while stream 4 pauses, so the two
+    // share the time
+    fork
+      replay_limit_return();
+      begin
+        // Stream 4 paused for longer than ACK_TIMEOUT after the replays
+        // above. The peer acknowledges every flit, so no timeout may start a
+        // replay, and an ACK of the flit that sublink 4 is yet to send lies
+        // outside its window and must be ignored.
+        source_on[4] = 1'b0;
+        read_counter(4, CNT_REPLAYS, replays[4]);
+        #400;
+        peer.ack_ahead[4] = 1;
+        #900;
+        if (peer.ack_ahead[4] != 0) begin
+          report_error("the peer sent no ACK ahead of the window of sublink 4");
+        end
+        taken        = board.sent[0][4];
+        source_on[4] = 1'b1;
+        #400;
+        if (board.sent[0][4] - taken < 16) begin
+          report_error($sformatf("sw_tx4 took %0d flits in 400 ns after an ACK ahead of the window of sublink 4",
+                                 board.sent[0][4] - taken));
+        end
+        expect_counter(4, CNT_REPLAYS, replays[4], "REPLAYS after a pause and an ACK ahead of the window");
+      end
+    join
     if (peer.marker_again_from_dut == 0 || peer.marker_resent_to_dut == 0) begin
       report_error("no flit with lane markers in its payload was resent in one of the directions");
     end
