@@ -48,6 +48,8 @@ reports:
 	sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	scripts/scan_shift.sh rpl_sublink || status=1; \
 	scripts/scan_shift.sh marne_rpl || status=1; \
+	scripts/metal_spacing.sh rpl_sublink || status=1; \
+	scripts/metal_spacing.sh marne_rpl || status=1; \
 	exit $$status
 
 -include model/model.mk

@@ -13,8 +13,9 @@ The sign-off command judges timing, layout and the bench, but five targets of
 the specification lie outside it: the delay and spread of every Gray pointer
 bus and elastic buffer data bus, the share of SLVT cells, the skew and
 insertion delay of each clock, timing with both levels flattened, and the
-ACK loop of two ports. Each is
-measured by a script of the project, which prints a table with one row for
+ACK loop of two ports. The M1 to M3 spacing rules are measured again over the
+whole layout, because the command's deck misses some of them (section 7).
+Each is measured by a script of the project, which prints a table with one row for
 each item and ends with a line ``NAME: PASS`` or ``NAME: FAIL``. The exit
 status is 0 on a pass and 1 otherwise. A missing database, an object that the
 script expects but cannot find, or a crash ends in a failure, never in a pass.
@@ -34,6 +35,8 @@ Script                         Target                    Tool
                                least 0 in both modes
 ``scripts/ack_loop.sh``        ACK loop at most 250 ns   verilator, RTL of two ports
                                with 180 ns of channel
+``scripts/metal_spacing.sh``   no M1 to M3 spacing       klayout, GDS of each level
+                               marker (section 7)
 =============================  ========================  ===============================
 
 The timing reports read the kit's Liberty (SS for the slow corner and FF for
@@ -253,7 +256,57 @@ missing. ``--budget NS`` judges against another budget. The report takes
 about 5.5 minutes on two threads, of which 3.3 minutes build the testbench,
 and about 2.5 minutes when the build is current.
 
-7. Running the reports
+7. Metal spacing
+================
+
+The sign-off command runs the flow's KLayout deck for ASAP7, which keeps a
+spacing marker only where no edge of 36 nm or less touches it. A gap at a
+line end is therefore never reported, and neither is a gap between two long
+lines that end flush, because the marker's corners touch their ends. On a
+die of more than 36 windows of 10 um the command also checks only a sample
+of the windows. ``scripts/metal_spacing.drc`` classes every pair of facing
+M1, M2 and M3 edges by length instead, as the ASAP7 PDK Design Rule Manual
+does in section 3.12 (M1-M3 Design Rules), and runs on the whole layout.
+
+The rules are listed below. An edge is a side when it is longer than 36 nm
+and a tip otherwise. Pairs of edges are measured where they overlap in
+projection, and corners where they do not.
+
+========  ====================================================  ============
+Rule      Pair                                                  Spacing (nm)
+========  ====================================================  ============
+S.1       side to side                                          18
+S.2       tip to side                                           25
+S.3       tip to tip, both 24 to 36 nm                          27
+S.4       tip to tip, both under 24 nm                          31
+S.5       tip to tip, 24 to 36 nm against under 24 nm           31
+S.6       corner to corner, no overlap in projection            20
+gap       any two facing edges                                  18
+========  ====================================================  ============
+
+The gap rule is the least spacing of the table, so a gap under it breaks one
+of the rules above whatever the edges' lengths. The flow's own gcd example,
+routed by the stock flow on the installed flow scripts, breaks M1.S.2, M1.S.4,
+M1.S.5, M1.S.6 and M3.S.2 (157 markers in all). Since sign-off allows every class of error that a stock block breaks, those five
+are reported with their counts and not judged. The stock block has no marker
+of any other rule, and none of the gap rule.
+
+``scripts/metal_spacing.sh rpl_sublink|marne_rpl [GDS [TOP_CELL]]`` runs the
+deck on the level's final GDS, with the partitions' cells of the top merged
+in, and prints the markers and distinct places of each rule with the first
+places in the top cell's frame. It fails on any marker of a judged rule, and
+when KLayout stops, when the report is missing, lists other rules or holds
+an item that it cannot read. The sign-off configurations of both levels name
+the same deck under ``[decks] own``, which writes only the judged rules, so
+the command lists its markers as ``own/metal_spacing/RULE`` items of drc.
+
+CI draws one case of each of M1.S.1, M1.S.2, M2.S.6, M3.S.1, M3.S.4 and the
+M1 gap rule, each in a cell of its own, with the gap under its rule in one
+layout and at its rule in the other (``tests/cases/metal_spacing.py``). The
+check must fail the first layout with a marker of every planted rule and pass
+the second with none.
+
+8. Running the reports
 ======================
 
 The command lines are listed below, from the project's root, for the
@@ -270,6 +323,8 @@ partition's placed database before the tree and for the final views.
      openroad -exit -no_init -threads 2 scripts/clock_tree.tcl
    sta -no_splash -exit scripts/flat_timing.tcl
    scripts/ack_loop.sh
+   scripts/metal_spacing.sh rpl_sublink
+   scripts/metal_spacing.sh marne_rpl
 
 Across the hierarchy, the clock report takes the variables of section 4
 instead of ``CLOCK_ODB``. Each report was seen to fail on an input with a

@@ -61,6 +61,30 @@ top_chain() {
   step top_pins top_pins
 }
 
+# Own M1 to M3 spacing check on planted faults and their clean twins. Every
+# planted rule must show markers and fail the faulty layout, and the clean
+# one must pass with none.
+metal_cases() {
+  local dir="$PWD/build/ci/metal_cases"
+  local planted rule
+  mkdir -p "$dir"
+  planted=$(python3 tests/cases/metal_spacing.py "$dir") || return 1
+  if METAL_SPACING_DIR="$dir/faulty" scripts/metal_spacing.sh rpl_sublink "$dir/metal_faulty.gds" metal_cases \
+       >"$dir/faulty.log"; then
+    echo "metal_cases: the faulty layout passed"
+    return 1
+  fi
+  cat "$dir/faulty.log"
+  grep -q "^metal_spacing: FAIL: .* judged rules" "$dir/faulty.log" || return 1
+  for rule in $planted; do
+    if ! awk -v rule="$rule" '$1 == rule && $3 > 0 { found = 1 } END { exit !found }' "$dir/faulty.log"; then
+      echo "metal_cases: no marker of $rule in the faulty layout"
+      return 1
+    fi
+  done
+  METAL_SPACING_DIR="$dir/clean" scripts/metal_spacing.sh rpl_sublink "$dir/metal_clean.gds" metal_cases
+}
+
 placement_chain &
 placement_pid=$!
 top_chain &
@@ -72,13 +96,15 @@ step sublink_bench signoff run signoff/rpl_sublink.toml -j 4 --only lock,design,
 sublink_pid=$!
 step reset_x scripts/reset_x.sh &
 reset_pid=$!
+step metal_cases metal_cases &
+metal_pid=$!
 step top_bench signoff run signoff/marne_rpl.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/top_bench
 
-wait "$sublink_pid" "$reset_pid" "$placement_pid" "$top_pid"
+wait "$sublink_pid" "$reset_pid" "$metal_pid" "$placement_pid" "$top_pid"
 
 passed=0
 failed=0
-for name in sublink_bench top_bench reset_x sublink_place sublink_early floorplan_check top_synth top_early top_pins; do
+for name in sublink_bench top_bench reset_x metal_cases sublink_place sublink_early floorplan_check top_synth top_early top_pins; do
   verdict="$logs/$name.verdict"
   if [ -f "$verdict" ] && [ "$(cat "$verdict")" = pass ]; then
     passed=$((passed + 1))

@@ -15,6 +15,11 @@ synth = "build/marne_rpl/results/asap7/marne_rpl/base/1_2_yosys.v"
 odb   = "build/marne_rpl/results/asap7/marne_rpl/base/6_final.odb"
 gds   = "build/marne_rpl/results/asap7/marne_rpl/base/6_final.gds"
 
+# M1 to M3 spacing classed by edge length, since the flow's deck drops every
+# spacing marker that touches an edge of 36 nm or less
+[decks]
+own = ["scripts/metal_spacing.drc"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -10,6 +10,11 @@ synth = "build/rpl_sublink/results/asap7/rpl_sublink/base/1_2_yosys.v"
 odb   = "build/rpl_sublink/results/asap7/rpl_sublink/base/6_final.odb"
 gds   = "build/rpl_sublink/results/asap7/rpl_sublink/base/6_final.gds"
 
+# M1 to M3 spacing classed by edge length, since the flow's deck drops every
+# spacing marker that touches an edge of 36 nm or less
+[decks]
+own = ["scripts/metal_spacing.drc"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
