@@ -30,7 +30,15 @@ registers (603.1 ps), core_clk spread across levels (303.3 ps), tx_clk
 spread (100.7 ps against 100 ps), pulse width (-192.3 ps) and one
 capacitance pin are worse. Its `signoff` run was stopped at the end of the
 session in its faults group, after 29 groups had reported, 20 of them
-passing. Every miss is listed in `signoff/pending`. The ACK loop of two
+passing. Both levels were built again from a clean checkout as P12 and
+T34, which repeat the route passes and figures of P11 and T33. The
+project's own check of the M1 to M3 spacing rules over the whole layout
+(`scripts/metal_spacing.sh`, also an own deck of both sign-off
+configurations) passes on P12 and fails on T34 with 1,971 markers in six
+rules, each beside a violation that T34's two detailed-route passes left.
+The command's drc had shown none of them, because it checks a sample of the
+top's windows and the flow's deck drops every spacing marker at an edge of
+36 nm or less. Every miss is listed in `signoff/pending`. The ACK loop of two
 ports (256.8 ns) misses its 250 ns, and the scan ports of sublinks 1 to 7
 are not on the west edge; both are listed.
 RTL freeze is declared at commit b7616b5.
@@ -47,11 +55,11 @@ database are estimates.
 | Throughput, least sublink and direction  | at least 829 words / 1,000 cycles | 829.2                              | bench `workload`, commit 28e726d               |
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 256.8 ns, missed: two ports of the design joined through a pure delay hold the full rate up to 232.0 ns of channel and not at 233.0 ns, so both ends' logic is 75.8 to 76.8 ns | `scripts/ack_loop.sh` (`make reports`), RTL of e8190d8 |
-| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels in 38.3 s (top) and 37.1 s (partition) of simulation time on the processor, with a phase for each of the five repaired faults and one for FLITS_TX over tx_clk resets (runs/rpl_sublink_full.rst, sections 27 and 28) | CI from a fresh clone of c208627 |
-| Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 95% (19 of 20); survivors 3, 6, 10, 23 and 108 left, judged equivalent by reading or argument | CI from a fresh clone of c208627 |
-| Mutants caught, top                      | 85% all, 70% control      | 93.3% (28 of 30), control 90% (18 of 20); survivors 6, 18, 90 and 91 left | CI from a fresh clone of c208627 |
-| Line and branch coverage, top bench      | 90%                       | 99.42% lines, 98.81% branches | `--only coverage` in CI, fresh clone of c208627 |
-| Line and branch coverage, partition      | 90%                       | 99.78% lines, 99.47% branches | `--only coverage` in CI, fresh clone of c208627 |
+| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 44.4 s (top) and 47.3 s (partition) of simulation time on the processor, over 40 s, in a CI run beside the top's finish stage and drc (c208627 on a quieter machine: 38.3 s and 37.1 s). The replay run starts from a random power-up state and takes sublink 0 to the replay limit and back, 0.8 s more (runs/rpl_sublink_full.rst, sections 27, 28 and 30) | CI from a fresh clone of 4861708 |
+| Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 95% (19 of 20); survivors 3, 6, 10, 23 and 108 left, judged equivalent by reading or argument | CI from a fresh clone of 4861708 |
+| Mutants caught, top                      | 85% all, 70% control      | 93.3% (28 of 30), control 90% (18 of 20); survivors 6, 18, 90 and 91 left | CI from a fresh clone of 4861708 |
+| Line and branch coverage, top bench      | 90%                       | 99.59% lines, 99.11% branches | `--only coverage` in CI, fresh clone of 4861708 |
+| Line and branch coverage, partition      | 90%                       | 99.78% lines, 99.47% branches | `--only coverage` in CI, fresh clone of 4861708 |
 | Partition size at synthesis              | 1.5 times the planned cells | 42,688 cells, passes | P10 `signoff` run |
 | Control outputs known after reset        | none unknown              | none unknown                               | `scripts/reset_x.sh` in CI, commit 18fc937     |
 | Partition core_clk WNS at placement | -50 ps at this stage | +48.3 ps (P10: +10.1 ps) | P11, commit 88491b9 |
@@ -74,6 +82,7 @@ database are estimates.
 | Partition `signoff` run | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 26 groups passing (drc, lvs, routing, clocks, crossings, equiv, gatesim, mutants and faults among them, the planted slow Gray bit failing the Gray bus report as it must); open: slack (shift-mode hold -1.2 ps at TT at one endpoint) and electrical (one slew pin at 0.336 ns), both listed | P11, `signoff run -j 4 --record` (81 min), runs/rpl_sublink_full.rst section 29 |
 | Top detailed route, GDS | no violations | 9,076 violations after two passes on 12 threads (39,182 after the first; T32 37,728 after its one), GDS merged with P11; markers in the shared box north of the replay row | T33, runs/marne_rpl_trial.rst section 33 |
 | Top drc                                  | no violations             | 727 violations in 12 rules (most M4.S.2 254, M4.AUX.3 141, V4.S.1-2-3 133 and M4.S.1 110, in the shared box; 6 V6 spacing markers near x = 194 um, not traced) on the 616 of 3,080 windows that the command draws, beside 263,259 markers in 20 rules that stock blocks break too (T31: 1,734 in 12 rules; T29: 1,811 in 20) | T33, whole `signoff` run |
+| M1 to M3 spacing over the whole layout   | no marker of a class that a stock block does not break | partition: none (P12); top: 1,971 markers in six rules (M1.gap 38, M2.S.4 893, M2.S.6 2, M2.gap 211, M3.S.4 283, M3.gap 544), each within 1 um of a violation that detailed route left; classes that the flow's gcd example also breaks are counted and not judged (doc/reports.rst, section 7) | P12, T34, `scripts/metal_spacing.sh` (`make reports`), runs/marne_rpl_trial.rst section 34 |
 | Top `signoff` run, flat timing | as specified | func core_clk setup -341.0 ps (slow, 16,201 endpoints), hold -220.2 ps (slow) and -176.1 ps (fast); shift-mode setup met (+1,634.7 ps at slow), shift-mode hold -886.5 ps (slow) and -562.0 ps (fast); apb_clk hold +24.0 ps (slow) and +10.3 ps (fast), the lane clocks, tx_clk and the maximum delays meet (T32: func setup -324.8 ps; T31: shift setup -941.6 ps) | T33, `scripts/flat_timing.tcl`, one session a mode and corner |
 | Top `signoff` run in one piece | SIGNOFF PASS | not signed off; the whole run on -j 10 was stopped at the end of the session in its faults group: 29 groups reported and 20 pass (lock, size, structure, placement, design, equiv, crossings, bench, grid, coverage, parasitics, corners, rtl, macros, gatesim, power, mutants, exceptions, sdc, goals); open: slack (setup -341.0 ps and pulse width -192.3 ps at SS), electrical (1,118 slew pins and one capacitance pin at SS), lvs (652 shorts), ir (4.22%, 3.38%), drc (727 in 12 rules), clocks (603.1 ps of clock slew at TT), constrained (shift mode), routing (8,731 markers) and levels; faults had not reported, and its row keeps T31's figure | T33, `signoff run -j 10 --record`, runs/marne_rpl_trial.rst section 33 |
 
@@ -96,7 +105,9 @@ database are estimates.
 - A walk now passes over the newer flits of a stream while an older one waits with a sublink in INIT to return in place, so that sublink's return depends on the peer. Worked out on paper and not simulated: two Marne-RPL ports with crosswise, part-finished walks (ours from sublink X to 0, the peer's from 0 to X) that then lose every sublink can wait on each other, our sublink 0 in INIT for the peer's, the peer's stale sublink 0 for its walk, that walk for its sublink X in INIT, and our stale X for our walk. The RTL before the repair reordered the stream in this case instead; no escape from INIT is specified.
 - The bench phase `walk_during_send` provokes its hang only when the second walk starts while the survivor's replay read is part way through a flit, which DRAIN 106 reaches in the present timing; a later change of timing elsewhere can leave it passing without provoking the case. An APB reset during a walk and the lane-loss form of the cut walk have no phase of their own.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
-- CI from a fresh clone of 866e84b with an empty HOME passed all 9 steps in 21 min 21 s, over the 20-minute aim (e213572, beside the top's global route: 22 min 56 s). CI runs none of the top's tree, global-route or detailed-route stages.
+- The command's drc checks 616 of the top's 3,080 windows of 10 um (36 of the partition's 168) and runs the flow's deck, which keeps a spacing marker only where no edge of 36 nm or less touches it. It showed no M1 to M3 spacing marker on T33. The project's own deck (`scripts/metal_spacing.drc`) stands in for those rules over the whole layout, in `make reports` and as an own deck of both sign-off configurations, and CI shows it failing on planted cases. Its stock classes come from one small stock block (the flow's gcd example), so a class that only a larger stock block breaks would be judged.
+- A reset that a register lacks shows in the bench only from a random power-up state, because Verilator starts every register at 0. Only the replay run starts from one (seed 1); the four-state reset check cannot show such a register where `if (X)` hides it.
+- CI from a fresh clone of 4861708 with an empty HOME passed all 10 steps in 22 min 30 s, over the 20-minute aim, beside the top's finish stage and drc. CI runs none of the top's tree, global-route or detailed-route stages.
 - A whole `signoff` run of the top was once stopped for memory on this machine's 47 GB without swap (T25). T33's run (-j 10) ran beside flat timing and the clock tree report with 24 GB of swap on.
 
 ## RTL freeze
