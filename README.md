@@ -81,7 +81,7 @@ database are estimates.
 | Constraints of the top                   | `signoff --early` passes  | lock, placement, sdc, exceptions pass; constrained fails in shift mode only (the partitions' views have no shift clock) | `--early` on the scratch global placement with scan, commit 0eaa0b5 |
 | Partition `signoff` run | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 26 groups passing (drc, lvs, routing, clocks, crossings, equiv, gatesim, mutants and faults among them, the planted slow Gray bit failing the Gray bus report as it must); open: slack (shift-mode hold -1.2 ps at TT at one endpoint) and electrical (one slew pin at 0.336 ns), both listed | P11, `signoff run -j 4 --record` (81 min), runs/rpl_sublink_full.rst section 29 |
 | Top detailed route, GDS | no violations | 9,076 violations after two passes on 12 threads (39,182 after the first; T32 37,728 after its one), GDS merged with P11; markers in the shared box north of the replay row | T33, runs/marne_rpl_trial.rst section 33 |
-| Top drc                                  | no violations             | 727 violations in 12 rules (most M4.S.2 254, M4.AUX.3 141, V4.S.1-2-3 133 and M4.S.1 110, in the shared box; 6 V6 spacing markers near x = 194 um, not traced) on the 616 of 3,080 windows that the command draws, beside 263,259 markers in 20 rules that stock blocks break too (T31: 1,734 in 12 rules; T29: 1,811 in 20) | T33, whole `signoff` run |
+| Top drc                                  | no violations             | 727 violations in 12 rules (most M4.S.2 254, M4.AUX.3 141, V4.S.1-2-3 133 and M4.S.1 110, in the shared box; 6 V6 spacing markers near x = 194 um, not traced) on the 616 of 3,080 windows that the command draws, beside 263,259 markers in 20 rules that stock blocks break too (T31: 1,734 in 12 rules; T29: 1,811 in 20) | T33, whole `signoff` run; T34's drc run with `--seed 1` reads 702 in 12 rules on its 616 windows |
 | M1 to M3 spacing over the whole layout   | no marker of a class that a stock block does not break | partition: none (P12); top: 1,971 markers in six rules (M1.gap 38, M2.S.4 893, M2.S.6 2, M2.gap 211, M3.S.4 283, M3.gap 544), each within 1 um of a violation that detailed route left; classes that the flow's gcd example also breaks are counted and not judged (doc/reports.rst, section 7) | P12, T34, `scripts/metal_spacing.sh` (`make reports`), runs/marne_rpl_trial.rst section 34 |
 | Top `signoff` run, flat timing | as specified | func core_clk setup -341.0 ps (slow, 16,201 endpoints), hold -220.2 ps (slow) and -176.1 ps (fast); shift-mode setup met (+1,634.7 ps at slow), shift-mode hold -886.5 ps (slow) and -562.0 ps (fast); apb_clk hold +24.0 ps (slow) and +10.3 ps (fast), the lane clocks, tx_clk and the maximum delays meet (T32: func setup -324.8 ps; T31: shift setup -941.6 ps) | T33, `scripts/flat_timing.tcl`, one session a mode and corner |
 | Top `signoff` run in one piece | SIGNOFF PASS | not signed off; the whole run on -j 10 was stopped at the end of the session in its faults group: 29 groups reported and 20 pass (lock, size, structure, placement, design, equiv, crossings, bench, grid, coverage, parasitics, corners, rtl, macros, gatesim, power, mutants, exceptions, sdc, goals); open: slack (setup -341.0 ps and pulse width -192.3 ps at SS), electrical (1,118 slew pins and one capacitance pin at SS), lvs (652 shorts), ir (4.22%, 3.38%), drc (727 in 12 rules), clocks (603.1 ps of clock slew at TT), constrained (shift mode), routing (8,731 markers) and levels; faults had not reported, and its row keeps T31's figure | T33, `signoff run -j 10 --record`, runs/marne_rpl_trial.rst section 33 |
