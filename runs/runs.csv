@@ -159,4 +159,4 @@ T33,marne_rpl,e213572,gds,,,,2153,9076,,81033,"two detailed-route passes on 12 t
 T33,marne_rpl,70feb5a,signoff,-341.0,,-113.7,2153,8731,,81033,"whole signoff run -j 10 --record beside flat timing, the clock tree report and scan shift, stopped at the end of the session in its faults group after 29 groups, 20 pass; slack (pulse width -192.3 ps), electrical (1,118 slew pins, 1 capacitance pin), lvs (652 shorts), ir (4.22%, 3.38%), drc (727 in 12 rules), clocks (603.1 ps), constrained, routing (8,731 markers) and levels open; no figures recorded"
 P12,rpl_sublink,2944c9b,gds,15.1,0.0,6.2,0,0,10631,,"P11 built again from a clean checkout on 11 threads in 2 h 6 min; the same detailed-route passes (21,157 to 0) and finish swaps (lane 1 data 134.8 to 92.8 ps); scripts/metal_spacing.sh passes (no marker of a judged rule); signoff --only drc,faults passes drc 4 of 4 with the own deck and faults 7 of 7, replay_fail_hold among them"
 T34,marne_rpl,2944c9b,gds,,,,2153,9076,,81033,"T33 built again from a clean checkout on P12's views, 12 threads, 1 h 21 min: the same tree (147 ICGx4, sinks 1,183.0 to 1,273.4 ps), 2,153 overflows, 1,182 and 913 slew pins and detailed-route passes (39,182, 9,076); scripts/metal_spacing.sh fails with 1,971 markers in six judged rules over the whole layout, each within 1 um of a router violation"
-T34,marne_rpl,2d138f9,signoff,,,,2153,702,,81033,"signoff --only drc --seed 1 -j 14, 66 min: open; own/metal_spacing fails as make reports does (1,971 markers in six rules), the flow's deck 702 violations in 12 rules on 616 of 3,080 windows, and at (7.840, 350.901) um only a stock-class V1.S.4 marker"
+T34,marne_rpl,4861708,signoff,,,,2153,702,,81033,"signoff --only drc --seed 1 -j 14, 66 min: open; own/metal_spacing fails as make reports does (1,971 markers in six rules), the flow's deck 702 violations in 12 rules on 616 of 3,080 windows, and at (7.840, 350.901) um only a stock-class V1.S.4 marker"
