@@ -55,7 +55,7 @@ database are estimates.
 | Throughput, least sublink and direction  | at least 829 words / 1,000 cycles | 829.2                              | bench `workload`, commit 28e726d               |
 | Replay read, request to data             | at most 6 core cycles     | 4                                          | bench `replay` (REPLAY_LAT), commit 28e726d    |
 | ACK loop with 180 ns of channel          | 250 ns                    | 256.8 ns, missed: two ports of the design joined through a pure delay hold the full rate up to 232.0 ns of channel and not at 233.0 ns, so both ends' logic is 75.8 to 76.8 ns | `scripts/ack_loop.sh` (`make reports`), RTL of e8190d8 |
-| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 44.4 s (top) and 47.3 s (partition) of simulation time on the processor, over 40 s, in a CI run beside the top's finish stage and drc (c208627 on a quieter machine: 38.3 s and 37.1 s). The replay run starts from a random power-up state and takes sublink 0 to the replay limit and back, 0.8 s more (runs/rpl_sublink_full.rst, sections 27, 28 and 30) | CI from a fresh clone of 4861708 |
+| Testbench runs on the RTL                | 12 of 12, under 40 s      | 12 of 12 pass at both levels; 51 s (top) and 43 s (partition) of simulation time on the processor in CI of d77f8e5, and 44.4 s and 47.3 s in CI of 4861708 beside the top's finish stage, over 40 s (c208627: 38.3 s and 37.1 s); why the top's total rose by more than the replay run's 0.8 s was not traced. The replay run starts from a random power-up state and takes sublink 0 to the replay limit and back, 0.8 s more (runs/rpl_sublink_full.rst, sections 27, 28 and 30) | CI from fresh clones of 4861708 and d77f8e5 |
 | Mutants caught, partition                | 85% all, 70% control      | 86.7% (26 of 30), control 95% (19 of 20); survivors 3, 6, 10, 23 and 108 left, judged equivalent by reading or argument | CI from a fresh clone of 4861708 |
 | Mutants caught, top                      | 85% all, 70% control      | 93.3% (28 of 30), control 90% (18 of 20); survivors 6, 18, 90 and 91 left | CI from a fresh clone of 4861708 |
 | Line and branch coverage, top bench      | 90%                       | 99.59% lines, 99.11% branches | `--only coverage` in CI, fresh clone of 4861708 |
@@ -107,7 +107,7 @@ database are estimates.
 - Findings R23, R27, R28 and R31 of doc/design_review.rst are open, and R30 is fixed only in part. R25 has no directed test.
 - The command's drc checks 616 of the top's 3,080 windows of 10 um (36 of the partition's 168) and runs the flow's deck, which keeps a spacing marker only where no edge of 36 nm or less touches it. It showed no M1 to M3 spacing marker on T33. The project's own deck (`scripts/metal_spacing.drc`) stands in for those rules over the whole layout, in `make reports` and as an own deck of both sign-off configurations, and CI shows it failing on planted cases. Its stock classes come from one small stock block (the flow's gcd example), so a class that only a larger stock block breaks would be judged.
 - A reset that a register lacks shows in the bench only from a random power-up state, because Verilator starts every register at 0. Only the replay run starts from one (seed 1); the four-state reset check cannot show such a register where `if (X)` hides it.
-- CI from a fresh clone of 4861708 with an empty HOME passed all 10 steps in 22 min 30 s, over the 20-minute aim, beside the top's finish stage and drc. CI runs none of the top's tree, global-route or detailed-route stages.
+- CI from a fresh clone of d77f8e5 with an empty HOME passed all 10 steps in 24 min 47 s, over the 20-minute aim (4861708, beside the top's finish stage and drc: 22 min 30 s). CI runs none of the top's tree, global-route or detailed-route stages.
 - A whole `signoff` run of the top was once stopped for memory on this machine's 47 GB without swap (T25). T33's run (-j 10) ran beside flat timing and the clock tree report with 24 GB of swap on.
 
 ## RTL freeze
