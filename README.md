@@ -154,8 +154,8 @@ resets run's phase `flits_tx_over_tx_resets` fails on the RTL before it
 
 The project needs OpenROAD-flow-scripts with its ASAP7 platform, Yosys with
 read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Rumur
-and the installed `signoff` command. `signoff` is the project's sign-off. It is a tool that the project
-needs and does not contain.
+and the installed `signoff` command. `signoff` is the project's sign-off. It
+is a tool that the project needs and does not contain.
 
 ## Documents
 
